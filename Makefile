@@ -48,9 +48,20 @@ FLOW_HOOKS = flow/common/*.tcl flow/$*/*.tcl
 
 partitions: $(addprefix check-floorplan-,$(PARTITIONS)) $(addprefix check-routability-,$(PARTITIONS))
 
-$(addprefix synth-,$(PARTITIONS)): synth-%:
+# Copies of the kit's sequential Liberty whose clock gates time every edge
+# (flow/common/config.mk), written before any stage reads them
+TIMED_GATES_LIBERTY = $(CURDIR)/build/liberty
+SEQUENTIAL_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_*.lib)
+
+.PHONY: timed-gates-liberty
+timed-gates-liberty:
+	mkdir -p $(TIMED_GATES_LIBERTY)
+	$(foreach library,$(SEQUENTIAL_LIBERTY),$(PYTHON) scripts/timed_gates_liberty.py $(library) \
+		$(TIMED_GATES_LIBERTY)/$(notdir $(library)) &&) true
+
+$(addprefix synth-,$(PARTITIONS)): synth-%: timed-gates-liberty
 	$(call stage,$*,synth) --result $(call flow_results,$*)/1_synth.odb \
-		--inputs $(RTL_$*) 'constraints/$*/*.sdc' $(FLOW_CONFIG) \
+		--inputs $(RTL_$*) 'constraints/$*/*.sdc' $(FLOW_CONFIG) scripts/timed_gates_liberty.py \
 		--tool 'yosys -V' --tool 'openroad -version' \
 		-- $(call orfs,$*) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
 	$(PYTHON) scripts/synth_summary.py $(call flow_work,$*)/reports/asap7/$*/base/synth_stat.txt
@@ -92,6 +103,9 @@ $(addprefix clean-flow-,$(PARTITIONS)): clean-flow-%:
 
 # Top level, with the partitions as macros
 -include flow/taimen/taimen.mk
+
+# Whole sign-off and hand-off views
+-include scripts/signoff.mk
 
 # Reference model and its cases
 .PHONY: cases model-test

@@ -10,7 +10,7 @@ backend_run = $(call backend_orfs,$(1)) SHELL=/bin/bash .SHELLFLAGS='-o pipefail
 BACKEND_INPUTS = $(FLOW_HOOKS) $(FLOW_CONFIG) 'constraints/$*/*.sdc'
 
 .PHONY: backend $(addprefix cts-,$(PARTITIONS)) $(addprefix grt-,$(PARTITIONS)) \
-	$(addprefix route-,$(PARTITIONS)) $(addprefix final-,$(PARTITIONS)) \
+	$(addprefix route-,$(PARTITIONS)) $(addprefix eco-,$(PARTITIONS)) $(addprefix final-,$(PARTITIONS)) \
 	$(addprefix picture-,$(PARTITIONS)) $(addprefix signoff-,$(PARTITIONS))
 
 backend: $(addprefix final-,$(PARTITIONS))
@@ -33,11 +33,20 @@ $(addprefix route-,$(PARTITIONS)): route-%: grt-%
 		--inputs $(BACKEND_INPUTS) \
 		-- $(call backend_orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Hold ECO on the routed database: extracted parasitics at each corner, hold
+# buffers where a path is under the margin, incremental routing. It reads the
+# router's own 5_3_fillcell.odb and writes 5_route.odb, so that it can be rerun.
+$(addprefix eco-,$(PARTITIONS)): eco-%: route-%
+	$(call stage,$*,eco) --result $(call flow_results,$*)/5_route.odb \
+		--after $(call flow_stamps,$*)/route \
+		--inputs $(BACKEND_INPUTS) scripts/eco_hold.tcl \
+		-- $(call backend_run,$*,scripts/eco_hold.tcl)
+
 # Fill, the final report and GDS, then our own timing report with the
 # parasitics read at each corner
-$(addprefix final-,$(PARTITIONS)): final-%: route-%
+$(addprefix final-,$(PARTITIONS)): final-%: eco-%
 	$(call stage,$*,final) --result $(call flow_results,$*)/6_final.gds \
-		--after $(call flow_stamps,$*)/route \
+		--after $(call flow_stamps,$*)/eco \
 		--inputs $(BACKEND_INPUTS) scripts/report_final.tcl \
 		-- $(call backend_orfs,$*) do-finish do-gds
 	$(call backend_run,$*,scripts/report_final.tcl)
@@ -48,7 +57,7 @@ $(addprefix picture-,$(PARTITIONS)): picture-%: final-%
 
 # The whole sign-off run of a partition
 $(addprefix signoff-,$(PARTITIONS)): signoff-%: final-%
-	signoff run signoff/$*.toml --out build/signoff/$*-full -j $(BACKEND_CORES)
+	signoff run signoff/$*.toml --out build/signoff/$*-full -j $(BACKEND_CORES) --record
 
 # The floorplan check must fail on a scan chain that reaches no port
 .PHONY: test-check-scan

@@ -10,7 +10,12 @@ set corner_libraries [dict create slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES 
 if {![dict exists $corner_libraries $corner]} {
   utl::error FLW 960 "Unknown corner $corner"
 }
-foreach library [concat $::env([dict get $corner_libraries $corner]) $::env(ADDITIONAL_LIBS)] {
+# Clock gates time every edge, as in the flow and in sign-off
+set cell_libraries [lmap library $::env([dict get $corner_libraries $corner]) {
+  set timed $::env(TIMED_GATES_LIBERTY)/[file tail $library]
+  expr {[file exists $timed] ? $timed : $library}
+}]
+foreach library [concat $cell_libraries $::env(ADDITIONAL_LIBS)] {
   read_liberty $library
 }
 read_db $::env(ABSTRACT_DATABASE)

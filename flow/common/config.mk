@@ -37,9 +37,16 @@ export PDN_TCL = $(COMMON_DIR)/pdn.tcl
 export POST_PDN_TCL = $(COMMON_DIR)/check_floorplan_stage.tcl
 
 # Placement and repair, at the slow and the fast corner
+#
+# The kit's clock gates carry a condition on their clock arc that leaves the
+# registers behind a gate with its enable held without a clock edge, so the
+# flow never repaired their hold, while sign-off times them. The flow reads
+# copies without that condition, written under build/ by make.
+export TIMED_GATES_LIBERTY ?= $(PROJECT_DIR)/build/liberty
+timed_gates = $(foreach library,$(1),$(if $(findstring _SEQ_,$(notdir $(library))),$(TIMED_GATES_LIBERTY)/$(notdir $(library)),$(library)))
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(call timed_gates,$(WC_NLDM_LIB_FILES)) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(call timed_gates,$(BC_NLDM_LIB_FILES)) $(MACRO_LIBS)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export GPL_TIMING_DRIVEN = 1

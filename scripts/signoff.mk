@@ -1,0 +1,49 @@
+# Whole sign-off and the hand-off views
+#
+# `make signoff` takes every level from the checkout to GDS, the top on views
+# of the routed partitions, then runs the sign-off command at each level and
+# the project's own checks. It goes on past a failing level (make -k), so that
+# one run shows every miss; it still ends in an error if any of them failed.
+
+SIGNOFF_LEVEL_CORES = 4
+signoff_out = build/signoff/$(1)-full
+
+.PHONY: signoff signoff-levels signoff-taimen signoff-checks handoff
+
+signoff:
+	$(MAKE) -k ABSTRACT_SOURCE=6_final SCAN_STAGE=6_final SLVT_STAGE=6_final signoff-levels
+
+signoff-levels: $(addprefix signoff-,$(PARTITIONS)) signoff-taimen signoff-checks
+
+signoff-taimen: final-taimen
+	signoff run signoff/taimen.toml --out $(call signoff_out,taimen) -j $(SIGNOFF_LEVEL_CORES) --record
+
+# Own checks on the final layouts: scan shift, SLVT share, collars, the reset
+# run and the MBIST map, utilization at the floorplan, channels between the
+# partitions, and the checks across the levels
+signoff-checks: checks $(addprefix check-floorplan-,$(PARTITIONS)) check-floorplan-taimen check-levels
+
+# Hand-off views of every level: GDS, LEF, Liberty at each corner, netlist,
+# SPEF and the SDC of each mode, all from the routed databases
+HANDOFF = build/handoff
+handoff_level = $(HANDOFF)/$(1)
+VIEW_CORNERS = slow fast typical
+
+handoff:
+	$(MAKE) ABSTRACT_SOURCE=6_final handoff-views
+
+.PHONY: handoff-views top-views
+top-views: final-taimen abstracts
+	rm -rf $(call handoff_level,taimen)
+	$(foreach corner,$(VIEW_CORNERS),$(top_orfs) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+		RUN_SCRIPT=$(CURDIR)/scripts/write_handoff_views.tcl RUN_LOG_NAME_STEM=handoff_view_$(corner) \
+		VIEW_CORNER=$(corner) VIEW_DIR=$(CURDIR)/$(call handoff_level,taimen) &&) true
+
+handoff-views: top-views
+	$(foreach level,$(PARTITIONS),rm -rf $(call handoff_level,$(level)) && mkdir -p $(call handoff_level,$(level)) && \
+		cp $(abstract_dir)/$(level).lef $(abstract_dir)/$(level)_*.lib $(call handoff_level,$(level))/ &&) true
+	$(foreach level,$(PARTITIONS) taimen,cp $(call flow_results,$(level))/6_final.gds \
+		$(call flow_results,$(level))/6_final.v $(call flow_results,$(level))/6_final.spef \
+		constraints/$(level)/*.sdc $(call handoff_level,$(level))/ &&) true
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: views of $(PARTITIONS) taimen in $(HANDOFF)"
