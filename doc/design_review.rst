@@ -21,7 +21,7 @@ The plan was reviewed before design work by working concrete cases through it wi
      - With 2, 17, 129 or 130 cell rows, row 0 of the next frame is written into a limiter slot that the current frame still reads (row 128 at 129 rows), so the bottom rows are scaled with the top row's new gains. With 1 or 2 rows, row 0 is sent before its own update.
      - serious
      - Rows take their slots from a running row count that carries across frames. Row k+1 is sent during statistics line 32k+7, after the write-back of row 0, and the geometry has at least 2 cell rows.
-     - ``+test=heights`` over enough frames to wrap the row slots, at 2, 9, 10, 17 and 18 rows (the slots repeat every 16 rows, so 17 and 18 behave as 129 and 130), and ``+test=full_height`` at 135 rows. Heights 129 and 130 are checked against the model's cases only, since a design run of them takes 1.6 million cycles
+     - ``+test=heights`` over enough frames to wrap the row slots, at 2, 9, 10, 17, 129 and 130 rows, and ``+test=full_height`` at 135 rows. At 129 and 130 rows the bottom rows carry one black cell each in a different column, and the run fails unless the limited frame scales every row from 128 on below unity.
    * - 3
      - After MBIST without a reset every state word holds March data (gain 1/256), so the picture goes dark and recovers over about 255 frames. During the run, live pixels are scaled by March patterns.
      - serious

@@ -139,8 +139,7 @@ module taimen_tb;
   // Pixel driver: frames on request, back to back unless gaps are asked for
   int stimulus_columns = 2;
   int stimulus_rows = 2;
-  logo_t logo = '{0, 0, 0, 0, 0, 0, 0};
-  logo_t second_logo = '{0, 0, 0, 0, 0, 0, 0};
+  tb_picture picture = new();
   int frames_requested = 0;
   int frames_sent = 0;
   int gap_percent = 0;
@@ -152,61 +151,6 @@ module taimen_tb;
   int driver_size = 0;
   longint driver_edge = -1;
   longint start_edge = -1;
-  bit mosaic = 0;
-  int mosaic_moving_frame = 1 << 30;
-
-  function automatic logic [29:0] grey(int level);
-    return {10'(level), 10'(level), 10'(level)};
-  endfunction
-
-  // A still picture of 4 x 2 cells a stripe, with one cell in each place that a small error in
-  // the luma, the window, the Sobel flag, the near test or the sums moves across a threshold of
-  // the statistics settings. The background grey (luma 100) is static everywhere else.
-  function automatic logic [29:0] mosaic_pixel(int s, int x, int y, int frame);
-    int column;
-    int row;
-    int cell_x;
-    int cell_y;
-    bit moving;
-    column = x / CELL;
-    row = y / CELL;
-    cell_x = x % CELL;
-    cell_y = y % CELL;
-    moving = frame >= mosaic_moving_frame && frame < mosaic_moving_frame + 2;
-    case ({s[1:0], column[1:0], row[0]})
-      // Black, so that any luma bit set in the window makes edges. Its border with the grey on three
-      // sides gives an edge density of 5 in the first frame, against a tolerance of 8.
-      5'b00_10_0: return grey(0);
-
-      // Bars two columns wide, so that the centre luma depends on the column within the word
-      5'b00_01_0: return grey((x % 4 < 2) ? 100 : 900);
-
-      // Dots at the near tolerance on either side of a mean just below the background, so that the
-      // brighter ones are 17 from the reference and miss it by one
-      5'b00_00_1: begin
-        if (cell_x % 8 == 4 && cell_y % 4 == 2)
-          return grey(418);
-        return grey((cell_x % 4 == 0 && cell_y % 4 == 0) ? 385 : 402);
-      end
-
-      // Checkerboard, with no pixel near the cell mean
-      5'b01_00_0: return grey((((cell_x >> 3) + (cell_y >> 3)) % 2 != 0) ? 900 : 100);
-
-      // Dots just inside the near tolerance of the cell mean, brighter in one cell and darker in the other
-      5'b10_01_0: return grey((cell_x % 8 == 4 && cell_y % 4 == 2) ? 418 : 402);
-      5'b10_01_1: return grey((cell_x % 8 == 4 && cell_y % 4 == 2) ? 385 : 402);
-
-      // Sixteen black dots, which leave a near count of 1008
-      5'b11_00_0: return grey((cell_x % 8 == 0 && cell_y % 8 == 0) ? 0 : 402);
-
-      default: begin
-        // Cells that move for two frames, and so leave their logo state and come back
-        if (moving && (column == 3 && row == 0 || column == 2 && row == 1))
-          return stimulus_pixel(CELL * stimulus_columns * s + x, y, frame, '{0, 0, 0, 0, 0, 0, 0});
-        return grey(402);
-      end
-    endcase
-  endfunction
 
   initial begin
     int line_length;
@@ -240,14 +184,7 @@ module taimen_tb;
         driver_beat++;
         x = driver_beat % line_length;
         y = driver_beat / line_length;
-        for (int s = 0; s < STRIPES; s++) begin
-          data[30 * s +: 30] = stimulus_pixel(line_length * s + x, y, frame_index, logo);
-          if (line_length * s + x >= second_logo.x0 && line_length * s + x < second_logo.x1
-              && y >= second_logo.y0 && y < second_logo.y1)
-            data[30 * s +: 30] = stimulus_pixel(line_length * s + x, y, frame_index, second_logo);
-          if (mosaic)
-            data[30 * s +: 30] = mosaic_pixel(s, x, y, frame_index);
-        end
+        data = picture.beat(line_length, x, y, frame_index);
         pix_in_valid <= 1'b1;
         pix_in_sof <= (driver_beat == 0);
         pix_in_eol <= eol_noise ? ($urandom_range(31) == 0) : (x == line_length - 1);
@@ -419,7 +356,7 @@ module taimen_tb;
   task automatic set_stimulus(int columns, int rows, logo_t l);
     stimulus_columns = columns;
     stimulus_rows = rows;
-    logo = l;
+    picture.logo = l;
   endtask
 
   // Reference cases
@@ -474,7 +411,6 @@ module taimen_tb;
     int mismatches;
     int disagreeing;
     int code;
-    logic [119:0] data;
     read_case(name, words);
     columns = words[1];
     rows = words[2];
@@ -488,13 +424,7 @@ module taimen_tb;
     disagreeing = 0;
     for (int f = 0; f < words[3]; f++) begin
       model.start_frame(f);
-      frame.restart(f);
-      for (int y = 0; y < CELL * rows; y++)
-        for (int x = 0; x < line_length; x++) begin
-          for (int s = 0; s < STRIPES; s++)
-            data[30 * s +: 30] = stimulus_pixel(line_length * s + x, y, f, l);
-          frame.add(data);
-        end
+      frame.fill(f, columns, rows, l);
       model.frame_beats = line_length * CELL * rows;
       model.end_frame(frame);
       mismatches = 0;
@@ -668,25 +598,48 @@ module taimen_tb;
 
   // Row 0 and the last rows carry gains below unity, so that a row slot taken too early shows
   task automatic test_full_height();
-    second_logo = black_logo(128, 224, 0, CELL);
+    picture.second_logo = black_logo(128, 224, 0, CELL);
     run_geometry(2, 135, 3, black_logo(64, 128, CELL * 120, CELL * 135));
+  endtask
+
+  // A tall geometry at the narrowest width. Its bottom rows carry a staircase, one black cell a row,
+  // so that a gain row read from the wrong slot or buffer shows in the limited frame. That frame
+  // must scale rows 128 and up below unity, or their row arithmetic would go unchecked.
+  task automatic run_tall(int rows);
+    int limited_frame;
+    int lowest;
+    limited_frame = frames_sent + 3;
+    picture.second_logo = black_logo(0, STRIPES * CELL * MAX_COLUMNS, CELL * 126, CELL * MAX_ROWS);
+    picture.second_logo.kind = 3;
+    fork
+      run_geometry(2, rows, 3, black_logo(64, 192, 0, CELL));
+      begin
+        wait_beat(limited_frame, 0);
+        for (int r = 128; r < rows; r++) begin
+          lowest = 255;
+          for (int c = 0; c < 2 * STRIPES; c++)
+            if (sb.candidates[0].gain_code(r, c) < lowest)
+              lowest = sb.candidates[0].gain_code(r, c);
+          sb.note($sformatf("frame %0d, row %0d of %0d: lowest gain code %0d", limited_frame, r, rows, lowest));
+          if (lowest == 255)
+            fail($sformatf("frame %0d scales row %0d of %0d at unity", limited_frame, r, rows));
+        end
+      end
+    join
+    picture.second_logo = '{0, 0, 0, 0, 0, 0, 0};
   endtask
 
   // Heights that meet the limiter's 16 row slots in different ways, and a width whose last state
   // word holds one cell
   task automatic test_heights();
-    int heights[5] = '{2, 9, 10, 17, 18};
-    int frames[5] = '{12, 3, 3, 3, 3};
-    int steps[5] = '{12, 64, 64, 64, 64};
+    int heights[4] = '{2, 9, 10, 17};
+    int frames[4] = '{12, 3, 3, 3};
+    int steps[4] = '{12, 64, 64, 64};
     foreach (heights[i])
       run_geometry(2, heights[i], frames[i], black_logo(64, 192, 0, CELL), steps[i]);
     run_geometry(5, 2, 3, black_logo(128, 352, 0, 32));
-  endtask
-
-  task automatic test_heights_large();
-    second_logo = black_logo(128, 224, CELL * 127, CELL * 130);
-    run_geometry(2, 129, 3, black_logo(64, 192, 0, CELL));
-    run_geometry(2, 130, 3, black_logo(64, 192, 0, CELL));
+    run_tall(129);
+    run_tall(130);
   endtask
 
   // Tight statistics settings on the mosaic, so that every stripe's luma, window, near test and
@@ -703,8 +656,8 @@ module taimen_tb;
     program_settings(settings);
     wait_cycles(128);
     set_stimulus(4, 2, '{0, 0, 0, 0, 0, 0, 0});
-    mosaic = 1;
-    mosaic_moving_frame = 6;
+    picture.mosaic = 1;
+    picture.moving_frame = 6;
     truncate_beats = 512;
     sb.note("mosaic 4 x 2: a clearing frame of 512 beats, then 10 frames");
     request_frames(11);
@@ -1263,8 +1216,7 @@ module taimen_tb;
       "logo": watchdog_us = 800.0;
       "full_width": watchdog_us = 800.0;
       "full_height": watchdog_us = 1000.0;
-      "heights": watchdog_us = 600.0;
-      "heights_large": watchdog_us = 1800.0;
+      "heights": watchdog_us = 2400.0;
       "mbist_faults": watchdog_us = 400.0;
       "resets": watchdog_us = 500.0;
       default: watchdog_us = 300.0;
@@ -1285,7 +1237,6 @@ module taimen_tb;
       "full_width": test_full_width();
       "full_height": test_full_height();
       "heights": test_heights();
-      "heights_large": test_heights_large();
       "settings": test_settings();
       "statistics": test_statistics();
       "apb": test_apb();

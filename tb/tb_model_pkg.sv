@@ -124,11 +124,13 @@ package tb_model_pkg;
     return field;
   endfunction
 
-  // Shared stimulus
+  // Shared stimulus. Kinds 2 and 3 are the testbench's own: black, and black only on the cells
+  // whose global column matches the cell row modulo 8.
   function automatic logic [29:0] stimulus_pixel(int column, int line, int frame, logo_t logo);
     int level;
     if (column >= logo.x0 && column < logo.x1 && line >= logo.y0 && line < logo.y1
-        && frame >= logo.on && frame < logo.off) begin
+        && frame >= logo.on && frame < logo.off
+        && (logo.kind != 3 || ((column / CELL) & 7) == ((line / CELL) & 7))) begin
       case (logo.kind)
         0: level = ((((column >> 3) + (line >> 3)) & 1) != 0) ? 900 : 100;
         1: level = 512;
@@ -140,6 +142,89 @@ package tb_model_pkg;
             10'((5 * column + 11 * line + 53 * frame) % 1024),
             10'((3 * column + 13 * line + 71 * frame) % 1024)};
   endfunction
+
+  function automatic logic [29:0] grey(int level);
+    return {10'(level), 10'(level), 10'(level)};
+  endfunction
+
+  // Pictures that the driver sends: the shared stimulus with up to two logos, or the mosaic. The
+  // code is kept in a class so that it stays out of the driver's process, which is compiled
+  // without optimisation once it grows long.
+  class tb_picture;
+    logo_t logo;
+    logo_t second_logo;
+    bit mosaic;
+    int moving_frame;
+
+    function new();
+      logo = '{0, 0, 0, 0, 0, 0, 0};
+      second_logo = '{0, 0, 0, 0, 0, 0, 0};
+      mosaic = 0;
+      moving_frame = 1 << 30;
+    endfunction
+
+    // A still picture of 4 x 2 cells a stripe, with one cell in each place that a small error in
+    // the luma, the window, the Sobel flag, the near test or the sums moves across a threshold of
+    // the statistics settings. The background grey (luma 100) is static everywhere else.
+    function logic [29:0] mosaic_pixel(int line_length, int s, int x, int y, int frame);
+      int column;
+      int row;
+      int cell_x;
+      int cell_y;
+      bit moving;
+      column = x / CELL;
+      row = y / CELL;
+      cell_x = x % CELL;
+      cell_y = y % CELL;
+      moving = frame >= moving_frame && frame < moving_frame + 2;
+      case ({s[1:0], column[1:0], row[0]})
+        // Black, so that any luma bit set in the window makes edges. Its border with the grey on three
+        // sides gives an edge density of 5 in the first frame, against a tolerance of 8.
+        5'b00_10_0: return grey(0);
+
+        // Bars two columns wide, so that the centre luma depends on the column within the word
+        5'b00_01_0: return grey((x % 4 < 2) ? 100 : 900);
+
+        // Dots at the near tolerance on either side of a mean just below the background, so that the
+        // brighter ones are 17 from the reference and miss it by one
+        5'b00_00_1: begin
+          if (cell_x % 8 == 4 && cell_y % 4 == 2)
+            return grey(418);
+          return grey((cell_x % 4 == 0 && cell_y % 4 == 0) ? 385 : 402);
+        end
+
+        // Checkerboard, with no pixel near the cell mean
+        5'b01_00_0: return grey((((cell_x >> 3) + (cell_y >> 3)) % 2 != 0) ? 900 : 100);
+
+        // Dots just inside the near tolerance of the cell mean, brighter in one cell and darker in the other
+        5'b10_01_0: return grey((cell_x % 8 == 4 && cell_y % 4 == 2) ? 418 : 402);
+        5'b10_01_1: return grey((cell_x % 8 == 4 && cell_y % 4 == 2) ? 385 : 402);
+
+        // Sixteen black dots, which leave a near count of 1008
+        5'b11_00_0: return grey((cell_x % 8 == 0 && cell_y % 8 == 0) ? 0 : 402);
+
+        default: begin
+          // Cells that move for two frames, and so leave their logo state and come back
+          if (moving && (column == 3 && row == 0 || column == 2 && row == 1))
+            return stimulus_pixel(line_length * s + x, y, frame, '{0, 0, 0, 0, 0, 0, 0});
+          return grey(402);
+        end
+      endcase
+    endfunction
+
+    function logic [119:0] beat(int line_length, int x, int y, int frame);
+      logic [119:0] data;
+      for (int s = 0; s < STRIPES; s++) begin
+        data[30 * s +: 30] = stimulus_pixel(line_length * s + x, y, frame, logo);
+        if (line_length * s + x >= second_logo.x0 && line_length * s + x < second_logo.x1
+            && y >= second_logo.y0 && y < second_logo.y1)
+          data[30 * s +: 30] = stimulus_pixel(line_length * s + x, y, frame, second_logo);
+        if (mosaic)
+          data[30 * s +: 30] = mosaic_pixel(line_length, s, x, y, frame);
+      end
+      return data;
+    endfunction
+  endclass
 
   function automatic int luma(logic [29:0] pixel);
     return (54 * int'(pixel[29:20]) + 183 * int'(pixel[19:10]) + 19 * int'(pixel[9:0])) >> 10;
@@ -269,6 +354,20 @@ package tb_model_pkg;
       for (int s = 0; s < STRIPES; s++)
         lumas[beats * STRIPES + s] = byte'(luma(data[30 * s +: 30]));
       beats++;
+    endfunction
+
+    // A whole frame of the shared stimulus with one logo, as the driver sends it
+    function void fill(int index, int columns, int rows, logo_t logo);
+      logic [119:0] data;
+      int line_length;
+      line_length = CELL * columns;
+      restart(index);
+      for (int y = 0; y < CELL * rows; y++)
+        for (int x = 0; x < line_length; x++) begin
+          for (int s = 0; s < STRIPES; s++)
+            data[30 * s +: 30] = stimulus_pixel(line_length * s + x, y, index, logo);
+          add(data);
+        end
     endfunction
 
     // Sobel magnitudes for one geometry, shared by every candidate that needs them

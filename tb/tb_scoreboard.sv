@@ -403,12 +403,15 @@ module tb_scoreboard
     return 0;
   endfunction
 
+  // The readings that fit an output beat. The queue is kept here rather than in output_step, where
+  // it would be allocated and freed on every clock.
+  tb_candidate survivors[$];
+
   function automatic void output_step();
     beat_t b;
     expectation_t e;
     expectation_t first_expectation;
-    tb_candidate survivors[$];
-    tb_candidate losers[$];
+    int losers;
     int latency;
 
     if (pix_out_valid) begin
@@ -443,6 +446,8 @@ module tb_scoreboard
         out_beats++;
         out_checked++;
 
+        survivors.delete();
+        losers = 0;
         foreach (candidates[i]) begin
           e = candidates[i].expected.pop_front();
           if (i == 0)
@@ -450,11 +455,11 @@ module tb_scoreboard
           if (beat_matches(e, candidates[i], b.data))
             survivors.push_back(candidates[i]);
           else
-            losers.push_back(candidates[i]);
+            losers++;
         end
         if (survivors.size() == 0)
           report_mismatch(b, first_expectation, candidates[0]);
-        else if (losers.size() != 0)
+        else if (losers != 0)
           candidates = survivors;
       end
     end else begin
