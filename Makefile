@@ -100,6 +100,7 @@ $(addprefix clean-flow-,$(PARTITIONS)): clean-flow-%:
 
 # The project's own checks
 -include scripts/checks.mk
+-include scripts/levels.mk
 
 # Top level, with the partitions as macros
 -include flow/taimen/taimen.mk

@@ -39,7 +39,7 @@ $(addprefix route-,$(PARTITIONS)): route-%: grt-%
 $(addprefix eco-,$(PARTITIONS)): eco-%: route-%
 	$(call stage,$*,eco) --result $(call flow_results,$*)/5_route.odb \
 		--after $(call flow_stamps,$*)/route \
-		--inputs $(BACKEND_INPUTS) scripts/eco_hold.tcl \
+		--inputs $(BACKEND_INPUTS) scripts/eco_hold.tcl scripts/via_resistance.tcl \
 		-- $(call backend_run,$*,scripts/eco_hold.tcl)
 
 # Fill, the final report and GDS, then our own timing report with the
@@ -47,8 +47,8 @@ $(addprefix eco-,$(PARTITIONS)): eco-%: route-%
 $(addprefix final-,$(PARTITIONS)): final-%: eco-%
 	$(call stage,$*,final) --result $(call flow_results,$*)/6_final.gds \
 		--after $(call flow_stamps,$*)/eco \
-		--inputs $(BACKEND_INPUTS) scripts/report_final.tcl \
-		-- $(call backend_orfs,$*) do-finish do-gds
+		--inputs $(BACKEND_INPUTS) scripts/report_final.tcl scripts/via_resistance.tcl \
+		-- $(call backend_orfs,$*) PRE_FINAL_REPORT_TCL=$(CURDIR)/scripts/via_resistance.tcl do-finish do-gds
 	$(call backend_run,$*,scripts/report_final.tcl)
 
 # Picture of the routed layout for runs/

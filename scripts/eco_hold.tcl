@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
 set threshold [expr {[info exists ::env(ECO_HOLD_THRESHOLD)] ? $::env(ECO_HOLD_THRESHOLD) : 3}]
 set spef $::env(RESULTS_DIR)/5_eco.spef
+source $::env(PROJECT_DIR)/scripts/via_resistance.tcl
 define_process_corner -ext_model_index 0 X
 proc extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -84,7 +85,12 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-set added [expr {[llength [$block getInsts]] - [dict size $cells]}]
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells [$inst getName]]} {
+    incr added
+  }
+}
 utl::info FLW 992 "$added hold buffers added, $rerouted nets routed again"
 puts $report "hold buffers added: $added, nets routed again: $rerouted"
 

@@ -47,3 +47,25 @@ handoff-views: top-views
 		constraints/$(level)/*.sdc $(call handoff_level,$(level))/ &&) true
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: views of $(PARTITIONS) taimen in $(HANDOFF)"
+
+# Power sources of the top: points on the M9 straps under each bump, written
+# from the top's floorplan into signoff/taimen.bumps.toml
+.PHONY: bump-sources check-bump-sources test-bump-sources
+BUMP_DATABASE = $(call flow_results,taimen)/2_floorplan.odb
+
+bump-sources: floorplan-taimen
+	DATABASE=$(BUMP_DATABASE) OUTPUT=signoff/taimen.bumps.toml $(checks_openroad) scripts/bump_sources.tcl
+
+check-bump-sources: floorplan-taimen
+	mkdir -p $(CHECKS_WORK)/bumps
+	DATABASE=$(BUMP_DATABASE) OUTPUT=$(CHECKS_WORK)/bumps/fresh.toml $(checks_openroad) scripts/bump_sources.tcl
+	diff -u signoff/taimen.bumps.toml $(CHECKS_WORK)/bumps/fresh.toml
+
+# A partition's floorplan has no M9 straps, so no bump finds a strap
+test-bump-sources: floorplan-limiter
+	mkdir -p $(CHECKS_WORK)/bumps
+	if DATABASE=$(call flow_results,limiter)/2_floorplan.odb OUTPUT=$(CHECKS_WORK)/bumps/limiter.toml \
+		$(checks_openroad) scripts/bump_sources.tcl > $(CHECKS_WORK)/bumps/limiter.log 2>&1; then \
+		echo "test-bump-sources: a grid without M9 straps passed"; exit 1; fi
+	grep -q "No M9 straps on VDD" $(CHECKS_WORK)/bumps/limiter.log
+	@echo "test-bump-sources: the generator rejects a grid without M9 straps, as it should"

@@ -186,11 +186,14 @@ foreach gate [$block getInsts] {
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
     set trial [gate_offset $registers]
     if {[worst_offset $trial] >= [worst_offset $offsets]} {
-      set buffer [$block findInst $name]
+      # insert_buffer appends a number to the names it is given, so the
+      # buffer is found as the new driver of the gate's clock pin
+      set net [$clock_pin getNet]
+      set buffer [[$net getFirstOutput] getInst]
       $clock_pin disconnect
       $clock_pin connect $before
       odb::dbInst_destroy $buffer
-      odb::dbNet_destroy [$block findNet ${name}_net]
+      odb::dbNet_destroy $net
       break
     }
     set offsets $trial
