@@ -18,8 +18,8 @@ PARTITION_NAMES = stripe_slice limiter
 ABSTRACT_DIR ?= $(PROJECT_DIR)/build/flow/taimen/abstracts
 export ADDITIONAL_LEFS = $(foreach name,$(PARTITION_NAMES),$(ABSTRACT_DIR)/$(name).lef)
 export ADDITIONAL_LIBS = $(foreach name,$(PARTITION_NAMES),$(ABSTRACT_DIR)/$(name)_slow.lib)
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach name,$(PARTITION_NAMES),$(ABSTRACT_DIR)/$(name)_fast.lib)
+export SLOW_LIB_FILES = $(call timed_gates,$(WC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(call timed_gates,$(BC_NLDM_LIB_FILES)) $(foreach name,$(PARTITION_NAMES),$(ABSTRACT_DIR)/$(name)_fast.lib)
 
 # Partition layouts for the merged GDS, from build/flow unless given
 PARTITION_LAYOUT_DIR ?= $(PROJECT_DIR)/build/flow
@@ -36,22 +36,14 @@ export POST_FLOORPLAN_TCL = $(TOP_DIR)/bands.tcl
 export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
-# Placement
+# Placement, then the top's own scan chains
 export PLACE_DENSITY = 0.55
-
-# Clock tree. The partitions' clock pins stay on the tree, which clocks them
-# ahead of the registers by the insertion delay that their views give.
-export TOP_SDC = $(SDC_FILE)
-export CROSSINGS_SDC = $(PROJECT_DIR)/constraints/taimen/crossings.sdc
-export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
-export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-
-# Global routing, with M7 open over the partitions
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
-export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/detail_route.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_chains.tcl
 
 # Repair margins, as in the partitions, whose routed hold came out up to
 # 12 ps below the global-route estimate and routed slew up to 14% above it
 export HOLD_SLACK_MARGIN = 15
 export SLEW_MARGIN = 20
+
+# Clock tree and routing
+include $(TOP_DIR)/back_end.mk

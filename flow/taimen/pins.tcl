@@ -97,8 +97,15 @@ spread $apb {*}[band_span u_slice1]
 lassign [band_span u_limiter] low high
 set middle [expr {($low + $high) / 2}]
 dict set ::top_west clk $middle
-set core [concat rst_n test_mode scan_en [bits scan_in 93 100] [bits scan_out 93 100]]
+set core [concat rst_n test_mode scan_en [bits scan_in 94 99] [bits scan_out 94 99]]
 spread $core $low [expr {$middle - 1}]
+
+# The clk chains through the pixel port registers, at the ends of the north
+# and south strips. From the middle of the edge, a chain's last register in
+# a strip missed the half period of scan_out by up to 118 ps.
+set die_height [expr {[$die yMax] / double($micron)}]
+spread [list {scan_in[100]} {scan_out[100]}] [expr {$die_height - 6}] [expr {$die_height - 1}]
+spread [list {scan_out[93]} {scan_in[93]}] 1 6
 
 # Every port is placed exactly once
 set placed [concat [ports pix_*] [dict keys $::top_west]]

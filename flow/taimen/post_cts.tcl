@@ -7,10 +7,10 @@ estimate_parasitics -placement
 report_port_registers $::env(REPORTS_DIR)/4_port_registers_built.rpt
 report_partition_clocks $::env(REPORTS_DIR)/4_partition_clocks_built.rpt
 
-# Offset of each leaf of the core clock's register tree from the mean
-# arrival at the pixel port registers, as the average over its registers at
-# each corner (ps)
-proc leaf_offsets {} {
+# Arrival at each leaf of the core clock's register tree, as the average
+# over its registers at each corner, with the mean over the pixel port
+# registers and over all registers (ps)
+proc leaf_arrivals {} {
   estimate_parasitics -placement
   lassign [::clock_arrival::measure clk] name pins means
   set leaves {}
@@ -19,7 +19,7 @@ proc leaf_offsets {} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[string match {u_pixel_path/input_*} [$inst getName]] || [string match {u_pixel_path/pix_out_*} [$inst getName]]} {
       dict for {corner time} $corners {
-        dict lappend port_times $corner $time
+        dict lappend port_times $corner [expr {$time * 1e12}]
       }
     }
     set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
@@ -27,21 +27,20 @@ proc leaf_offsets {} {
       continue
     }
     dict for {corner time} $corners {
-      dict lappend leaves [[$driver getInst] getName] $corner $time
+      dict lappend leaves [[$driver getInst] getName] $corner [expr {$time * 1e12}]
     }
   }
-  set targets [dict map {corner times} $port_times {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
-  set offsets {}
+  set average {{values} {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}}
+  set arrivals {}
   dict for {leaf values} $leaves {
     set by_corner {}
     foreach {corner time} $values {
-      dict lappend by_corner $corner [expr {($time - [dict get $targets $corner]) * 1e12}]
+      dict lappend by_corner $corner $time
     }
-    dict set offsets $leaf [dict map {corner list} $by_corner {
-      expr {[tcl::mathop::+ {*}$list] / [llength $list]}
-    }]
+    dict set arrivals $leaf [dict map {corner times} $by_corner {apply $average $times}]
   }
-  return $offsets
+  return [list [dict map {corner times} $port_times {apply $average $times}] \
+    [dict map {corner mean} $means {expr {$mean * 1e12}}] $arrivals]
 }
 
 # A buffer ahead of a pin, at the pin
@@ -64,71 +63,154 @@ proc undo_delay {inst_name pin_name} {
   odb::dbNet_destroy $net
 }
 
-# The tree builder clocks the registers near the root up to 90 ps ahead of
-# the pixel port registers at the north and south edges, whose budgets need
-# them near the mean. Each leaf that is more than 10 ps ahead of them on
-# average over the corners gets delay buffers in front, about one per 15 ps.
-# The edges' long wires speed up less at the fast corner than these buffers
-# do, so balancing one corner alone leaves the other 30 ps apart.
-for {set round 0} {$round < 3} {incr round} {
-  set inserted 0
-  dict for {leaf offsets} [leaf_offsets] {
-    set early [expr {-[tcl::mathop::+ {*}[dict values $offsets]] / [dict size $offsets]}]
-    if {$early <= 10} {
+# The tree reaches the south strip's leaves over a wire of about 100 um
+# from a buffer in the middle of the die, whose delay shrinks less at the
+# fast corner than a buffer's: those port registers were up to 32 ps early
+# at SS and 18 ps late at FF against the mean. Leaves in a strip that hang
+# on a net driven from more than 20 um away get a buffer of their own there.
+foreach {strip pattern} {north u_pixel_path/input_* south u_pixel_path/pix_out_*} {
+  set feeds {}
+  foreach cell [get_cells $pattern] {
+    set clock [[sta::sta_to_db_inst $cell] findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
       continue
     }
-    for {set step 0} {$step < max(1, int($early / 15))} {incr step} {
-      delay_ahead $leaf A BUFx2_ASAP7_75t_L "${leaf}_delay_${round}_$step"
-      incr inserted
+    set leaf [[[$clock getNet] getFirstOutput] getInst]
+    set input [$leaf findITerm A]
+    if {$input ne "NULL"} {
+      dict set feeds [[$input getNet] getName] [$leaf getName] 1
     }
+  }
+  set count 0
+  dict for {net_name leaves} $feeds {
+    set xs {}
+    set ys {}
+    foreach leaf [dict keys $leaves] {
+      set box [[[[ord::get_db_block] findInst $leaf] findITerm A] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set driver [[[ord::get_db_block] findNet $net_name] getFirstOutput]
+    if {abs([lindex [[$driver getInst] getLocation] 1] / 1000.0 - $y) > 20} {
+      insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [lmap leaf [dict keys $leaves] {get_pins $leaf/A}] \
+        -location [list $x $y] -buffer_name ${strip}_strip_feed_$count -net_name ${strip}_strip_feed_${count}_net
+      incr count
+    }
+  }
+  utl::info FLW 992 "Buffers at the $strip strip's leaves: $count"
+}
+
+# The tree builder clocks the registers near the root up to 90 ps ahead of
+# the pixel port registers at the north and south edges, whose budgets need
+# them near the mean. Each leaf gets the number of delay buffers in front
+# that brings it closest to the mean at its worse corner: the port
+# registers' mean in the first round, then that of all registers, which
+# those buffers move. The edges' long wires speed up less at the fast corner
+# than these buffers do, so a leaf balanced at one corner alone stays up to
+# 30 ps early at the other. Each round measures again, and takes the
+# buffer's delay at each corner from the rounds before.
+set buffer_delay {slow 15.0 fast 9.0}
+for {set round 0} {$round < 6} {incr round} {
+  lassign [leaf_arrivals] port_means all_means before
+  set targets [expr {$round == 0 ? $port_means : $all_means}]
+  set added {}
+  set inserted 0
+  dict for {leaf arrivals} $before {
+    set offsets [dict map {corner time} $arrivals {expr {$time - [dict get $targets $corner]}}]
+    set best 0
+    set best_worst [tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]]
+    for {set count 1} {$count <= 8} {incr count} {
+      set worst [tcl::mathfunc::max {*}[lmap {corner value} $offsets {
+        expr {abs($value + $count * [dict get $buffer_delay $corner])}
+      }]]
+      if {$worst < $best_worst - 3} {
+        set best $count
+        set best_worst $worst
+      }
+    }
+    for {set step 0} {$step < $best} {incr step} {
+      delay_ahead $leaf A BUFx2_ASAP7_75t_L "${leaf}_delay_${round}_$step"
+    }
+    dict set added $leaf $best
+    incr inserted $best
   }
   utl::info FLW 989 "Leaf balancing round $round: $inserted delay buffers"
   if {!$inserted} {
     break
   }
+
+  # Delay of one buffer at each corner, from the leaves that got buffers
+  set after [lindex [leaf_arrivals] 2]
+  dict for {corner delay} $buffer_delay {
+    set moved 0.0
+    set count 0
+    dict for {leaf number} $added {
+      if {$number} {
+        set moved [expr {$moved + [dict get $after $leaf $corner] - [dict get $before $leaf $corner]}]
+        incr count $number
+      }
+    }
+    if {$count} {
+      dict set buffer_delay $corner [expr {max(2.0, $moved / $count)}]
+    }
+  }
+  utl::info FLW 991 [format "Delay buffer at SS %.1f ps, at FF %.1f ps" {*}[dict values $buffer_delay]]
 }
 
 # Partitions onto the mean. Their own insertion delay, from their views,
-# puts their registers after the pin, so an early partition gets buffers
-# ahead of its clock pin while they bring it closer at both corners. The
-# first buffer in front of a long wire can take the pin's load off it and
-# make the pin earlier, so a buffer that doesn't help is kept if a second
-# one behind it does.
+# puts their registers after the pin, so a partition early at either corner
+# gets buffers ahead of its clock pin while they bring its worse corner closer. The
+# first buffer in front of a long wire takes the pin's load off it and can
+# make the pin earlier (u_slice3 by 12 ps at SS and 43 ps at FF), so buffers
+# that don't help are kept if up to three more behind them do. The partitions share the tree's last wires, so the
+# round over them is repeated until none takes another buffer.
 proc partition_offset {name} {
   estimate_parasitics -placement
   set offsets [lmap row [lindex [partition_clock_offsets] 1] {
     if {[lindex $row 0] ne $name} continue
     lindex $row 4
   }]
-  return [list [tcl::mathfunc::max {*}$offsets] [tcl::mathfunc::max {*}[lmap value $offsets {expr {abs($value)}}]]]
+  return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}[lmap value $offsets {expr {abs($value)}}]]]
 }
+set partition_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  if {[[$inst getMaster] isBlock]} {
+    dict set partition_buffers [$inst getName] 0
   }
-  set name [$inst getName]
-  set count 0
-  lassign [partition_offset $name] latest worst
-  while {$latest < -10 && $count < 10} {
-    set step 0
-    while {$step < 2} {
-      delay_ahead $name clk BUFx4_ASAP7_75t_L "${name}_clock_delay_[expr {$count + $step}]"
-      incr step
-      lassign [partition_offset $name] trial_latest trial_worst
-      if {$trial_worst < $worst} {
+}
+for {set round 0} {$round < 4} {incr round} {
+  set inserted 0
+  foreach name [dict keys $partition_buffers] {
+    set count [dict get $partition_buffers $name]
+    lassign [partition_offset $name] earliest worst
+    while {$earliest < -10 && $worst > 10 && $count < 12} {
+      set step 0
+      while {$step < 4} {
+        delay_ahead $name clk BUFx4_ASAP7_75t_L "${name}_clock_delay_[expr {$count + $step}]"
+        incr step
+        lassign [partition_offset $name] trial_earliest trial_worst
+        if {$trial_worst < $worst} {
+          break
+        }
+      }
+      if {$trial_worst >= $worst} {
+        for {} {$step > 0} {incr step -1} {
+          undo_delay $name clk
+        }
         break
       }
+      lassign [list $trial_earliest $trial_worst] earliest worst
+      incr count $step
+      incr inserted $step
     }
-    if {$trial_worst >= $worst} {
-      for {} {$step > 0} {incr step -1} {
-        undo_delay $name clk
-      }
-      break
-    }
-    lassign [list $trial_latest $trial_worst] latest worst
-    incr count $step
+    dict set partition_buffers $name $count
+    utl::info FLW 990 [format "%s: %d delay buffers ahead of its clock pin, %.1f ps from the mean" $name $count $worst]
   }
-  utl::info FLW 990 [format "%s: %d delay buffers ahead of its clock pin, %.1f ps from the mean" $name $count $worst]
+  if {!$inserted} {
+    break
+  }
 }
 estimate_parasitics -placement
 report_port_registers $::env(REPORTS_DIR)/4_port_registers.rpt

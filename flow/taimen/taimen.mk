@@ -3,11 +3,11 @@
 # Included after the root Makefile, whose stage and flow macros it uses. The
 # top runs on 4 threads beside the partitions' flow.
 
-TOP_CORES = 4
+TOP_CORES = 8
 RTL_taimen = rtl/taimen_pkg.sv rtl/taimen.sv 'rtl/top_*.sv' rtl/reset_sync.sv rtl/bit_sync.sv
 TOP_CONFIG = flow/common/config.mk flow/taimen/config.mk
 TOP_PLACE_HOOKS = flow/common/check_*.tcl flow/common/tapcell.tcl \
-	$(addprefix flow/taimen/,floorplan.tcl scan_flops.tcl bands.tcl pins.tcl pdn.tcl)
+	$(addprefix flow/taimen/,floorplan.tcl scan_flops.tcl bands.tcl pins.tcl pdn.tcl scan_chains.tcl)
 TOP_HOOKS = $(TOP_PLACE_HOOKS) flow/common/port_registers.tcl flow/taimen/*.tcl
 top_orfs = $(call orfs,taimen) NUM_CORES=$(TOP_CORES) ABSTRACT_DIR=$(abstract_dir) \
 	PARTITION_LAYOUT_DIR=$(abspath $(or $(PARTITION_WORK),build/flow))
@@ -16,7 +16,7 @@ top_run = $(top_orfs) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
 
 .PHONY: abstracts $(addprefix abstract-,$(PARTITIONS)) synth-taimen floorplan-taimen place-taimen \
 	check-floorplan-taimen test-check-floorplan-taimen ci-place-taimen clean-flow-taimen \
-	cts-taimen grt-taimen route-taimen final-taimen
+	cts-taimen grt-taimen route-taimen eco-taimen final-taimen
 
 # Partition views
 #
@@ -42,14 +42,14 @@ abstract_view = $(call stage,taimen,abstract_$(1)_$(2)) --result $(abstract_dir)
 
 abstracts: $(addprefix abstract-,$(PARTITIONS))
 
-$(addprefix abstract-,$(PARTITIONS)): abstract-%: $(if $(PARTITION_WORK),,$(if $(filter 6_final,$(ABSTRACT_SOURCE)),final-%,place-%))
+$(addprefix abstract-,$(PARTITIONS)): abstract-%: timed-gates-liberty $(if $(PARTITION_WORK),,$(if $(filter 6_final,$(ABSTRACT_SOURCE)),final-%,place-%))
 	$(call abstract_view,$*,slow)
 	$(call abstract_view,$*,fast)
 	$(call abstract_view,$*,typical)
 	test -s $(abstract_dir)/$*.lef
 
 # Top through global placement
-synth-taimen: abstracts
+synth-taimen: abstracts timed-gates-liberty
 	$(call stage,taimen,synth) --result $(call flow_results,taimen)/1_synth.odb \
 		--inputs $(RTL_taimen) 'constraints/taimen/*.sdc' $(TOP_CONFIG) '$(abstract_dir)/*.l*' \
 		--tool 'yosys -V' --tool 'openroad -version' \
@@ -79,7 +79,7 @@ test-check-floorplan-taimen: place-taimen
 ci-place-taimen: check-floorplan-taimen
 
 # Top from the clock tree to GDS
-TOP_INPUTS = $(TOP_HOOKS) $(TOP_CONFIG) 'constraints/taimen/*.sdc'
+TOP_INPUTS = $(TOP_HOOKS) $(TOP_CONFIG) flow/taimen/back_end.mk 'constraints/taimen/*.sdc'
 
 cts-taimen: place-taimen
 	$(call stage,taimen,cts) --result $(call flow_results,taimen)/4_cts.odb \
@@ -99,11 +99,23 @@ route-taimen: grt-taimen
 		--inputs $(TOP_INPUTS) \
 		-- $(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Fill, the final report, GDS, then timing with the parasitics read at each corner
-final-taimen: route-taimen
-	$(call stage,taimen,final) --result $(call flow_results,taimen)/6_final.gds \
+# Timing ECO on the routed top, as on the partitions, against the flow's SDC
+# and the crossings
+eco-taimen: route-taimen
+	$(call stage,taimen,eco_extract) --result $(call flow_results,taimen)/5_eco.spef \
 		--after $(call flow_stamps,taimen)/route \
-		--inputs $(TOP_INPUTS) scripts/report_top_final.tcl \
+		--inputs scripts/eco_extract.tcl scripts/via_resistance.tcl \
+		-- $(call top_run,scripts/eco_extract.tcl)
+	$(call stage,taimen,eco) --result $(call flow_results,taimen)/5_route.odb \
+		--after $(call flow_stamps,taimen)/eco_extract \
+		--inputs $(TOP_INPUTS) scripts/eco_timing.tcl \
+		-- $(call top_run,scripts/eco_timing.tcl)
+
+# Fill, the final report, GDS, then timing with the parasitics read at each corner
+final-taimen: eco-taimen
+	$(call stage,taimen,final) --result $(call flow_results,taimen)/6_final.gds \
+		--after $(call flow_stamps,taimen)/eco \
+		--inputs $(TOP_INPUTS) scripts/report_top_final.tcl scripts/via_resistance.tcl \
 		-- $(top_orfs) do-finish do-gds
 	$(call top_run,scripts/report_top_final.tcl)
 
