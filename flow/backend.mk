@@ -33,14 +33,19 @@ $(addprefix route-,$(PARTITIONS)): route-%: grt-%
 		--inputs $(BACKEND_INPUTS) \
 		-- $(call backend_orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Hold ECO on the routed database: extracted parasitics at each corner, hold
-# buffers where a path is under the margin, incremental routing. It reads the
-# router's own 5_3_fillcell.odb and writes 5_route.odb, so that it can be rerun.
+# Timing ECO on the routed database: extracted parasitics at each corner,
+# setup repair where routing left a miss, hold buffers where a path is under
+# the margin, then routing again. It reads the router's own 5_3_fillcell.odb
+# and writes 5_route.odb, so that it can be rerun.
 $(addprefix eco-,$(PARTITIONS)): eco-%: route-%
-	$(call stage,$*,eco) --result $(call flow_results,$*)/5_route.odb \
+	$(call stage,$*,eco_extract) --result $(call flow_results,$*)/5_eco.spef \
 		--after $(call flow_stamps,$*)/route \
-		--inputs $(BACKEND_INPUTS) scripts/eco_hold.tcl scripts/via_resistance.tcl \
-		-- $(call backend_run,$*,scripts/eco_hold.tcl)
+		--inputs scripts/eco_extract.tcl scripts/via_resistance.tcl \
+		-- $(call backend_run,$*,scripts/eco_extract.tcl)
+	$(call stage,$*,eco) --result $(call flow_results,$*)/5_route.odb \
+		--after $(call flow_stamps,$*)/eco_extract \
+		--inputs $(BACKEND_INPUTS) scripts/eco_timing.tcl \
+		-- $(call backend_run,$*,scripts/eco_timing.tcl)
 
 # Fill, the final report and GDS, then our own timing report with the
 # parasitics read at each corner

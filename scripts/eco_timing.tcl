@@ -1,31 +1,41 @@
-# Hold ECO on a routed partition
+# Timing ECO on a routed level: hold, and setup where routing took it below zero
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Port budgets count from the mean clock arrival of the built tree
+# The level's own global-route and detailed-route layer settings, as the
+# flow used them (the top keeps M7 open over the partitions this way)
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+
+# Port budgets count from the mean clock arrival of the built tree. A
+# partition reads its own SDC, the top its flow SDC and the crossings.
 set ::clock_tree_built 1
-source $::env(PARTITION_SDC)
+if {[info exists ::env(PARTITION_SDC)]} {
+  source $::env(PARTITION_SDC)
+} else {
+  source $::env(TOP_SDC)
+  source $::env(CROSSINGS_SDC)
+}
 set_propagated_clock [all_clocks]
 
-# Sign-off times each corner on its own extraction, and the flow's single
-# read_spef left the fast corner's hold a few ps off, so each corner reads it.
-# The margin covers the gap between this extraction and sign-off's (2.3 ps on
-# the limiter) and hold inside a partition reading worse in flat timing.
+# Parasitics from scripts/eco_extract.tcl, read at each corner, as sign-off
+# times each corner on its own. This session never extracts, since extraction
+# leaves the wires in a form that the router and the DRC checker read as
+# shorts and min-area faults.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
+}
+
+# The hold margin covers the gap between this extraction and sign-off's and
+# hold inside a partition reading a few ps worse in flat timing
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
 set threshold [expr {[info exists ::env(ECO_HOLD_THRESHOLD)] ? $::env(ECO_HOLD_THRESHOLD) : 3}]
-set spef $::env(RESULTS_DIR)/5_eco.spef
-source $::env(PROJECT_DIR)/scripts/via_resistance.tcl
-define_process_corner -ext_model_index 0 X
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+
 proc report_slack {label} {
   set line [format "%-8s setup WNS at SS %7.1f ps, hold WNS at SS %7.1f ps, at FF %7.1f ps, hold endpoints failing %d" \
     $label [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast] \
@@ -34,66 +44,80 @@ proc report_slack {label} {
   return $line
 }
 
-extract $spef
 set before [report_slack before]
 set worst_hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
-set report [open $::env(REPORTS_DIR)/5_eco_hold.rpt w]
+set worst_setup [worst_slack -max -corner slow]
+set report [open $::env(REPORTS_DIR)/5_eco_timing.rpt w]
 puts $report $before
 
-if {$worst_hold >= $threshold} {
-  utl::info FLW 991 "Hold is at least $threshold ps at both corners; no ECO"
-  puts $report "no ECO: hold at least $threshold ps at both corners"
+if {$worst_hold >= $threshold && $worst_setup >= 0} {
+  utl::info FLW 991 "Hold is at least $threshold ps at both corners and setup is met; no ECO"
+  puts $report "no ECO: hold at least $threshold ps at both corners, setup met"
   close $report
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 
-# Cells before the edit
+# Cells before the edit, and the pins of each routed net
 set block [ord::get_db_block]
 set cells [dict create]
 foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [$inst getPlacementStatus]
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-
-# Hold buffers, with the routed neighbours locked while they are legalised
-remove_fillers
-global_route -start_incremental
-repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
-foreach inst [$block getInsts] {
-  if {[dict exists $cells [$inst getName]] && ![$inst isFixed]} {
-    $inst setPlacementStatus LOCKED
-  }
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name] && [dict get $cells $name] ne "LOCKED"} {
-    $inst setPlacementStatus [dict get $cells $name]
-  }
-}
-check_placement -verbose
-
-# The router ripped up and rerouted every net around wires that it kept
-# (450,000 violations in its first pass on the limiter), so every signal wire
-# goes and the whole partition is routed again along its guides
-global_route -end_incremental
-global_connect
-set rerouted 0
+set pins_of [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set pins_of [$net getName] [net_pins $net]
+  }
+}
+
+# Setup first, then hold buffers, then legal places
+remove_fillers
+global_route -start_incremental
+if {$worst_setup < 0} {
+  repair_timing -setup -setup_margin $setup_margin -verbose
+}
+repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+detailed_placement
+check_placement -verbose
+
+# Nets whose pins changed, or whose cells were added, resized or moved, lose
+# their wires and are routed again; the rest keep theirs
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    dict set changed_cells $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set changed [expr {![dict exists $pins_of [$net getName]] || [dict get $pins_of [$net getName]] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $cells [$inst getName]]} {
-    incr added
-  }
-}
-utl::info FLW 992 "$added hold buffers added, $rerouted nets routed again"
-puts $report "hold buffers added: $added, nets routed again: $rerouted"
+global_route -end_incremental
+global_connect
+set added [llength [lmap name [dict keys $changed_cells] {expr {[dict exists $cells $name] ? [continue] : $name}}]]
+utl::info FLW 992 "[dict size $changed_cells] cells added, resized or moved ($added added), $rerouted routed nets routed again"
+puts $report "cells added, resized or moved: [dict size $changed_cells] ($added added); routed nets routed again: $rerouted"
 
+if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)]} {
+  source $::env(PRE_DETAIL_ROUTE_TCL)
+}
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
 detailed_route {*}$route_arguments
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
@@ -114,11 +138,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract $spef
-set after [report_slack after]
-puts $report $after
 close $report
-if {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0} {
-  utl::error FLW 994 "Hold still fails after the ECO: $after"
-}
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
