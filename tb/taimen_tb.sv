@@ -37,6 +37,14 @@ module taimen_tb;
     end
   end
 
+  // A random start state can hold a pipeline's valid bits until the first
+  // clock edge takes the reset in, so the design's assertions wait two edges
+  initial begin
+    $assertoff;
+    repeat (2) @(posedge clk);
+    $asserton;
+  end
+
   // pclk is asynchronous, with an odd phase against clk
   localparam longint PCLK_FIRST_EDGE_PS = 3317;
   localparam longint PCLK_PS = 10000;
