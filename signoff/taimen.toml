@@ -1,4 +1,4 @@
-include = "signoff/taimen.limits.toml"
+include = ["signoff/taimen.limits.toml", "signoff/taimen.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -83,3 +83,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
+
+# Outline at RTL freeze: the die of the first full pass may not grow
+[[goal]]
+figure = "die_area_um2"
+max = 113937
