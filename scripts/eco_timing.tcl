@@ -47,12 +47,14 @@ proc report_slack {label} {
 set before [report_slack before]
 set worst_hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
 set worst_setup [worst_slack -max -corner slow]
+set slew_violations [sta::max_slew_violation_count]
 set report [open $::env(REPORTS_DIR)/5_eco_timing.rpt w]
 puts $report $before
 
-if {$worst_hold >= $threshold && $worst_setup >= 0} {
-  utl::info FLW 991 "Hold is at least $threshold ps at both corners and setup is met; no ECO"
-  puts $report "no ECO: hold at least $threshold ps at both corners, setup met"
+puts $report "slew violations: $slew_violations"
+if {$worst_hold >= $threshold && $worst_setup >= 0 && $slew_violations == 0} {
+  utl::info FLW 991 "Hold is at least $threshold ps at both corners, setup and slew are met; no ECO"
+  puts $report "no ECO: hold at least $threshold ps at both corners, setup and slew met"
   close $report
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -74,9 +76,12 @@ foreach net [$block getNets] {
   }
 }
 
-# Setup first, then hold buffers, then legal places
+# Slew first, then setup, then hold buffers, then legal places
 remove_fillers
 global_route -start_incremental
+if {$slew_violations} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+}
 if {$worst_setup < 0} {
   repair_timing -setup -setup_margin $setup_margin -verbose
 }

@@ -88,3 +88,44 @@ reason = "scan flip-flops are swapped in and stitched by the flow after synthesi
 [[goal]]
 figure = "die_area_um2"
 max = 113937
+
+# Inputs that the top does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "registers are word aligned, so apb_addr bits 1:0 select nothing; the widest setting is 11 bits and the rest of every register reads as 0, so apb_wdata bits 31:11 are never stored"
+
+# Crossings between clk and pclk, and the reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.stage1", "u_reset.u_core_sync.stage2"]
+reason = "the core reset pin is asserted asynchronously at its two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_apb_sync.stage1", "u_reset.u_apb_sync.stage2"]
+reason = "the APB reset pin is asserted asynchronously at its two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_rst_n", "u_reset.crossing_pclk_rst_n"]
+reason = "each domain's synchronised reset reaches the other domain through a two-stage synchroniser, so that a reset of one domain clears the other half of the configuration handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sink.loaded", "u_config_sink.request_seen", "u_config_source.request", "u_mbist_controller.finished", "u_mbist_controller.running"]
+reason = "single-bit levels and toggles into two-stage synchronisers: settings loaded, configuration acknowledge and request, MBIST running and finished"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_source.payload_data", "u_config_source.payload_address"]
+to = ["u_config_sink.held_data", "u_config_sink.held_address"]
+reason = "the configuration payload is held from the request toggle until the acknowledge returns, and the core takes it two cycles after the toggle has passed its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_controller.results"]
+to = ["u_status_sync.result_copy"]
+reason = "the MBIST results change only when a run ends, and the APB side copies them after the synchronised finish flag"

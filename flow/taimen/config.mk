@@ -36,6 +36,13 @@ export POST_FLOORPLAN_TCL = $(TOP_DIR)/bands.tcl
 export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
+# Rows stop one row short of the partition grid's halo. With both at 1.08 um
+# the rail of the row next to a partition lay on the edge where the M5 straps
+# end, got no via, and drew through the whole row from the west edge (VSS up
+# to 471 mV at the east end of a channel).
+export MACRO_ROWS_HALO_Y = 1.35
+export PARTITION_GRID_HALO = 1.08
+
 # Placement, then the top's own scan chains
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_chains.tcl

@@ -15,10 +15,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
+# M8 and M9 are as resistive as the layers below (0.4 ohm a square), and the
+# partitions draw about 3 W/mm2, so the mesh straps are wide. At 1.6 um the
+# middle of the die dropped 57 mV on VDD against bumps 50 um apart.
+add_pdn_stripe -grid core -layer M8 -width 3.2 -spacing 1.6 -pitch 10.8 -offset 2.7
 # M9 pairs every 12.5 um, so that every bump of the 50 um array, 16 um wide,
 # sits on a strap of its own rail
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 1.6 -pitch 12.5 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -31,5 +34,5 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions: their M6 pins take vias from the M7 straps that cross them
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {stripe_slice limiter} \
-  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+  -halo "$::env(PARTITION_GRID_HALO) $::env(PARTITION_GRID_HALO) $::env(PARTITION_GRID_HALO) $::env(PARTITION_GRID_HALO)"
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
