@@ -19,14 +19,14 @@ SLVT_STAGE ?= 3_place
 .PHONY: checks checks-rtl test-checks check-reset-x test-reset-x mbist-map check-mbist-map test-mbist-map \
 	$(addprefix check-collars-,$(CHECK_PARTITIONS)) test-collars \
 	$(addprefix check-slvt-,$(CHECK_PARTITIONS)) test-slvt \
-	$(addprefix check-scan-shift-,$(CHECK_PARTITIONS)) test-scan-shift
+	$(addprefix check-scan-shift-,$(CHECK_PARTITIONS)) test-scan-shift check-scan-shift-taimen test-scan-shift-taimen
 
 checks: checks-rtl $(addprefix check-collars-,$(CHECK_PARTITIONS)) $(addprefix check-slvt-,$(CHECK_PARTITIONS)) \
-	$(addprefix check-scan-shift-,$(CHECK_PARTITIONS))
+	$(addprefix check-scan-shift-,$(CHECK_PARTITIONS)) check-scan-shift-taimen
 
 checks-rtl: check-reset-x check-mbist-map
 
-test-checks: test-reset-x test-mbist-map test-collars test-slvt test-scan-shift
+test-checks: test-reset-x test-mbist-map test-collars test-slvt test-scan-shift test-scan-shift-taimen
 
 # Four-state reset run of the whole design
 check-reset-x:
@@ -117,3 +117,52 @@ test-scan-shift:
 	cat $(SCAN_SAMPLE)/broken_cut.log
 	grep -q "chain 2 is broken after" $(SCAN_SAMPLE)/broken_cut.log
 	@echo "test-scan-shift: the shift check rejects a wrong chain report, a flip-flop that does not shift and a cut chain, as it should"
+
+# Scan shift through every chain of the top, flattened with the partitions'
+# own netlists. It takes about a minute for 110,000 cells.
+scan_shift_partitions = $(foreach partition,$(CHECK_PARTITIONS),--partition $(partition) \
+	$(call checks_results,$(partition))/$(SCAN_STAGE).odb $(call checks_results,$(partition))/scan_chains.txt)
+
+check-scan-shift-taimen:
+	$(PYTHON) scripts/scan_shift.py --database $(call checks_results,taimen)/$(SCAN_STAGE).odb \
+		--chains $(call checks_results,taimen)/scan_chains.txt --top taimen $(scan_shift_partitions) \
+		--work $(CHECKS_WORK)/scan_shift/taimen
+
+# Two scan outputs of the limiter swapped in the top's netlist, a partition
+# chain report that lists two flip-flops the wrong way round, and a top chain
+# report that puts a pclk chain on clk
+TOP_SCAN = $(CHECKS_WORK)/scan_shift/taimen_broken
+
+test-scan-shift-taimen:
+	rm -rf $(TOP_SCAN) && mkdir -p $(TOP_SCAN)
+	printf 'read_db %s\nwrite_verilog %s\n' $(call checks_results,taimen)/$(SCAN_STAGE).odb $(TOP_SCAN)/taimen.v \
+		> $(TOP_SCAN)/write_netlist.tcl
+	$(checks_openroad) $(TOP_SCAN)/write_netlist.tcl > $(TOP_SCAN)/write_netlist.log
+	sed '/^ limiter u_limiter (/,/);$$/{/^    \.scan_out({/{N;s/({\([^,]*\),\n *\([^,]*\),/({\2,\n    \1,/}}' \
+		$(TOP_SCAN)/taimen.v > $(TOP_SCAN)/swapped_pins.v
+	if cmp -s $(TOP_SCAN)/taimen.v $(TOP_SCAN)/swapped_pins.v; then \
+		echo "test-scan-shift-taimen: no scan_out connection of u_limiter found to swap"; exit 1; fi
+	if $(PYTHON) scripts/scan_shift.py --netlist $(TOP_SCAN)/swapped_pins.v \
+		--chains $(call checks_results,taimen)/scan_chains.txt --top taimen $(scan_shift_partitions) \
+		--work $(TOP_SCAN)/swapped_pins > $(TOP_SCAN)/swapped_pins.log; then \
+		echo "test-scan-shift-taimen: two swapped partition scan pins passed"; exit 1; fi
+	cat $(TOP_SCAN)/swapped_pins.log
+	grep -q "scan_in\[91\] reaches scan_out\[92\]" $(TOP_SCAN)/swapped_pins.log
+	sed -e '4{h;d}' -e '5G' $(call checks_results,stripe_slice)/scan_chains.txt > $(TOP_SCAN)/stripe_slice_swapped.txt
+	if $(PYTHON) scripts/scan_shift.py --netlist $(TOP_SCAN)/taimen.v \
+		--chains $(call checks_results,taimen)/scan_chains.txt --top taimen \
+		--partition stripe_slice $(TOP_SCAN)/swapped_pins/stripe_slice.v $(TOP_SCAN)/stripe_slice_swapped.txt \
+		--partition limiter $(TOP_SCAN)/swapped_pins/limiter.v $(call checks_results,limiter)/scan_chains.txt \
+		--work $(TOP_SCAN)/swapped_report > $(TOP_SCAN)/swapped_report.log; then \
+		echo "test-scan-shift-taimen: a partition chain report that differs from the netlist passed"; exit 1; fi
+	cat $(TOP_SCAN)/swapped_report.log
+	grep -q "chain 0 differs from chain 0 of the stripe_slice report at flip-flop 0" $(TOP_SCAN)/swapped_report.log
+	sed 's/^\(chain 103 .*\) pclk /\1 clk /' $(call checks_results,taimen)/scan_chains.txt > $(TOP_SCAN)/wrong_clock.txt
+	if $(PYTHON) scripts/scan_shift.py --netlist $(TOP_SCAN)/taimen.v --chains $(TOP_SCAN)/wrong_clock.txt --top taimen \
+		--partition stripe_slice $(TOP_SCAN)/swapped_pins/stripe_slice.v $(call checks_results,stripe_slice)/scan_chains.txt \
+		--partition limiter $(TOP_SCAN)/swapped_pins/limiter.v $(call checks_results,limiter)/scan_chains.txt \
+		--work $(TOP_SCAN)/wrong_clock > $(TOP_SCAN)/wrong_clock.log; then \
+		echo "test-scan-shift-taimen: a top chain report with a wrong clock passed"; exit 1; fi
+	cat $(TOP_SCAN)/wrong_clock.log
+	grep -q "the report's chain 103 runs on clk, the netlist's on pclk" $(TOP_SCAN)/wrong_clock.log
+	@echo "test-scan-shift-taimen: the shift check rejects swapped partition scan pins in the top, a wrong partition chain report and a wrong clock in the top's report, as it should"

@@ -306,7 +306,9 @@ class Design:
         self.modules = data["modules"]
         if top not in self.modules:
             raise CheckError(f"no module {top} in the netlist")
+        self.top = top
         self.instances = []
+        self.blocks = {}
         self.physical = set()
         self.ports = {}
         self.next_bit = 0
@@ -357,9 +359,12 @@ class Design:
             child = self.modules.get(cell["type"])
             if child is not None and not child.get("attributes", {}).get("blackbox"):
                 child_mapping = {}
+                pins = {}
                 for port, bits in cell["connections"].items():
-                    for child_bit, parent_bit in zip(child["ports"][port]["bits"], bits):
-                        child_mapping[child_bit] = self.bit(mapping, parent_bit)
+                    pins[port] = [self.bit(mapping, bit) for bit in bits]
+                    for child_bit, parent_bit in zip(child["ports"][port]["bits"], pins[port]):
+                        child_mapping[child_bit] = parent_bit
+                self.blocks[path] = (cell["type"], pins)
                 self.expand(cell["type"], path + ".", child_mapping, ancestors + [(path, cell["type"])])
                 continue
             if not cell["connections"]:
@@ -376,22 +381,30 @@ class Design:
 
 
 def load_netlist(netlist, top, libraries, work):
-    """Reads a gate-level netlist through Yosys, with the kit cells as black boxes."""
+    """Reads gate-level netlists through Yosys, with the kit cells as black boxes.
+
+    netlist is one file or a list of files, the top's first and then the
+    netlists of the blocks that it instantiates, which are flattened into it.
+    """
     if shutil.which("yosys") is None:
         raise CheckError("yosys is not on PATH")
-    if not os.path.isfile(netlist):
-        raise CheckError(f"missing netlist {netlist}")
+    netlists = [netlist] if isinstance(netlist, str) else list(netlist)
+    for path in netlists:
+        if not os.path.isfile(path):
+            raise CheckError(f"missing netlist {path}")
     os.makedirs(work, exist_ok=True)
     script = os.path.join(work, "read_netlist.ys")
     output = os.path.join(work, "netlist.json")
     with open(script, "w") as out:
         for library in libraries:
             out.write(f"read_liberty -lib {library}\n")
-        out.write(f"read_verilog {netlist}\nhierarchy -top {top}\nwrite_json {output}\n")
+        for path in netlists:
+            out.write(f"read_verilog {path}\n")
+        out.write(f"hierarchy -top {top}\nwrite_json {output}\n")
     result = subprocess.run(["yosys", "-q", "-l", os.path.join(work, "read_netlist.log"), "-s", script],
                             capture_output=True, text=True, timeout=900)
     if result.returncode != 0:
-        raise CheckError(f"yosys could not read {netlist}: {(result.stdout + result.stderr).strip()[-2000:]}")
+        raise CheckError(f"yosys could not read {', '.join(netlists)}: {(result.stdout + result.stderr).strip()[-2000:]}")
     with open(output) as data:
         return Design(json.load(data), top)
 

@@ -11,6 +11,12 @@ running and every other input unknown. A random pattern of the chain's length
 plus 64 bits goes into each chain, and its output must be the input delayed by
 exactly the chain's length, inverted when the chain holds an odd number of
 inversions.
+
+A top that holds hardened partitions is read with the partitions' own
+netlists and simulated flat. Each of its chains then lies either in the top,
+compared with the top's chain report, or in one partition instance, which it
+enters at scan_in[j] and leaves at scan_out[j], compared with chain j of that
+partition's report.
 """
 
 import argparse
@@ -89,6 +95,42 @@ class Tracer:
                 found.append((load, parity))
         return found
 
+    def driving_flop(self, bit):
+        """The scan flip-flop that drives a bit through buffers and inverters, or None."""
+        seen = set()
+        while (driver := self.design.drivers.get(bit)) and driver[0] == "cell" and driver[1] not in seen:
+            number = driver[1]
+            if self.scan_flop(number):
+                return number
+            cell = self.cell(number)
+            if not netlist.single_input_kind(cell):
+                return None
+            seen.add(number)
+            bit = self.design.instances[number].pins[cell.inputs()[0]][0]
+        return None
+
+    def clock_port(self, number):
+        """The port whose clock reaches a flip-flop through buffers, inverters and clock gates, or None."""
+        clock_pins = [name for name, pin in self.cell(number).pins.items() if pin.clock]
+        if len(clock_pins) != 1:
+            return None
+        bit = self.design.instances[number].pins[clock_pins[0]][0]
+        seen = set()
+        while (driver := self.design.drivers.get(bit)) and driver[1] not in seen:
+            if driver[0] == "port":
+                return driver[1]
+            number = driver[1]
+            seen.add(number)
+            cell = self.cell(number)
+            if cell.attributes.get("clock_gating_integrated_cell"):
+                source = [name for name, pin in cell.pins.items() if pin.attributes.get("clock_gate_clock_pin") == "true"]
+            elif netlist.single_input_kind(cell):
+                source = cell.inputs()
+            else:
+                return None
+            bit = self.design.instances[number].pins[source[0]][0]
+        return None
+
     def chains(self, scan_in, scan_out):
         """Each chain as (length, parity, flip-flops from scan_in to scan_out)."""
         flops = {number for number in range(len(self.design.instances)) if self.scan_flop(number)}
@@ -148,32 +190,152 @@ def read_chain_report(path):
             line = line.rstrip("\n")
             if not line.strip() or line.startswith("#"):
                 continue
-            if match := re.fullmatch(r"chain (\d+) (\S+) (\S+) (\d+)", line):
+            if match := re.fullmatch(r"chain (\d+) (\S+) (\S+)(?: ([a-z]\w*))? (\d+)", line):
                 current = int(match.group(1))
-                chains[current] = (match.group(2), match.group(3), int(match.group(4)), [])
+                if current in chains:
+                    raise netlist.CheckError(f"{path}: chain {current} is listed twice")
+                chains[current] = (match.group(2), match.group(3), int(match.group(5)), [], match.group(4))
             elif (match := re.fullmatch(r"  (\S+)", line)) and current is not None:
                 chains[current][3].append(match.group(1))
             else:
                 raise netlist.CheckError(f"{path}: unparsed line: {line}")
-    for index, (_, _, count, flops) in chains.items():
+    for index, (_, _, count, flops, _) in chains.items():
         if count != len(flops):
             raise netlist.CheckError(f"{path}: chain {index} says {count} flip-flops and lists {len(flops)}")
     return chains
 
 
+def compare_chain(label, listed, traced):
+    """Raises at the first flip-flop where the report and the netlist disagree."""
+    if listed == traced:
+        return
+    where = next((k for k, (a, b) in enumerate(zip(listed, traced)) if a != b), min(len(listed), len(traced)))
+    first_listed = listed[where] if where < len(listed) else "nothing"
+    first_traced = traced[where] if where < len(traced) else "nothing"
+    raise netlist.CheckError(f"{label} at flip-flop {where}: the report has {first_listed}, the netlist "
+                             f"{first_traced} ({len(listed)} and {len(traced)} flip-flops)")
+
+
 def compare_report(report, chains, scan_in, scan_out):
     if sorted(report) != list(range(len(chains))):
         raise netlist.CheckError(f"the chain report has chains {sorted(report)}, the netlist {len(chains)}")
-    for index, (length, _, members) in enumerate(chains):
-        port_in, port_out, count, flops = report[index]
+    for index, (_, _, members) in enumerate(chains):
+        port_in, port_out, _, flops, _ = report[index]
         if (port_in, port_out) != (f"{scan_in}[{index}]", f"{scan_out}[{index}]"):
             raise netlist.CheckError(f"the report's chain {index} runs from {port_in} to {port_out}")
-        if flops != members:
-            where = next((k for k, (a, b) in enumerate(zip(flops, members)) if a != b), min(len(flops), len(members)))
-            listed = flops[where] if where < len(flops) else "nothing"
-            traced = members[where] if where < len(members) else "nothing"
-            raise netlist.CheckError(f"chain {index} differs from the report at flip-flop {where}: the report has "
-                                     f"{listed}, the netlist {traced} ({count} and {length} flip-flops)")
+        compare_chain(f"chain {index} differs from the report", flops, members)
+
+
+def spans(numbers):
+    """0 1 2 5 as '0 to 2, 5'."""
+    runs = []
+    for number in numbers:
+        if runs and number == runs[-1][1] + 1:
+            runs[-1][1] = number
+        else:
+            runs.append([number, number])
+    return ", ".join(f"{first} to {last}" if last > first else f"{first}" for first, last in runs)
+
+
+def compare_levels(tracer, chains, report, partitions, scan_in, scan_out):
+    """Chains of a top with partitions, against the top's report and each partition's.
+
+    Returns a line for each partition instance, naming the top's chains that
+    run through it, and one for the chains of the top itself.
+    """
+    design = tracer.design
+    entries = {}
+    exits = {}
+    for path, (kind, pins) in sorted(design.blocks.items()):
+        if kind not in partitions:
+            raise netlist.CheckError(f"{path} is a {kind}, for which no chain report was given")
+        for port in (scan_in, scan_out):
+            if port not in pins:
+                raise netlist.CheckError(f"{path} has no port {port}")
+        for index, bit in enumerate(pins[scan_in]):
+            ends = tracer.successors(bit, 0)
+            if len(ends) != 1 or ends[0][0][0] != "cell":
+                raise netlist.CheckError(f"{path}/{scan_in}[{index}] does not reach exactly one SI pin")
+            entries[design.instances[ends[0][0][1]].path] = (path, index)
+        for index, bit in enumerate(pins[scan_out]):
+            number = tracer.driving_flop(bit)
+            if number is None:
+                raise netlist.CheckError(f"{path}/{scan_out}[{index}] is not driven by a scan flip-flop")
+            exits[design.instances[number].path] = (path, index)
+
+    # Each chain lies in the top or in one partition instance, and on one clock
+    number = {instance.path: index for index, instance in enumerate(design.instances)}
+    owner = {instance.path: instance.ancestors[0][0] if instance.ancestors else None
+             for instance in design.instances}
+    top_chains = []
+    carried = {path: {} for path in design.blocks}
+    clocks = {}
+    for index, (_, _, members) in enumerate(chains):
+        for member in members:
+            clocks.setdefault(index, set()).add(tracer.clock_port(number[member]))
+            if None in clocks[index]:
+                raise netlist.CheckError(f"the clock of {member} is not traced to a clock port")
+        if len(clocks[index]) > 1:
+            raise netlist.CheckError(f"chain {index} runs on more than one clock: {', '.join(sorted(clocks[index]))}")
+        owners = {owner[member] for member in members}
+        if len(owners) > 1:
+            names = ", ".join(sorted(name or design.top for name in owners))
+            raise netlist.CheckError(f"chain {index} runs through more than one partition: {names}")
+        where = owners.pop()
+        if where is None:
+            top_chains.append(index)
+            continue
+        first = entries.get(members[0])
+        last = exits.get(members[-1])
+        if first is None or first[0] != where:
+            raise netlist.CheckError(f"chain {index} enters {where} elsewhere than at its {scan_in}")
+        if last is None or last[0] != where:
+            raise netlist.CheckError(f"chain {index} leaves {where} elsewhere than at its {scan_out}")
+        if first[1] != last[1]:
+            raise netlist.CheckError(f"chain {index} enters {where} at {scan_in}[{first[1]}] and leaves it "
+                                     f"at {scan_out}[{last[1]}]")
+        kind = design.blocks[where][0]
+        local = first[1]
+        if local not in partitions[kind]:
+            raise netlist.CheckError(f"the {kind} chain report has no chain {local}")
+        port_in, port_out, _, flops, _ = partitions[kind][local]
+        if (port_in, port_out) != (f"{scan_in}[{local}]", f"{scan_out}[{local}]"):
+            raise netlist.CheckError(f"the {kind} report's chain {local} runs from {port_in} to {port_out}")
+        compare_chain(f"chain {index} differs from chain {local} of the {kind} report",
+                      flops, [member[len(where) + 1:] for member in members])
+        carried[where][local] = index
+
+    # Every chain of every partition is on a chain of the top
+    lines = []
+    for path, locals_to_top in sorted(carried.items()):
+        kind = design.blocks[path][0]
+        missing = sorted(set(partitions[kind]) - set(locals_to_top))
+        if missing:
+            raise netlist.CheckError(f"{path} chains {spans(missing)} are on no chain of the top")
+        order = sorted(locals_to_top)
+        on = set().union(*(clocks[locals_to_top[local]] for local in order))
+        lines.append(f"{path} carries chains {spans([locals_to_top[local] for local in order])} as its "
+                     f"chains {spans(order)}, on {' and '.join(sorted(on))}")
+
+    # The top's own chains
+    if sorted(report) != top_chains:
+        raise netlist.CheckError(f"the top's chain report has chains {spans(sorted(report)) or 'none'}, "
+                                 f"the netlist {spans(top_chains) or 'none'} outside the partitions")
+    for index in top_chains:
+        port_in, port_out, _, flops, clock = report[index]
+        if (port_in, port_out) != (f"{scan_in}[{index}]", f"{scan_out}[{index}]"):
+            raise netlist.CheckError(f"the report's chain {index} runs from {port_in} to {port_out}")
+        if clock is not None and {clock} != clocks[index]:
+            raise netlist.CheckError(f"the report's chain {index} runs on {clock}, the netlist's on "
+                                     f"{', '.join(sorted(clocks[index]))}")
+        compare_chain(f"chain {index} differs from the report", flops, chains[index][2])
+    if top_chains:
+        by_clock = {}
+        for index in top_chains:
+            by_clock.setdefault(min(clocks[index]), []).append(index)
+        lines.append(f"{design.top} holds chains {spans(top_chains)} itself, on "
+                     + " and ".join(f"{clock} ({spans(indices)})" for clock, indices in sorted(by_clock.items())))
+    return lines
 
 
 def write_bench(design, top, clocks, scan_in, scan_out, cycles, stimulus_path, path):
@@ -219,6 +381,8 @@ def main():
     source.add_argument("--database", help="placed or routed database; its netlist is written first")
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", help="the flow's chain report, compared with the chains traced in the netlist")
+    parser.add_argument("--partition", nargs=3, action="append", default=[], metavar=("NAME", "SOURCE", "CHAINS"),
+                        help="a partition that the top instantiates: its netlist or database, and its chain report")
     parser.add_argument("--clock", action="append", default=None, help="clock port, default clk and pclk")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
@@ -239,10 +403,24 @@ def main():
         if args.database:
             source = os.path.join(args.work, f"{args.top}.v")
             netlist.write_verilog_from_database(args.database, source, args.work)
+        sources = [source]
+        partition_reports = {}
+        for name, partition_source, report in args.partition:
+            if partition_source.endswith(".odb"):
+                sources.append(os.path.join(args.work, f"{name}.v"))
+                netlist.write_verilog_from_database(partition_source, sources[-1], args.work)
+            else:
+                sources.append(partition_source)
+            partition_reports[name] = read_chain_report(report)
+        if args.partition and not args.chains:
+            raise netlist.CheckError("a top with partitions needs its own chain report")
 
         libraries = netlist.kit_libraries()
         cells = netlist.read_liberty(libraries)
-        design = netlist.load_netlist(source, args.top, libraries, args.work)
+        design = netlist.load_netlist(sources, args.top, libraries, args.work)
+        if args.partition:
+            print(f"scan_shift: {args.top} flattened with {', '.join(sorted(design.blocks))}, "
+                  f"{len(design.instances)} cells")
         for port in (args.scan_in, args.scan_out):
             if port not in design.ports:
                 raise netlist.CheckError(f"{args.top} has no port {port}")
@@ -251,11 +429,18 @@ def main():
             raise netlist.CheckError("no clock port found")
 
         # Chains
-        chains = Tracer(design, cells).chains(args.scan_in, args.scan_out)
+        tracer = Tracer(design, cells)
+        chains = tracer.chains(args.scan_in, args.scan_out)
         longest = max(length for length, _, _ in chains)
         print(f"scan_shift: {args.top}, {len(chains)} chains of {min(l for l, _, _ in chains)} to {longest} "
               f"flip-flops, {sum(l for l, _, _ in chains)} in all")
-        if args.chains:
+        if args.partition:
+            for line in compare_levels(tracer, chains, read_chain_report(args.chains), partition_reports,
+                                       args.scan_in, args.scan_out):
+                print(f"scan_shift: {line}")
+            print(f"scan_shift: the chains traced in the netlist are those of {args.chains} and "
+                  f"{', '.join(report for _, _, report in args.partition)}")
+        elif args.chains:
             compare_report(read_chain_report(args.chains), chains, args.scan_in, args.scan_out)
             print(f"scan_shift: the chains traced in the netlist are those of {args.chains}")
 
@@ -279,7 +464,7 @@ def main():
         # Build and run
         image = os.path.join(args.work, "scan_shift.vvp")
         build = subprocess.run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", image, bench, models] + MODELS
-                               + [source], capture_output=True, text=True)
+                               + sources, capture_output=True, text=True)
         with open(os.path.join(args.work, "build.log"), "w") as log:
             log.write(build.stdout + build.stderr)
         if build.returncode != 0:
