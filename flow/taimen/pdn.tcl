@@ -16,12 +16,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.7
 # M8 and M9 are as resistive as the layers below (0.4 ohm a square), and the
-# partitions draw about 3 W/mm2, so the mesh straps are wide. At 1.6 um the
-# middle of the die dropped 57 mV on VDD against bumps 50 um apart.
-add_pdn_stripe -grid core -layer M8 -width 3.2 -spacing 1.6 -pitch 10.8 -offset 2.7
-# M9 pairs every 12.5 um, so that every bump of the 50 um array, 16 um wide,
+# partitions draw about 3 W/mm2, so the mesh is dense. With 1.6 um straps
+# every 10.8 and 12.5 um, the middle of the die dropped 57 mV on VDD against
+# bumps 50 um apart. Straps are at most 2 um wide on these layers.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.8 -pitch 5.6 -offset 2.7
+# M9 pairs every 6.25 um, so that every bump of the 50 um array, 16 um wide,
 # sits on a strap of its own rail
-add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 1.6 -pitch 12.5 -offset 1.5
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.8 -pitch 6.25 -offset 0.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
