@@ -10,3 +10,6 @@ r08,2026-12-25,5c4d6c3,stripe_slice,routed and signed off (FAIL: hold -2.0 ps FF
 r09,2026-12-25,5c4d6c3,limiter,routed and signed off (FAIL: hold -2.65 ps SS; IR 1.10%),49.4,0,-2.65 (SS),0,0,3400,183.82 x 49.68,24253,runs/r08_partitions_routed.rst
 r10,2026-12-25,20a9366,taimen,global route; detailed route stopped after one iteration,-68.1 (global route estimate),-1366.8,-83.4 (SS),0,1641 (iteration 1),,238.68 x 477.36 (die),7166,runs/r10_top_routing_attempt.rst
 r11,2026-12-25,6a28f07,all levels,testbench mutants and coverage (CI rehearsal),,,,,,,,,runs/r06_mutants.rst
+r12,2026-12-25,34bc30c,stripe_slice,routed with timing ECO and signed off (PASS),19.7,0,3.7,0,0,2583,212.76 x 90.72,19500,runs/r12_partitions_second_pass.rst
+r13,2026-12-25,34bc30c,limiter,routed and signed off (PASS; no ECO needed),33.4,0,4.9,0,0,3405,183.60 x 49.68,24254,runs/r12_partitions_second_pass.rst
+r14,2026-12-25,1bf5d3c,taimen,routed on the earlier partition views; partial sign-off (FAIL: hold -14.4 ps FF; IR 8.1% VDD and 67% VSS; slew; crossings unlisted),12.1,0,-14.4,0,0,1084,238.68 x 477.36 (die),7872,runs/r14_top_first_signoff.rst

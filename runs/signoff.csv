@@ -1,0 +1,31 @@
+name,figure,value
+limiter,bench_latency_cycles,12
+limiter,bench_mbist_cycles,2666
+limiter,bench_pixels_per_cycle,4
+limiter,cell_area_um2,3405.14
+limiter,core_area_um2,9121.25
+limiter,die_area_um2,9629.8
+limiter,excepted_endpoints,0
+limiter,exceptions,5
+limiter,hold_slack_ns,0.004925
+limiter,period_ns,0.8889
+limiter,power_mw,20.7961
+limiter,setup_slack_ns,0.033432
+limiter,synth_cells,21019
+limiter,timed_endpoints,19389
+limiter,wire_length_um,105455
+stripe_slice,bench_latency_cycles,12
+stripe_slice,bench_mbist_cycles,2666
+stripe_slice,bench_pixels_per_cycle,4
+stripe_slice,cell_area_um2,2582.86
+stripe_slice,core_area_um2,19301.6
+stripe_slice,die_area_um2,19961.8
+stripe_slice,excepted_endpoints,0
+stripe_slice,exceptions,5
+stripe_slice,hold_slack_ns,0.003686
+stripe_slice,period_ns,0.8889
+stripe_slice,power_mw,81.7199
+stripe_slice,setup_slack_ns,0.019683
+stripe_slice,synth_cells,18313
+stripe_slice,timed_endpoints,20214
+stripe_slice,wire_length_um,179413
