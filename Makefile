@@ -156,7 +156,7 @@ PICTURE_NAME ?= placed
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS = $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(wildcard $(KIT_LEF)/fakeram*.lef $(KIT_LEF)/fakeregfile*.lef) \
-	$(wildcard build/flow/*/abstract/*.lef)
+	$(wildcard build/flow/*/abstract/*.lef build/flow/taimen/abstracts/*.lef)
 
 .PHONY: pictures
 pictures:
