@@ -13,3 +13,5 @@ r11,2026-12-25,6a28f07,all levels,testbench mutants and coverage (CI rehearsal),
 r12,2026-12-25,34bc30c,stripe_slice,routed with timing ECO and signed off (PASS),19.7,0,3.7,0,0,2583,212.76 x 90.72,19500,runs/r12_partitions_second_pass.rst
 r13,2026-12-25,34bc30c,limiter,routed and signed off (PASS; no ECO needed),33.4,0,4.9,0,0,3405,183.60 x 49.68,24254,runs/r12_partitions_second_pass.rst
 r14,2026-12-25,1bf5d3c,taimen,routed on the earlier partition views; partial sign-off (FAIL: hold -14.4 ps FF; IR 8.1% VDD and 67% VSS; slew; crossings unlisted),12.1,0,-14.4,0,0,1084,238.68 x 477.36 (die),7872,runs/r14_top_first_signoff.rst
+r15,2026-12-25,14e1013,taimen,routed on the signed-off partitions with timing ECO; whole sign-off (FAIL: hold -31.6 ps FF; IR 5.23% VDD and 4.28% VSS; 1 short),2.3,0,-31.6,0,1,1050,238.68 x 477.36 (die),7673,runs/r15_top_on_signed_off_partitions.rst
+r16,2026-12-25,14e1013,all levels,flat timing in func shift mbist at SS and FF; clock arrival and IR drop across the levels (all FAIL),-21.6 (flat; SS func),-314.6,-31.6 (flat; FF),,,,,,runs/r15_top_on_signed_off_partitions.rst

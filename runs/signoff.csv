@@ -29,3 +29,19 @@ stripe_slice,setup_slack_ns,0.019683
 stripe_slice,synth_cells,18313
 stripe_slice,timed_endpoints,20214
 stripe_slice,wire_length_um,179413
+taimen,bench_latency_cycles,12
+taimen,bench_mbist_cycles,2666
+taimen,bench_pixels_per_cycle,4
+taimen,cell_area_um2,1050.49
+taimen,core_area_um2,112394
+taimen,die_area_um2,113936
+taimen,excepted_endpoints,498
+taimen,exceptions,15
+taimen,hold_slack_ns,-0.031637
+taimen,max_delays_ns,33.1111
+taimen,period_ns,0.8889
+taimen,power_mw,353.966
+taimen,setup_slack_ns,0.002271
+taimen,synth_cells,4599
+taimen,timed_endpoints,10125
+taimen,wire_length_um,193810

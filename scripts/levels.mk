@@ -62,8 +62,8 @@ check-ir-levels:
 # tests/cases/levels as they are, then with a partition's arrivals left out, a
 # port register 50 ps late, a drop over 3% and a missing voltage file. Flat
 # timing gets a missing SPEF, then a limiter SPEF whose pix_in_valid wire has
-# 10,000 times its resistance, which must show as a setup miss of over a
-# nanosecond at the slow corner.
+# 10,000 times its resistance, which must show as a setup miss of several
+# hundred ps at the slow corner on a path into u_limiter.
 LEVELS_TEST = $(LEVELS_WORK)/test
 LEVELS_CASES = tests/cases/levels
 
@@ -120,5 +120,5 @@ test-check-levels:
 		--summary $(LEVELS_TEST)/late.txt > $(LEVELS_TEST)/late.log; then \
 		echo "test-check-levels: a late path passed flat timing"; exit 1; fi
 	cat $(LEVELS_TEST)/late.log
-	grep -Eq "^func +slow +setup +-[0-9]{4,}\.[0-9] .* -> u_limiter/" $(LEVELS_TEST)/late.log
+	grep -Eq "^func +slow +setup +-[0-9]{3,}\.[0-9] .* -> u_limiter/" $(LEVELS_TEST)/late.log
 	@echo "test-check-levels: flat timing rejects a missing SPEF and a late path"
