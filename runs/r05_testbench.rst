@@ -11,4 +11,4 @@ The first sign-off run of the bench then passed all ten runs (bench 14 of 14 ite
 
 About a third of the time went into the macro models, which built their own hierarchical name and compared it with the injected fault's name at every clock. The models now do that only while a fault is set (commit dc1c39b), which brings the ten runs to about 37 s.
 
-Heights 129 and 130 at design level cost 1.6 million cycles, so they are checked against the model's reference cases only; the limiter's row slots repeat every 16 rows, so the 17 and 18 row runs cover the same slot arithmetic.
+Heights 129 and 130 at design level cost 1.6 million cycles, so this run checked them against the model's reference cases only, with 17 and 18 rows standing in for the limiter's slot arithmetic. They have since been added to ``+test=heights`` at width 2 (commit 6c1346a), which brought the eleven runs to 66 to 72 s on a loaded machine.
