@@ -2,18 +2,29 @@
 #
 # `make signoff` takes every level from the checkout to GDS, the top on views
 # of the routed partitions, then runs the sign-off command at each level and
-# the project's own checks. It goes on past a failing level (make -k), so that
-# one run shows every miss; it still ends in an error if any of them failed.
+# the project's own checks, in three phases. The builds go on past a failing
+# level (make -k), and the runs and checks start only once every level is
+# built, since the checks read the final databases and the sign-off runs'
+# reports. The checks run whatever the sign-off verdicts were, so that one run
+# shows every miss; it still ends in an error if any of them failed.
 
 SIGNOFF_LEVEL_CORES = 4
+SIGNOFF_VARS = ABSTRACT_SOURCE=6_final SCAN_STAGE=6_final SLVT_STAGE=6_final
 signoff_out = build/signoff/$(1)-full
 
-.PHONY: signoff signoff-levels signoff-taimen signoff-checks handoff
+.PHONY: signoff signoff-builds signoff-runs signoff-taimen signoff-checks handoff
 
 signoff:
-	$(MAKE) -k ABSTRACT_SOURCE=6_final SCAN_STAGE=6_final SLVT_STAGE=6_final signoff-levels
+	$(MAKE) -k $(SIGNOFF_VARS) signoff-builds || { echo "signoff: a level did not build; no sign-off run started"; exit 1; }
+	status=0; \
+	$(MAKE) -k $(SIGNOFF_VARS) signoff-runs || status=1; \
+	$(MAKE) -k $(SIGNOFF_VARS) signoff-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; fi; \
+	exit $$status
 
-signoff-levels: $(addprefix signoff-,$(PARTITIONS)) signoff-taimen signoff-checks
+signoff-builds: $(addprefix final-,$(PARTITIONS)) final-taimen
+
+signoff-runs: $(addprefix signoff-,$(PARTITIONS)) signoff-taimen
 
 signoff-taimen: final-taimen
 	signoff run signoff/taimen.toml --out $(call signoff_out,taimen) -j $(SIGNOFF_LEVEL_CORES) --record
