@@ -87,6 +87,42 @@ if {$selects ne ""} {
   }
 }
 
+# Port budgets count from the mean arrival at the top's own registers, as in
+# the top's sign-off: the register nearest that mean at every corner is the
+# reference. The mean over every level's registers lay 68 ps earlier at SS.
+proc ::top_port_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set partitions [dict keys $::env(LEVELS_NETLISTS)]
+  set top {}
+  dict for {pin corners} $pins {
+    set instance [sta::get_full_name [$pin instance]]
+    if {[lsearch -exact $partitions [lindex [split $instance /] 0]] < 0} {
+      dict set top $pin $corners
+    }
+  }
+  if {![dict size $top]} {
+    error "no register of $name at the top"
+  }
+  set times {}
+  dict for {pin corners} $top {
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  set top_means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $top {
+    set off 0.0
+    dict for {corner time} $corners {
+      set off [expr {max($off, abs($time - [dict get $top_means $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts [format "port budgets of %s count from %s, %.1f ps from the mean of %d top registers" $name $label [expr {$off * 1e12}] [dict size $top]]
+  return [list -clock $name -reference_pin $pin]
+}
+
 # Constraints of the mode, with propagated clocks from the start, so that the
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1

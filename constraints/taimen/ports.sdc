@@ -4,10 +4,18 @@
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers
+# Budgets count from the mean clock arrival at the registers. Flat timing
+# across the levels reads this file with every partition's registers in the
+# design, and gives the reference at the top's own registers instead
+# (top_port_reference), as the top's sign-off measures it.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
-set apb_outside [at_mean_arrival pclk]
+if {[info commands ::top_port_reference] ne ""} {
+  set core_outside [::top_port_reference clk]
+  set apb_outside [::top_port_reference pclk]
+} else {
+  set core_outside [at_mean_arrival clk]
+  set apb_outside [at_mean_arrival pclk]
+}
 
 # Pixels: 578 ps outside the block in each direction
 set pixel_inputs [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_data[*]}]

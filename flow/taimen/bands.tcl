@@ -23,11 +23,22 @@ dict for {band origin} $::top_band_origins {
   $inst setPlacementStatus LOCKED
 }
 
+# No M7 just inside a partition's west edge. The router took an M7 track
+# there to reach a limiter pin and left the via's M6 landing on the
+# partition's obstruction, a short that fifty iterations kept. Its pins
+# are on M4 at the edge, and every track of this strip would land inside.
+set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set m7 [[ord::get_db_tech] findLayer M7]
+set edge_width [expr {round(0.4 * $micron)}]
+foreach band [dict keys $::top_band_origins] {
+  set box [[$block findInst $band] getBBox]
+  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [expr {[$box xMin] + $edge_width}] [$box yMax]
+}
+
 # Pixel port registers in thin strips along the north and south edges, each
 # under or over its own pin, because the 578 ps budgets leave no time for a
 # wire from the middle of the die. The fence takes the outer half of the
 # strip, and the port buffers and inverters, which join no group, the inner.
-set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set strip [expr {round($::env(EDGE_STRIP_HEIGHT) / 2 * $micron)}]
 foreach {name pattern low high} [list \
   north_registers u_pixel_path/input_* [expr {[$core yMax] - $strip}] [$core yMax] \

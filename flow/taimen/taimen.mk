@@ -7,8 +7,10 @@ TOP_CORES = 8
 RTL_taimen = rtl/taimen_pkg.sv rtl/taimen.sv 'rtl/top_*.sv' rtl/reset_sync.sv rtl/bit_sync.sv
 TOP_CONFIG = flow/common/config.mk flow/taimen/config.mk
 TOP_PLACE_HOOKS = flow/common/check_*.tcl flow/common/tapcell.tcl \
-	$(addprefix flow/taimen/,floorplan.tcl scan_flops.tcl bands.tcl pins.tcl pdn.tcl scan_chains.tcl)
-TOP_HOOKS = $(TOP_PLACE_HOOKS) flow/common/port_registers.tcl flow/taimen/*.tcl
+	$(addprefix flow/taimen/,floorplan.tcl scan_flops.tcl bands.tcl pins.tcl pdn.tcl supply_pins.tcl scan_chains.tcl)
+TOP_BACK_END_HOOKS = $(addprefix flow/taimen/,pre_cts.tcl post_cts.tcl partition_clocks.tcl global_route.tcl \
+	post_global_route.tcl detail_route.tcl final_report.tcl)
+TOP_HOOKS = $(TOP_PLACE_HOOKS) flow/common/port_registers.tcl $(TOP_BACK_END_HOOKS)
 top_orfs = $(call orfs,taimen) NUM_CORES=$(TOP_CORES) ABSTRACT_DIR=$(abstract_dir) \
 	PARTITION_LAYOUT_DIR=$(abspath $(or $(PARTITION_WORK),build/flow))
 top_run = $(top_orfs) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
@@ -100,7 +102,9 @@ route-taimen: grt-taimen
 		-- $(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed top, as on the partitions, against the flow's SDC
-# and the crossings
+# and the crossings. A second round balances the clock branches on the
+# extracted wires and repairs hold with the placed cells locked; it reads a
+# copy of the first round's result, so that it can be rerun on its own.
 eco-taimen: route-taimen
 	$(call stage,taimen,eco_extract) --result $(call flow_results,taimen)/5_eco.spef \
 		--after $(call flow_stamps,taimen)/route \
@@ -110,11 +114,22 @@ eco-taimen: route-taimen
 		--after $(call flow_stamps,taimen)/eco_extract \
 		--inputs $(TOP_INPUTS) scripts/eco_timing.tcl \
 		-- $(call top_run,scripts/eco_timing.tcl)
+	$(call stage,taimen,eco_keep) --result $(call flow_results,taimen)/5_eco_first.odb \
+		--after $(call flow_stamps,taimen)/eco \
+		-- cp $(call flow_results,taimen)/5_route.odb $(call flow_results,taimen)/5_eco_first.odb
+	$(call stage,taimen,hold_extract) --result $(call flow_results,taimen)/5_hold.spef \
+		--after $(call flow_stamps,taimen)/eco_keep \
+		--inputs flow/taimen/hold_extract.tcl scripts/via_resistance.tcl \
+		-- $(call top_run,flow/taimen/hold_extract.tcl)
+	$(call stage,taimen,eco_hold) --result $(call flow_results,taimen)/5_route.odb \
+		--after $(call flow_stamps,taimen)/hold_extract \
+		--inputs $(TOP_INPUTS) flow/taimen/eco_hold.tcl \
+		-- $(call top_run,flow/taimen/eco_hold.tcl)
 
 # Fill, the final report, GDS, then timing with the parasitics read at each corner
 final-taimen: eco-taimen
 	$(call stage,taimen,final) --result $(call flow_results,taimen)/6_final.gds \
-		--after $(call flow_stamps,taimen)/eco \
+		--after $(call flow_stamps,taimen)/eco_hold \
 		--inputs $(TOP_INPUTS) scripts/report_top_final.tcl scripts/via_resistance.tcl \
 		-- $(top_orfs) do-finish do-gds
 	$(call top_run,scripts/report_top_final.tcl)

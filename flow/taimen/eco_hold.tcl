@@ -1,0 +1,287 @@
+# Second ECO round at the top: clock balance and hold on extracted parasitics
+#
+# The tree is balanced on placement estimates, and the routed wires move the
+# arrivals: after the first round one north leaf ended 35 ps after the mean
+# and the partitions' pins 11 to 38 ps after it. This round takes delay
+# buffers out of late branches (or adds them to early ones), then repairs
+# hold, placing the new buffers with every other cell locked, so that
+# no clock wire is routed again except in the branches that it changed.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_first.odb 5_route.sdc
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+source $::env(CROSSINGS_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_hold.spef
+}
+source $::env(COMMON_DIR)/port_registers.tcl
+source $::env(TOP_DIR)/partition_clocks.tcl
+
+set report [open $::env(REPORTS_DIR)/5_eco_hold.rpt w]
+proc report_state {label} {
+  upvar #0 report report
+  set line [format "%-8s setup WNS at SS %7.1f ps, hold WNS at SS %7.1f ps, at FF %7.1f ps, hold endpoints failing %d" \
+    $label [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast] \
+    [sta::endpoint_violation_count min]]
+  utl::info FLW 950 $line
+  puts $report $line
+  lassign [port_register_offsets] means offsets
+  set line [format "%-8s port registers: worst %.1f ps from the mean (%s)" $label {*}[lindex $offsets 0]]
+  utl::info FLW 951 $line
+  puts $report $line
+  foreach row [lindex [partition_clock_offsets] 1] {
+    puts $report [format "%-8s %s at %s: pin %.1f ps, inside %.1f ps, %+.1f ps from the mean" $label {*}$row]
+  }
+}
+report_state before
+
+set block [ord::get_db_block]
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set pins_of [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set pins_of [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Clock branches
+#
+# A delay buffer comes out of a branch by joining the pin to the buffer's
+# input net again, and goes in as in the tree stage, at the pin. The
+# measurements read the extracted wires, and a changed branch keeps the
+# parasitics of the wire that fed the old buffer.
+proc delay_driver {inst_name pin_name pattern} {
+  set net [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
+  set net [$net getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  set buffer [$driver getInst]
+  if {![string match $pattern [$buffer getName]]} {
+    return ""
+  }
+  return $buffer
+}
+
+proc remove_delay {inst_name pin_name buffer} {
+  set pin [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
+  set net [$pin getNet]
+  set feed [[$buffer findITerm A] getNet]
+  $pin disconnect
+  $pin connect $feed
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+proc add_delay {inst_name pin_name master name} {
+  set box [[[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  insert_buffer -buffer_cell $master -load_pins [get_pins "$inst_name/$pin_name"] \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  set net [[[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] getNet]
+  return [[$net getFirstOutput] getInst]
+}
+
+# Offsets of a branch from the mean at each corner (ps): a partition's pin
+# with its view's insertion delay, or a leaf's registers on average
+proc partition_offsets {name} {
+  set offsets {}
+  foreach row [lindex [partition_clock_offsets] 1] {
+    if {[lindex $row 0] eq $name} {
+      dict set offsets [lindex $row 1] [lindex $row 4]
+    }
+  }
+  return $offsets
+}
+
+proc leaf_offsets {leaf} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set leaf_net [[[[ord::get_db_block] findInst $leaf] findITerm Y] getNet]
+  set times {}
+  dict for {pin corners} $pins {
+    set clock [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] eq $leaf_net} {
+      dict for {corner time} $corners {
+        dict lappend times $corner [expr {($time - [dict get $means $corner]) * 1e12}]
+      }
+    }
+  }
+  dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}
+}
+
+proc worst {offsets} {
+  tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]
+}
+
+# One branch: buffers out while it is late, or in while it is early, as long
+# as each step brings its worse corner nearer to the mean
+proc balance_branch {inst_name pin_name measure pattern master prefix limit} {
+  set offsets [{*}$measure]
+  set moves 0
+  while {[worst $offsets] > $limit} {
+    set late [expr {[tcl::mathfunc::max {*}[dict values $offsets]] > 0 && [tcl::mathfunc::min {*}[dict values $offsets]] > -$limit}]
+    set early [expr {[tcl::mathfunc::min {*}[dict values $offsets]] < 0 && [tcl::mathfunc::max {*}[dict values $offsets]] < $limit}]
+    if {$late} {
+      set buffer [delay_driver $inst_name $pin_name $pattern]
+      if {$buffer eq ""} {
+        break
+      }
+      set undo [list [$buffer getName] [[$buffer getMaster] getName]]
+      remove_delay $inst_name $pin_name $buffer
+      set trial [{*}$measure]
+      if {[worst $trial] >= [worst $offsets]} {
+        add_delay $inst_name $pin_name [lindex $undo 1] [lindex $undo 0]
+        break
+      }
+      incr moves -1
+    } elseif {$early} {
+      set name ${prefix}_$moves
+      set buffer [add_delay $inst_name $pin_name $master $name]
+      set trial [{*}$measure]
+      if {[worst $trial] >= [worst $offsets]} {
+        remove_delay $inst_name $pin_name $buffer
+        break
+      }
+      incr moves
+    } else {
+      break
+    }
+    set offsets $trial
+  }
+  return [list $moves $offsets]
+}
+
+# Leaves of the pixel port registers, whose budgets count from the mean, and
+# the partitions' clock pins
+set port_leaves {}
+foreach cell [get_cells {u_pixel_path/input_* u_pixel_path/pix_out_*}] {
+  set clock [[sta::sta_to_db_inst $cell] findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set port_leaves [[$driver getInst] getName] 1
+    }
+  }
+}
+set changed_branches 0
+foreach leaf [dict keys $port_leaves] {
+  lassign [balance_branch $leaf A [list leaf_offsets $leaf] ${leaf}_delay_* BUFx2_ASAP7_75t_L ${leaf}_eco_delay 20] moves offsets
+  if {$moves} {
+    incr changed_branches
+    set line [format "leaf %s: %+d delay buffers, then %s ps from the mean" $leaf $moves $offsets]
+    utl::info FLW 952 $line
+    puts $report $line
+  }
+}
+set partitions [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]
+foreach name $partitions {
+  lassign [balance_branch $name clk [list partition_offsets $name] ${name}_clock_delay_* BUFx4_ASAP7_75t_L ${name}_clock_eco_delay 12] moves offsets
+  set line [format "partition %s: %+d delay buffers, then %s ps from the mean" $name $moves $offsets]
+  utl::info FLW 953 $line
+  puts $report $line
+}
+report_state branches
+
+# A branch that now comes earlier can leave more hold buffers on its inputs
+# than they need: setup repair takes them out or sizes the path, before
+# anything is locked.
+if {[worst_slack -max -corner slow] < 0} {
+  repair_timing -setup -setup_margin 0 -verbose
+  report_state setup
+}
+
+# Hold buffers, then legal places for them with every cell that was there
+# before locked. The locks come after the repair, which buffers no net of a
+# locked cell.
+set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+      && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+report_state repaired
+
+# Nets whose pins changed, or that touch a new, resized or moved cell, lose
+# their wires and are routed again
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    dict set changed_cells $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set changed [expr {![dict exists $pins_of [$net getName]] || [dict get $pins_of [$net getName]] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+global_route -end_incremental
+global_connect
+set line "[dict size $changed_cells] cells added, resized or moved; $rerouted routed nets routed again"
+utl::info FLW 954 $line
+puts $report $line
+
+if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)]} {
+  source $::env(PRE_DETAIL_ROUTE_TCL)
+}
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_hold_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_hold_maze.log -verbose 1]
+detailed_route {*}$route_arguments
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+}
+set violations 0
+if {[file exists $::env(REPORTS_DIR)/5_eco_hold_drc.rpt]} {
+  set drc [open $::env(REPORTS_DIR)/5_eco_hold_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $drc]]
+  close $drc
+}
+puts $report "routing markers after the round: $violations"
+if {$violations} {
+  utl::warn FLW 955 "Detailed routing after the second round left $violations markers, which sign-off will judge"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_hold_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+close $report
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
