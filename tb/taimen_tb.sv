@@ -159,53 +159,50 @@ module taimen_tb;
   int driver_size = 0;
   longint driver_edge = -1;
   longint start_edge = -1;
+  event beat_reached;
+  bit waking = 0;
+  int wake_frame;
+  int wake_beat;
 
-  initial begin
-    int line_length;
-    int lines;
-    int frame_columns;
-    int frame_rows;
-    int frame_index;
-    int x;
-    int y;
-    longint edge_index;
-    logic [119:0] data;
+  int line_length;
+  int frame_index;
+  int beat_x;
+  int beat_y;
+  longint edge_index;
 
-    // Inputs change at the falling edge, half a period from the edge that samples them
-    forever begin
-      @(negedge clk);
-      edge_index = edge_before(now_ps()) + 1;
-      if (!in_frame && frames_requested > frames_sent && edge_index >= start_edge) begin
-        in_frame = 1;
-        frame_columns = stimulus_columns;
-        frame_rows = stimulus_rows;
-        frame_index = frames_sent;
-        line_length = CELL * frame_columns;
-        lines = CELL * frame_rows;
-        driver_size = (truncate_beats > 0) ? truncate_beats : line_length * lines;
-        truncate_beats = 0;
-        driver_frame = frame_index;
-        driver_beat = -1;
+  // Inputs change at the falling edge, half a period from the edge that samples them
+  always @(negedge clk) begin
+    edge_index = edge_before(now_ps()) + 1;
+    if (!in_frame && frames_requested > frames_sent && edge_index >= start_edge) begin
+      in_frame = 1;
+      frame_index = frames_sent;
+      line_length = CELL * stimulus_columns;
+      driver_size = (truncate_beats > 0) ? truncate_beats : line_length * CELL * stimulus_rows;
+      truncate_beats = 0;
+      driver_frame = frame_index;
+      driver_beat = -1;
+    end
+    if (in_frame && !(driver_beat >= 0 && gap_percent > 0 && $urandom_range(99) < gap_percent)) begin
+      driver_edge = edge_index;
+      driver_beat++;
+      beat_x = driver_beat % line_length;
+      beat_y = driver_beat / line_length;
+      pix_in_valid <= 1'b1;
+      pix_in_sof <= (driver_beat == 0);
+      pix_in_eol <= eol_noise ? ($urandom_range(31) == 0) : (beat_x == line_length - 1);
+      pix_in_data <= picture.beat(line_length, beat_x, beat_y, frame_index);
+      if (driver_beat == driver_size - 1) begin
+        in_frame = 0;
+        frames_sent++;
       end
-      if (in_frame && !(driver_beat >= 0 && gap_percent > 0 && $urandom_range(99) < gap_percent)) begin
-        driver_edge = edge_index;
-        driver_beat++;
-        x = driver_beat % line_length;
-        y = driver_beat / line_length;
-        data = picture.beat(line_length, x, y, frame_index);
-        pix_in_valid <= 1'b1;
-        pix_in_sof <= (driver_beat == 0);
-        pix_in_eol <= eol_noise ? ($urandom_range(31) == 0) : (x == line_length - 1);
-        pix_in_data <= data;
-        if (driver_beat == driver_size - 1) begin
-          in_frame = 0;
-          frames_sent++;
-        end
-      end else begin
-        pix_in_valid <= 1'b0;
-        pix_in_sof <= 1'b0;
-        pix_in_eol <= 1'b0;
-      end
+    end else begin
+      pix_in_valid <= 1'b0;
+      pix_in_sof <= 1'b0;
+      pix_in_eol <= 1'b0;
+    end
+    if (waking && beat_sent(wake_frame, wake_beat)) begin
+      waking = 0;
+      -> beat_reached;
     end
   end
 
@@ -217,8 +214,19 @@ module taimen_tb;
     wait (frames_sent >= frames_requested);
   endtask
 
+  function automatic bit beat_sent(int frame, int beat);
+    return driver_frame > frame || (driver_frame == frame && driver_beat >= beat);
+  endfunction
+
+  // One event for every caller, raised by the driver. A wait on the driver's counters would make the
+  // simulator watch a separate expression for each place that calls this task.
   task automatic wait_beat(int frame, int beat);
-    wait (driver_frame > frame || (driver_frame == frame && driver_beat >= beat));
+    if (!beat_sent(frame, beat)) begin
+      wake_frame = frame;
+      wake_beat = beat;
+      waking = 1;
+      @(beat_reached);
+    end
   endtask
 
   task automatic wait_cycles(int count);

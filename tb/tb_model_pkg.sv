@@ -323,7 +323,7 @@ package tb_model_pkg;
 
   // Lumas of one input frame as seen at the pixel input port. One object is reused for every
   // frame, because its fixed arrays are large and a dynamic array is slow to index.
-  localparam int FRAME_CAPACITY = 1 << 21;
+  localparam int FRAME_CAPACITY = 1 << 19;
 
   class tb_frame;
     int index;
@@ -404,6 +404,36 @@ package tb_model_pkg;
         end
       end
     endfunction
+
+    // Sums, edge counts and near counts of every cell, the near test taken against the given states.
+    // The loop runs here, on the frame's own arrays, because each access through a class handle
+    // costs the simulator two atomic updates of a reference count.
+    function void accumulate(int columns, int rows, int edge_threshold, int near_tolerance,
+                             logic [31:0] states[MAX_ROWS * MAX_CELLS]);
+      int line_length;
+      int index;
+      int pixel;
+      int y4;
+      line_length = CELL * columns;
+      for (int i = 0; i < rows * MAX_CELLS; i++) begin
+        sums[i] = 0;
+        edges[i] = 0;
+        nears[i] = 0;
+      end
+      for (int y = 0; y < CELL * rows; y++)
+        for (int s = 0; s < STRIPES; s++)
+          for (int x = 0; x < line_length; x++) begin
+            index = (y / CELL) * MAX_CELLS + s * columns + x / CELL;
+            pixel = (y * line_length + x) * STRIPES + s;
+            y4 = 4 * int'(lumas[pixel]);
+            sums[index] += y4 / 4;
+            if (int'(magnitudes[pixel]) > edge_threshold)
+              edges[index]++;
+            if (absolute(y4 - int'(states[index][9:0])) <= near_tolerance)
+              nears[index]++;
+          end
+    endfunction
+
   endclass
 
   // Configuration beats as the partitions may see them, each inside a window of clk cycles
@@ -467,6 +497,11 @@ package tb_model_pkg;
     string verdict;
     logic [31:0] cells[MAX_ROWS * MAX_CELLS];
     expectation_t expected[$];
+
+    // Horizontal interpolation of the two gain rows that the present band of 32 lines reads
+    int band_row;
+    int band_upper[STRIPES * CELL * MAX_COLUMNS];
+    int band_lower[STRIPES * CELL * MAX_COLUMNS];
 
     function new();
       for (int a = 0; a < SETTINGS; a++)
@@ -541,6 +576,7 @@ package tb_model_pkg;
         cells[i] = STATE_RESET;
       phase = 0;
       gains_sent = 0;
+      band_row = -2;
     endfunction
 
     function logic [31:0] cell_state(int row, int column);
@@ -609,6 +645,7 @@ package tb_model_pkg;
       bit gains_ready;
       frame_settings = pending;
       frame_loaded = pending_loaded;
+      band_row = -2;
       columns = frame_settings[CELL_COLUMNS];
       rows = frame_settings[CELL_ROWS];
       gains_ready = gains_sent;
@@ -636,32 +673,34 @@ package tb_model_pkg;
       end
     endfunction
 
-    function int gain_factor(int s, int x, int y);
+    // Gain rows (y - 16) / 32 and the next, clamped, interpolated across every column of the line
+    function void load_band(int base_row);
       int columns;
       int rows;
-      int xf;
-      int yf;
-      int base_column;
-      int base_row;
-      int left;
-      int right;
+      int line_length;
       int top;
       int bottom;
-      int upper;
-      int lower;
+      int base_column;
+      int left;
+      int right;
+      int xf;
       columns = frame_settings[CELL_COLUMNS];
       rows = frame_settings[CELL_ROWS];
-      xf = (x + 16) % 32;
-      yf = (y + 16) % 32;
-      base_column = s * columns + floor_div32(x - 16);
-      base_row = floor_div32(y - 16);
-      left = clamp(base_column, 0, STRIPES * columns - 1);
-      right = clamp(base_column + 1, 0, STRIPES * columns - 1);
+      line_length = CELL * columns;
       top = clamp(base_row, 0, rows - 1);
       bottom = clamp(base_row + 1, 0, rows - 1);
-      upper = (gain_code(top, left) + 1) * (32 - xf) + (gain_code(top, right) + 1) * xf;
-      lower = (gain_code(bottom, left) + 1) * (32 - xf) + (gain_code(bottom, right) + 1) * xf;
-      return upper * (32 - yf) + lower * yf;
+      for (int s = 0; s < STRIPES; s++)
+        for (int x = 0; x < line_length; x++) begin
+          xf = (x + 16) % 32;
+          base_column = s * columns + floor_div32(x - 16);
+          left = clamp(base_column, 0, STRIPES * columns - 1);
+          right = clamp(base_column + 1, 0, STRIPES * columns - 1);
+          band_upper[s * line_length + x] = (gain_code(top, left) + 1) * (32 - xf)
+                                          + (gain_code(top, right) + 1) * xf;
+          band_lower[s * line_length + x] = (gain_code(bottom, left) + 1) * (32 - xf)
+                                          + (gain_code(bottom, right) + 1) * xf;
+        end
+      band_row = base_row;
     endfunction
 
     // Expected output of one accepted beat
@@ -669,13 +708,21 @@ package tb_model_pkg;
       expectation_t e;
       int factor[STRIPES];
       int line_length;
+      int x;
+      int y;
+      int yf;
       e.armed = armed;
       e.either = either;
       e.limited = data;
       if (armed && frame_open) begin
         line_length = CELL * frame_settings[CELL_COLUMNS];
+        x = frame_beats % line_length;
+        y = frame_beats / line_length;
+        yf = (y + 16) % 32;
+        if (floor_div32(y - 16) != band_row)
+          load_band(floor_div32(y - 16));
         for (int s = 0; s < STRIPES; s++)
-          factor[s] = gain_factor(s, frame_beats % line_length, frame_beats / line_length);
+          factor[s] = band_upper[s * line_length + x] * (32 - yf) + band_lower[s * line_length + x] * yf;
         e.limited = scale_beat(data, factor);
       end
       expected.push_back(e);
@@ -693,12 +740,7 @@ package tb_model_pkg;
       int rows;
       int line_length;
       int lines;
-      int index;
       int divider;
-      int column_cell;
-      int row;
-      int y4;
-      int reference;
       frame_open = 0;
       if (!active)
         return;
@@ -707,26 +749,7 @@ package tb_model_pkg;
       line_length = CELL * columns;
       lines = CELL * rows;
       frame.sobel(line_length, lines);
-      for (int i = 0; i < rows * MAX_CELLS; i++) begin
-        frame.sums[i] = 0;
-        frame.edges[i] = 0;
-        frame.nears[i] = 0;
-      end
-      for (int y = 0; y < lines; y++) begin
-        row = y / CELL;
-        for (int s = 0; s < STRIPES; s++)
-          for (int x = 0; x < line_length; x++) begin
-            column_cell = s * columns + x / CELL;
-            index = row * MAX_CELLS + column_cell;
-            y4 = 4 * int'(frame.lumas[(y * line_length + x) * STRIPES + s]);
-            reference = int'(cells[index][9:0]);
-            frame.sums[index] += y4 / 4;
-            if (int'(frame.magnitudes[(y * line_length + x) * STRIPES + s]) > frame_settings[EDGE_THRESHOLD])
-              frame.edges[index]++;
-            if (absolute(y4 - reference) <= frame_settings[NEAR_TOLERANCE])
-              frame.nears[index]++;
-          end
-      end
+      frame.accumulate(columns, rows, frame_settings[EDGE_THRESHOLD], frame_settings[NEAR_TOLERANCE], cells);
       // A divider lowered to the phase or below sends the phase back to 0
       divider = (frame_settings[FRAME_DIVIDER] == 0) ? 1 : frame_settings[FRAME_DIVIDER];
       if (phase >= divider)
@@ -738,6 +761,7 @@ package tb_model_pkg;
                                                  frame_settings, phase == 0);
       phase = (phase + 1 >= divider) ? 0 : phase + 1;
       gains_sent = 1;
+      band_row = -2;
     endfunction
 
     function void apply(tb_config_event e);

@@ -255,9 +255,11 @@ module tb_scoreboard
       case_agreements++;
   endfunction
 
-  // Branch over the configuration beats that may have arrived by a start of frame
+  // Branch over the configuration beats that may have arrived by a start of frame. The new readings
+  // are gathered in a queue of the module, because a local one would be built on every clock.
+  tb_candidate next[$];
+
   function automatic void start_frame(int index);
-    tb_candidate next[$];
     tb_candidate child;
     tb_candidate c;
     int low;
@@ -265,6 +267,7 @@ module tb_scoreboard
     string verdict;
     bit duplicate;
 
+    next.delete();
     foreach (candidates[i]) begin
       c = candidates[i];
       if (c.frame_open && c.active)
