@@ -293,4 +293,4 @@ The top's own ports use the budgets of the specification's targets: 578 ps outsi
 Power
 -----
 
-Partitions have M1 and M2 rails, M5 straps every 2.7 um and M6 straps every 5.4 um, with their supply pins on M6; the register files get M5 straps of their own every 1.08 um. The top has the same grid in its own areas, M7 straps kept sparse for the pixel bus, and an M8 and M9 mesh over the whole die that reaches the partitions' M6 pins through stacked vias. Supply enters at a flip-chip bump array with each rail's bumps 50 um apart, 16 um pads with the VSS array offset by 25 um in both directions from the VDD array. M8 and M9 straps are 2 um wide, in pairs every 5.6 um (M8) and 6.25 um (M9), so that every bump lies over straps of its own rail, and the sign-off IR analysis feeds each rail at points along those straps under each pad. Static IR drop is shared as 2.0% for the top and 1.0% for each partition, 3% per rail in all, with the macro powers of the targets (3 mW per state bank, 2 mW per line or row buffer, 0.6 mW per accumulator). The top's analysis sees each partition as one load on its supply pins, and it draws a pin rectangle's current at the rectangle's centre. So the top's copy of each partition's M6 supply pins carries one piece for each via from the M7 straps, and the partition's current enters the top's grid where those vias land, as it does in silicon. The analysis ties the pieces together, so it reports the drop at the average of them. The partition's own analysis gives the drop inside it, and the two are added for the 3% per rail. Cells are LVT and RVT, with SLVT only where repair needs it, at most 35% of cells.
+Partitions have M1 and M2 rails, M5 straps every 2.7 um and M6 straps every 5.4 um, with their supply pins on M6; the register files get M5 straps of their own every 1.08 um. The top has the same grid in its own areas, M7 straps kept sparse for the pixel bus, and an M8 and M9 mesh over the whole die that reaches the partitions' M6 pins through stacked vias. Supply enters at a flip-chip bump array with each rail's bumps 50 um apart, 16 um pads with the VSS array offset by 25 um in both directions from the VDD array. M8 and M9 straps are 2 um wide, in pairs every 5.6 um (M8) and 6.25 um (M9), so that every bump lies over straps of its own rail, and the sign-off IR analysis feeds each rail at points along those straps under each pad. Static IR drop is shared as 2.0% for the top and 1.0% for each partition, 3% per rail in all, with the macro powers of the targets (3 mW per state bank, 2 mW per line or row buffer, 0.6 mW per accumulator). The top's analysis sees each partition as one load on its supply pins, and it draws a pin rectangle's current at the rectangle's centre. So each partition's abstract gives its M6 supply pins as pieces, one around each of the partition's own M5-M6 vias, and the partition's current leaves the top's grid where it enters the partition, as it does in silicon. The analysis ties the pieces together, so it reports the drop at the average of them. The partition's own analysis gives the drop inside it, and the two are added for the 3% per rail. Cells are LVT and RVT, with SLVT only where repair needs it, at most 35% of cells.

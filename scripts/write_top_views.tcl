@@ -41,8 +41,78 @@ if {![regexp {/[123]_[^/]*\.odb$} $database]} {
   set_propagated_clock [all_clocks]
 }
 
+# Supply pins in pieces, one around each of the partition's M5-M6 vias,
+# where its current leaves the M6 pins. The top's IR analysis draws a block's
+# current at the centre of each pin rectangle; with the whole pin as one
+# rectangle, a slice's 117 mA entered the top's grid at one point a row. The
+# whole rectangle stays, and the pieces lie over it.
+proc write_supply_pieces {lef} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set columns {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          continue
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M5" && [[$via getTopLayer] getName] eq "M6"} {
+          dict set columns $net_name [lindex [$shape getViaXY] 0] 1
+        }
+      }
+    }
+  }
+  set stream [open $lef]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set output {}
+  set pin ""
+  set layer ""
+  set pieces 0
+  foreach line $lines {
+    lappend output $line
+    if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+      set layer ""
+    } elseif {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+    } elseif {[dict exists $columns $pin] && $layer eq "M6"
+        && [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x0 y0 x1 y1]} {
+      set inside {}
+      foreach x [lsort -integer [dict keys [dict get $columns $pin]]] {
+        set x [expr {double($x) / $micron}]
+        if {$x > $x0 && $x < $x1} {
+          lappend inside $x
+        }
+      }
+      if {[llength $inside] < 2} {
+        continue
+      }
+      set left $x0
+      foreach x [lrange $inside 0 end-1] next [lrange $inside 1 end] {
+        set right [expr {round(($x + $next) / 2 * 1000) / 1000.0}]
+        lappend output [format "%sRECT  %g %s %g %s ;" $indent $left $y0 $right $y1]
+        set left $right
+        incr pieces
+      }
+      lappend output [format "%sRECT  %g %s %s %s ;" $indent $left $y0 $x1 $y1]
+      incr pieces
+    }
+  }
+  if {!$pieces} {
+    utl::error FLW 962 "No supply pin of $lef was cut: no M5-M6 via under an M6 pin"
+  }
+  set stream [open $lef w]
+  puts -nonewline $stream [join $output "\n"]
+  close $stream
+  utl::info FLW 963 "Supply pins of $lef: $pieces pieces"
+}
+
 file mkdir $output
 write_timing_model -library_name ${name}_$corner -cell_name $name $output/${name}_$corner.lib
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $output/$name.lef
+  write_supply_pieces $output/$name.lef
 }

@@ -35,7 +35,6 @@ export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/bands.tcl
 export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
-export POST_PDN_TCL = $(TOP_DIR)/supply_pins.tcl
 
 # Rows stop one row short of the partition grid's halo. With both at 1.08 um
 # the rail of the row next to a partition lay on the edge where the M5 straps

@@ -7,7 +7,7 @@ TOP_CORES = 8
 RTL_taimen = rtl/taimen_pkg.sv rtl/taimen.sv 'rtl/top_*.sv' rtl/reset_sync.sv rtl/bit_sync.sv
 TOP_CONFIG = flow/common/config.mk flow/taimen/config.mk
 TOP_PLACE_HOOKS = flow/common/check_*.tcl flow/common/tapcell.tcl \
-	$(addprefix flow/taimen/,floorplan.tcl scan_flops.tcl bands.tcl pins.tcl pdn.tcl supply_pins.tcl scan_chains.tcl)
+	$(addprefix flow/taimen/,floorplan.tcl scan_flops.tcl bands.tcl pins.tcl pdn.tcl scan_chains.tcl)
 TOP_BACK_END_HOOKS = $(addprefix flow/taimen/,pre_cts.tcl post_cts.tcl partition_clocks.tcl global_route.tcl \
 	post_global_route.tcl detail_route.tcl final_report.tcl)
 TOP_HOOKS = $(TOP_PLACE_HOOKS) flow/common/port_registers.tcl $(TOP_BACK_END_HOOKS)
