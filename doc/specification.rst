@@ -271,6 +271,8 @@ limiter        183.82 x 49.68    185.98 x 51.84      3,030 um2    54.1%
 
 The top's width is the slice band plus a 21.6 um west strip and 1.08 um margins, 238.68 um, and its height twice that, 477.36 um. The five bands take 4 x 92.88 + 51.84 = 423.36 um, the north and south strips 5.4 um each, so each of the four channels between partitions is (477.36 - 2.16 - 10.8 - 423.36) / 4 = 10.26 um, under the limit of 12 um. The plan's first estimate (246 x 492 um) assumed a 24,000-cell slice.
 
+The top keeps M7 clear for 0.4 um inside every partition's west edge, where the partitions' M4 pins lie, so that no via from M7 lands on a partition's M6 obstruction.
+
 In the slice, from west to east: the pixel pipeline, the two line buffers at the north and south edges with the accumulators between them, and the eight state banks as four facing pairs (mirrored and unmirrored, pins inward) around collar channels, with the update engines between the two middle pairs. In the limiter the row store sits between the two row buffers, which face it, and the interpolation and scaling sit east of them under the pixel pins. An earlier limiter with the row store west of both buffers sent 512 data bits over a macro and overflowed global routing.
 
 Port budgets of the partitions

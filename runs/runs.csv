@@ -15,3 +15,7 @@ r13,2026-12-25,34bc30c,limiter,routed and signed off (PASS; no ECO needed),33.4,
 r14,2026-12-25,1bf5d3c,taimen,routed on the earlier partition views; partial sign-off (FAIL: hold -14.4 ps FF; IR 8.1% VDD and 67% VSS; slew; crossings unlisted),12.1,0,-14.4,0,0,1084,238.68 x 477.36 (die),7872,runs/r14_top_first_signoff.rst
 r15,2026-12-25,14e1013,taimen,routed on the signed-off partitions with timing ECO; whole sign-off (FAIL: hold -31.6 ps FF; IR 5.23% VDD and 4.28% VSS; 1 short),2.3,0,-31.6,0,1,1050,238.68 x 477.36 (die),7673,runs/r15_top_on_signed_off_partitions.rst
 r16,2026-12-25,14e1013,all levels,flat timing in func shift mbist at SS and FF; clock arrival and IR drop across the levels (all FAIL),-21.6 (flat; SS func),-314.6,-31.6 (flat; FF),,,,,,runs/r15_top_on_signed_off_partitions.rst
+r17,2026-12-25,fcc25e5,taimen,routed on the signed-off partitions with supply pin pieces and a second ECO round; whole sign-off (FAIL: hold -26.8 ps FF on pixel inputs; macros on the pieces),22.4,0,-26.8,0,0,1056,238.68 x 477.36 (die),7768,runs/r17_top_supply_pins_and_second_eco.rst
+r18,2026-12-25,fcc25e5 with changes,taimen,wide clock trunks (GRT-0228) and repeaters to the strips (hold -30.5 ps at global route); both stopped at global route,0.3 (global route),0,-30.5 (global route),,,,,,runs/r17_top_supply_pins_and_second_eco.rst
+r19,2026-12-25,76dffc6,taimen,r17 flow with the supply pin pieces in the partitions' abstracts; reproduced r17; whole sign-off (OPEN: hold -26.8 ps FF and -3.2 ps TT on the pixel inputs under their pending rows; 28 checks pass),22.4,0,-26.8,0,0,1056,238.68 x 477.36 (die),7768,runs/r17_top_supply_pins_and_second_eco.rst
+r20,2026-12-25,eac3fd0,all levels,make signoff from a fresh clone: both partitions SIGNOFF PASS byte for byte as r12 and r13; top SIGNOFF OPEN on its pending rows (as r15),,,,,,,,,runs/r20_make_signoff_clean_checkout.rst
