@@ -46,7 +46,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 
     make ci
 
-`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit 160fd3a, with an empty HOME, passed in 17 min 20 s on 15 cores. The eleven testbench runs take 47 to 50 s together on a loaded machine (55 s before the testbench changes of commit 5089e0b), over the 40 s that gate simulation and mutants aim at; heights 129 and 130 alone take about 1.6 million cycles. It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
+`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit d5ccce5, with an empty HOME, passed in 14 min 1 s on 15 cores. The eleven testbench runs take 47 to 50 s together on a loaded machine (55 s before the testbench changes of commit 5089e0b), over the 40 s that gate simulation and mutants aim at; heights 129 and 130 alone take about 1.6 million cycles. It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
 
 ## Layout of the repository
 
