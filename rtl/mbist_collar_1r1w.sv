@@ -69,25 +69,28 @@ module mbist_collar_1r1w #(
   end
 
   // Idle windows: no macro operation in the 8 cycles after the select changes or before it falls.
-  // Icarus, used for the four-state reset run, does not parse these concurrent assertions.
+  // Icarus, used for the four-state reset run, does not parse these assertions.
   logic ram_operation;
 
   assign ram_operation = ram_ren | ram_wen;
 
 `ifdef VERILATOR
-  // Checked only after nine cycles out of reset, so that a random start state never fires them
-  assert property (@(posedge clk) disable iff (!rst_n)
-    ($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5)
-     && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8) && $past(rst_n, 9))
-    && (select != $past(select, 1) || select != $past(select, 2) || select != $past(select, 3) || select != $past(select, 4)
-     || select != $past(select, 5) || select != $past(select, 6) || select != $past(select, 7) || select != $past(select, 8))
-    |-> !ram_operation);
+  // Checked only after nine cycles out of reset, so that a random start state never fires them.
+  // Shift registers of the last cycles stand in for $past, which took a third of the testbench's time.
+  // They start at zero, as $past does, since gate simulation fills the others with ones.
+  logic [8:0] reset_history = '0;
+  logic [7:0] select_history = '0;
+  logic [7:0] operation_history = '0;
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    ($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5)
-     && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8) && $past(rst_n, 9))
-    && $fell(select) |-> !($past(ram_operation, 1) || $past(ram_operation, 2) || $past(ram_operation, 3) || $past(ram_operation, 4)
-                        || $past(ram_operation, 5) || $past(ram_operation, 6) || $past(ram_operation, 7) || $past(ram_operation, 8)));
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[7:0], rst_n};
+    select_history <= {select_history[6:0], select};
+    operation_history <= {operation_history[6:0], ram_operation};
+    if (rst_n && &reset_history) begin
+      assert (!(select_history != {8{select}} && ram_operation));
+      assert (!(select_history[0] && !select && |operation_history));
+    end
+  end
 `endif
 
 endmodule

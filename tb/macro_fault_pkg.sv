@@ -4,6 +4,14 @@ package macro_fault_pkg;
   // Hierarchical name of the faulty macro, relative to the design (for example "u_slice2.u_bank5.u_macro")
   string fault_instance = "";
   int fault_bit = 0;
+  int fault_serial = 0;
+
+  // The models compare the serial on every clock and test their own name only when it has moved
+  function automatic void set_fault(string name, int bit_index);
+    fault_instance = name;
+    fault_bit = bit_index;
+    fault_serial++;
+  endfunction
 
   // A flat netlist escapes hierarchical names (a backslash ahead, a space behind) and may prefix
   // them, so each level of the fault's name must end the matching level of the path

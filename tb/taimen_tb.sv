@@ -185,8 +185,14 @@ module taimen_tb;
     if (in_frame && !(driver_beat >= 0 && gap_percent > 0 && $urandom_range(99) < gap_percent)) begin
       driver_edge = edge_index;
       driver_beat++;
-      beat_x = driver_beat % line_length;
-      beat_y = driver_beat / line_length;
+      if (driver_beat == 0) begin
+        beat_x = 0;
+        beat_y = 0;
+      end else if (beat_x == line_length - 1) begin
+        beat_x = 0;
+        beat_y++;
+      end else
+        beat_x++;
       pix_in_valid <= 1'b1;
       pix_in_sof <= (driver_beat == 0);
       pix_in_eol <= eol_noise ? ($urandom_range(31) == 0) : (beat_x == line_length - 1);
@@ -993,16 +999,17 @@ module taimen_tb;
     logic [31:0] data;
     bit error;
     int flagged;
+    int faulty_bit;
     flagged = 0;
     for (int m = 0; m < 50; m++) begin
-      macro_fault_pkg::fault_instance = macro_name(m);
-      macro_fault_pkg::fault_bit = $urandom_range(macro_width(m) - 1);
+      faulty_bit = $urandom_range(macro_width(m) - 1);
+      macro_fault_pkg::set_fault(macro_name(m), faulty_bit);
       start_mbist();
       finish_mbist(results, 0);
-      macro_fault_pkg::fault_instance = "";
+      macro_fault_pkg::set_fault("", faulty_bit);
       if (results != (50'd1 << m))
         fail($sformatf("fault in %s bit %0d: results 0x%013h, expected bit %0d alone", macro_name(m),
-                       macro_fault_pkg::fault_bit, results, m));
+                       faulty_bit, results, m));
       else
         flagged++;
     end
@@ -1016,10 +1023,10 @@ module taimen_tb;
     read_register(RESULT_HIGH_ADDRESS, data, error);
     if (data != 0)
       fail($sformatf("MBIST_RESULT_HIGH after presetn: 0x%08h", data));
-    macro_fault_pkg::fault_instance = macro_name(3);
+    macro_fault_pkg::set_fault(macro_name(3), faulty_bit);
     start_mbist();
     finish_mbist(results);
-    macro_fault_pkg::fault_instance = "";
+    macro_fault_pkg::set_fault("", 0);
     set_resets(1, 0, 0);
     #(RESET_PS * 1ps);
     set_resets(1, 0, 1);

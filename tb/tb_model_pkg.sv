@@ -138,9 +138,10 @@ package tb_model_pkg;
       endcase
       return {10'(level), 10'(level), 10'(level)};
     end
-    return {10'((7 * column + 3 * line + 37 * frame) % 1024),
-            10'((5 * column + 11 * line + 53 * frame) % 1024),
-            10'((3 * column + 13 * line + 71 * frame) % 1024)};
+    // The casts keep the low 10 bits, which is the sum modulo 1024
+    return {10'(7 * column + 3 * line + 37 * frame),
+            10'(5 * column + 11 * line + 53 * frame),
+            10'(3 * column + 13 * line + 71 * frame)};
   endfunction
 
   function automatic logic [29:0] grey(int level);

@@ -449,6 +449,14 @@ module tb_scoreboard
         out_beats++;
         out_checked++;
 
+        // One reading is the usual case, and needs no survivor queue
+        if (candidates.size() == 1) begin
+          e = candidates[0].expected.pop_front();
+          if (!beat_matches(e, candidates[0], b.data))
+            report_mismatch(b, e, candidates[0]);
+          return;
+        end
+
         survivors.delete();
         losers = 0;
         foreach (candidates[i]) begin

@@ -9,19 +9,17 @@ module fakeram7_64x256 (
 );
 
   logic [255:0] mem [0:63];
-  logic [255:0] error_mask;
-  string checked_fault;
-  bit faulty;
+  logic [255:0] error_mask = '0;
+  int checked_serial = -1;
 
   always_ff @(posedge clk) begin
     // The name test is costly, so it runs once for each fault that is set
-    error_mask = '0;
-    if (macro_fault_pkg::fault_instance != checked_fault) begin
-      checked_fault = macro_fault_pkg::fault_instance;
-      faulty = macro_fault_pkg::is_faulty($sformatf("%m"));
+    if (macro_fault_pkg::fault_serial != checked_serial) begin
+      checked_serial = macro_fault_pkg::fault_serial;
+      error_mask = '0;
+      if (macro_fault_pkg::is_faulty($sformatf("%m")))
+        error_mask[macro_fault_pkg::fault_bit % $bits(error_mask)] = 1'b1;
     end
-    if (faulty)
-      error_mask[macro_fault_pkg::fault_bit % $bits(error_mask)] = 1'b1;
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;

@@ -12,9 +12,8 @@ module fakeregfile_32x46 (
 );
 
   logic [45:0] mem [0:31];
-  logic [45:0] error_mask;
-  string checked_fault;
-  bit faulty;
+  logic [45:0] error_mask = '0;
+  int checked_serial = -1;
 
   always_ff @(posedge wclk) begin
     if (wen_in)
@@ -23,13 +22,12 @@ module fakeregfile_32x46 (
 
   always_ff @(posedge rclk) begin
     // The name test is costly, so it runs once for each fault that is set
-    error_mask = '0;
-    if (macro_fault_pkg::fault_instance != checked_fault) begin
-      checked_fault = macro_fault_pkg::fault_instance;
-      faulty = macro_fault_pkg::is_faulty($sformatf("%m"));
+    if (macro_fault_pkg::fault_serial != checked_serial) begin
+      checked_serial = macro_fault_pkg::fault_serial;
+      error_mask = '0;
+      if (macro_fault_pkg::is_faulty($sformatf("%m")))
+        error_mask[macro_fault_pkg::fault_bit % $bits(error_mask)] = 1'b1;
     end
-    if (faulty)
-      error_mask[macro_fault_pkg::fault_bit % $bits(error_mask)] = 1'b1;
     if (ren_in)
       rdata_out <= mem[raddr_in] ^ error_mask;
   end
