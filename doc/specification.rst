@@ -292,6 +292,15 @@ scan          60%        ``scan_in``, ``scan_out``                              
 
 The top's own ports use the budgets of the specification's targets: 578 ps outside for ``pix_*`` in func and mbist, 4 ns for ``apb_*`` and 5 ns for ``scan_*`` in shift.
 
+Clock tree of the top
+---------------------
+
+The core clock enters on the west edge at the limiter's height. The tree builder drives the partitions' clock pins and the top's registers from there, and the flow then moves each branch onto the mean arrival at the top's registers, which is what every port budget counts from. A partition's registers come after its pin by the insertion delay that its view gives, so the pin gets delay buffers until its registers are near the mean. A leaf of the top's registers that comes early gets delay buffers ahead of it.
+
+The north strip's pixel input registers need more than balance at one corner. Their window is narrow: the 578 ps input budget leaves them about 20 ps of setup slack at SS, while hold at FF needs their clock no later than the mean. Wire delay hardly changes between the corners and a buffer's delay about doubles from FF to SS, so a branch with more wire than the average one is late at FF where it is on time at SS. On the tree builder's own tree the strip hung on about 300 um of wire from the middle of the die and clocked 43 ps after the mean at FF. The strip therefore has a branch of its own from the tree's first split: RVT repeaters in the channels between the partitions, a feed buffer in the strip, and RVT delay buffers at its head, whose number is set so that the strip is as near the mean at SS as at FF. Input registers that the tree builder hung on a leaf outside the strip are moved to the strip's nearest leaf. The tree stage can only estimate the branch's long M7 hops, so the second ECO round sets the number of delay buffers again on the extracted wires, at the branch's first repeater in the middle of the die, where there is room for them. The routed strip clocks about 9 ps after the mean at SS and 11 ps before it at FF, which suits both the setup and the hold of its inputs.
+
+Buffers that the top's timing repair inserts are SLVT. A hold buffer on a pixel input must add delay at FF and take as little as possible of the setup slack at SS, and the SLVT buffer's delay grows about a fifth less from FF to SS than the RVT buffer's.
+
 Power
 -----
 

@@ -100,7 +100,8 @@ global_route -start_incremental
 if {$slew_violations} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 }
-if {$worst_setup < 0} {
+# A level whose later round repairs setup sets ECO_SETUP to 0
+if {$worst_setup < 0 && (![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP))} {
   repair_timing -setup -setup_margin $setup_margin -verbose
 }
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose

@@ -168,21 +168,60 @@ proc balance_branch {inst_name pin_name measure pattern master prefix limit} {
   return [list $moves $offsets]
 }
 
-# Leaves of the pixel port registers, whose budgets count from the mean, and
-# the partitions' clock pins
+# The north strip's own branch, as a whole, at its first repeater: the tree
+# stage measures it on estimated wires at M5's resistance, and its long hops
+# on M7 came out 30 ps earlier at SS once routed. Its delay buffers stand at
+# the repeater in the middle of the die, since the strip itself is full.
+proc strip_offsets {pattern} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    if {[string match $pattern [get_full_name [$pin instance]]]} {
+      dict for {corner time} $corners {
+        dict lappend times $corner [expr {($time - [dict get $means $corner]) * 1e12}]
+      }
+    }
+  }
+  dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}
+}
+set north_head ""
+set feed [lsearch -inline -glob [lmap inst [$block getInsts] {$inst getName}] north_strip_feed*]
+if {$feed ne ""} {
+  set north_head $feed
+  while {1} {
+    set driver [[[[$block findInst $north_head] findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match north_strip_repeater_* [[$driver getInst] getName]]} {
+      break
+    }
+    set north_head [[$driver getInst] getName]
+  }
+  lassign [balance_branch $north_head A [list strip_offsets u_pixel_path/input_*] north_strip_*delay_* \
+    BUFx2_ASAP7_75t_R north_strip_eco_delay 10] moves offsets
+  set line [format "north strip at %s: %+d delay buffers, then %s ps from the mean" $north_head $moves $offsets]
+  utl::info FLW 957 $line
+  puts $report $line
+}
+
+# Leaves of the other pixel port registers, whose budgets count from the
+# mean, and the partitions' clock pins
 set port_leaves {}
 foreach cell [get_cells {u_pixel_path/input_* u_pixel_path/pix_out_*}] {
   set clock [[sta::sta_to_db_inst $cell] findITerm CLK]
   if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
     set driver [[$clock getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
-      dict set port_leaves [[$driver getInst] getName] 1
+    if {$driver eq "NULL"} {
+      continue
     }
+    set feed_driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    if {$feed ne "" && $feed_driver ne "NULL" && [[$feed_driver getInst] getName] eq $feed} {
+      continue
+    }
+    dict set port_leaves [[$driver getInst] getName] 1
   }
 }
 set changed_branches 0
 foreach leaf [dict keys $port_leaves] {
-  lassign [balance_branch $leaf A [list leaf_offsets $leaf] ${leaf}_delay_* BUFx2_ASAP7_75t_L ${leaf}_eco_delay 20] moves offsets
+  lassign [balance_branch $leaf A [list leaf_offsets $leaf] ${leaf}_delay_* BUFx2_ASAP7_75t_L ${leaf}_eco_delay 10] moves offsets
   if {$moves} {
     incr changed_branches
     set line [format "leaf %s: %+d delay buffers, then %s ps from the mean" $leaf $moves $offsets]
@@ -199,18 +238,57 @@ foreach name $partitions {
 }
 report_state branches
 
+# Surplus hold buffers on the pixel inputs
+#
+# The estimates before routing put the north strip later at FF than it came
+# out, so its inputs can carry hold buffers that they no longer need and
+# miss setup at SS. From the register back, a hold buffer comes out while
+# the path misses setup and keeps the hold margin without it. The setup
+# repair below would size these buffers up instead, until the strip has no
+# room for them, since its own buffer removal crashed at the top (r21).
+set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+set surplus 0
+foreach cell [get_cells u_pixel_path/input_*] {
+  set data_pin [lindex [lsearch -inline -exact -index 1 [lmap pin [get_pins -of_objects $cell] {list $pin [get_property $pin lib_pin_name]}] D] 0]
+  if {$data_pin eq ""} {
+    continue
+  }
+  set register [[sta::sta_to_db_inst $cell] getName]
+  while {[get_property $data_pin slack_max] < 0} {
+    set net [[sta::sta_to_db_pin $data_pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || ![string match hold* [[$driver getInst] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set undo [list [$buffer getName] [[$buffer getMaster] getName] {*}[$buffer getLocation]]
+    remove_delay $register D $buffer
+    if {[get_property $data_pin slack_min] < $margin} {
+      lassign $undo name master x y
+      insert_buffer -buffer_cell $master -load_pins $data_pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name $name -net_name ${name}_net
+      break
+    }
+    incr surplus
+  }
+}
+set line "surplus hold buffers removed on the pixel inputs: $surplus"
+utl::info FLW 956 $line
+puts $report $line
+report_state surplus
+
 # A branch that now comes earlier can leave more hold buffers on its inputs
-# than they need: setup repair takes them out or sizes the path, before
-# anything is locked.
+# than they need: setup repair sizes the path, before anything is locked.
+# It removes no buffers, which crashed at the top (a segmentation fault in
+# its slew estimate after a removal, r21).
 if {[worst_slack -max -corner slow] < 0} {
-  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
   report_state setup
 }
 
 # Hold buffers, then legal places for them with every cell that was there
 # before locked. The locks come after the repair, which buffers no net of a
 # locked cell.
-set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 set locked {}
 foreach inst [$block getInsts] {
@@ -221,7 +299,15 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# Where a crowded strip has no room left among the locked cells, the cells
+# around the new ones may move too, and their nets are routed again
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 958 "Detailed placement with the old cells locked failed ($message); placing again with them free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -11,3 +11,6 @@
 # later than the tree's estimate, and u_slice3 55 ps further from it.
 set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M8 1.0
+
+# Repair buffers, as after the clock tree
+source $::env(TOP_DIR)/hold_buffers.tcl

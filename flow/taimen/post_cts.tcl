@@ -17,7 +17,7 @@ proc leaf_arrivals {} {
   set port_times {}
   dict for {pin corners} $pins {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[string match {u_pixel_path/input_*} [$inst getName]] || [string match {u_pixel_path/pix_out_*} [$inst getName]]} {
+    if {[string match {u_pixel_path/pix_out_*} [$inst getName]]} {
       dict for {corner time} $corners {
         dict lappend port_times $corner [expr {$time * 1e12}]
       }
@@ -68,7 +68,7 @@ proc undo_delay {inst_name pin_name} {
 # fast corner than a buffer's: those port registers were up to 32 ps early
 # at SS and 18 ps late at FF against the mean. Leaves in a strip that hang
 # on a net driven from more than 20 um away get a buffer of their own there.
-foreach {strip pattern} {north u_pixel_path/input_* south u_pixel_path/pix_out_*} {
+foreach {strip pattern} {south u_pixel_path/pix_out_*} {
   set feeds {}
   foreach cell [get_cells $pattern] {
     set clock [[sta::sta_to_db_inst $cell] findITerm CLK]
@@ -102,6 +102,153 @@ foreach {strip pattern} {north u_pixel_path/input_* south u_pixel_path/pix_out_*
   utl::info FLW 992 "Buffers at the $strip strip's leaves: $count"
 }
 
+# North strip on a branch of its own
+#
+# On the tree builder's H-tree the north strip hung on about 300 um of clock
+# wire from the middle of the die. Wire delay hardly shrinks at FF, so its
+# registers clocked 43 ps after the mean at FF and 16 ps before it at SS,
+# and the pixel inputs' hold and setup could not both be met. The strip now
+# takes its clock from the tree's first split, over repeaters about 70 um
+# apart, behind delay buffers. Its cells are RVT, whose delay grows more
+# from FF to SS than the LVT tree's, so that the strip is not early at SS
+# where it is on time at FF.
+proc sink_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# A leaf within 20 um of its input register is in the strip. A register on
+# a leaf elsewhere (input_data[37] hung on a leaf in the channel 100 um to
+# the south) moves to the strip's leaf nearest to it.
+set block [ord::get_db_block]
+set north_registers {}
+set north_leaves {}
+foreach cell [get_cells u_pixel_path/input_*] {
+  set clock [[sta::sta_to_db_inst $cell] findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set leaf [[[$clock getNet] getFirstOutput] getInst]
+  set clock_pin [lsearch -inline -exact -index 1 [lmap pin [get_pins -of_objects $cell] {list $pin [get_property $pin lib_pin_name]}] CLK]
+  lappend north_registers [list $clock $leaf [lindex $clock_pin 0]]
+  if {abs([lindex [$leaf getLocation] 1] - [lindex [[$clock getInst] getLocation] 1]) < 20000} {
+    dict set north_leaves $leaf 1
+  }
+}
+set north_leaves [dict keys $north_leaves]
+set strays 0
+foreach entry $north_registers {
+  lassign $entry clock leaf clock_pin
+  if {$leaf in $north_leaves} {
+    continue
+  }
+  set register_x [lindex [[$clock getInst] getLocation] 0]
+  set nearest [lindex [lsort -real -index 0 [lmap candidate $north_leaves {
+    list [expr {abs([lindex [$candidate getLocation] 0] - $register_x)}] $candidate
+  }]] 0 1]
+  disconnect_pin [get_nets [[$clock getNet] getName]] $clock_pin
+  connect_pin [get_nets [[[$nearest findITerm Y] getNet] getName]] $clock_pin
+  incr strays
+}
+set north_leaf_names [dict create]
+foreach leaf $north_leaves {
+  dict set north_leaf_names [$leaf getName] 1
+}
+
+# Tree nets from the clock port down to the first north leaf
+set tree_nets {}
+set inst [lindex $north_leaves 0]
+while {1} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    utl::error FLW 970 "[$inst getName] on the north strip's clock path is no buffer"
+  }
+  set net [$input getNet]
+  set tree_nets [linsert $tree_nets 0 $net]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    break
+  }
+  set inst [$driver getInst]
+}
+set tap ""
+foreach net [lrange $tree_nets 1 end] {
+  if {[sink_count $net] > 1} {
+    set tap $net
+    break
+  }
+}
+if {$tap eq ""} {
+  utl::error FLW 971 "No split on the north strip's clock path"
+}
+
+# Leaves onto the split, and the branches that fed them out
+set old_nets {}
+foreach leaf $north_leaves {
+  set input [$leaf findITerm A]
+  dict set old_nets [[$input getNet] getName] 1
+  disconnect_pin [get_nets [[$input getNet] getName]] [get_pins [$leaf getName]/A]
+  connect_pin [get_nets [$tap getName]] [get_pins [$leaf getName]/A]
+}
+set removed 0
+foreach name [dict keys $old_nets] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && $net ne $tap && [sink_count $net] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set feed [[$inst findITerm A] getNet]
+    delete_instance [get_cells [$inst getName]]
+    delete_net [get_nets $name]
+    set name [$feed getName]
+    incr removed
+    set net $feed
+  }
+}
+
+estimate_parasitics -placement
+
+# Feed buffer among the leaves, repeaters back to the split
+set xs {}
+set ys {}
+foreach leaf $north_leaves {
+  set box [[$leaf findITerm A] getBBox]
+  lappend xs [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  lappend ys [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+}
+set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+insert_buffer -buffer_cell BUFx24_ASAP7_75t_R -load_pins [lmap leaf $north_leaves {get_pins [$leaf getName]/A}] \
+  -location [list $x $y] -buffer_name north_strip_feed -net_name north_strip_feed_net
+proc driver_of {inst} {
+  [[[$inst findITerm A] getNet] getFirstOutput] getInst
+}
+set north_branch_start [driver_of [lindex $north_leaves 0]]
+lassign [[[$tap getFirstOutput] getInst] getLocation] tap_x tap_y
+set tap_x [expr {$tap_x / 1000.0}]
+set tap_y [expr {$tap_y / 1000.0}]
+set repeaters [expr {int((abs($x - $tap_x) + abs($y - $tap_y)) / 70.0)}]
+for {set index $repeaters} {$index > 0} {incr index -1} {
+  set fraction [expr {double($index) / ($repeaters + 1)}]
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_R -load_pins [get_pins [$north_branch_start getName]/A] \
+    -location [list [expr {$tap_x + $fraction * ($x - $tap_x)}] [expr {$tap_y + $fraction * ($y - $tap_y)}]] \
+    -buffer_name north_strip_repeater_$index -net_name north_strip_repeater_${index}_net
+  set north_branch_start [driver_of $north_branch_start]
+}
+utl::info FLW 972 [format "North strip: %d leaves from %s, %d registers moved to them, %d buffers of the old branches removed, %d repeaters" \
+  [llength $north_leaves] [$tap getName] $strays $removed $repeaters]
+
+# The repeaters can only stand in the channels between the partitions, so
+# the branch is legalised before it is measured
+detailed_placement
+
 # The tree builder clocks the registers near the root up to 90 ps ahead of
 # the pixel port registers at the north and south edges, whose budgets need
 # them near the mean. Each leaf gets the number of delay buffers in front
@@ -118,6 +265,9 @@ for {set round 0} {$round < 6} {incr round} {
   set added {}
   set inserted 0
   dict for {leaf arrivals} $before {
+    if {[dict exists $north_leaf_names $leaf]} {
+      continue
+    }
     set offsets [dict map {corner time} $arrivals {expr {$time - [dict get $targets $corner]}}]
     set best 0
     set best_worst [tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]]
@@ -212,6 +362,45 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
+# Delay buffers at the head of the north branch, while they bring its
+# registers nearer the mean at the worse corner. The RVT buffer's delay
+# grows from FF to SS about as the mean does, so the count sets both.
+proc north_offsets {} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    if {[string match {u_pixel_path/input_*} [get_full_name [$pin instance]]]} {
+      dict for {corner time} $corners {
+        dict lappend times $corner [expr {($time - [dict get $means $corner]) * 1e12}]
+      }
+    }
+  }
+  dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}
+}
+proc north_score {offsets} {
+  tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]
+}
+set offsets [north_offsets]
+utl::info FLW 973 "North strip before delay buffers: $offsets ps from the mean"
+set north_delays 0
+while {$north_delays < 16} {
+  lassign [$north_branch_start getLocation] start_x start_y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [$north_branch_start getName]/A] \
+    -location [list [expr {$start_x / 1000.0}] [expr {$start_y / 1000.0}]] \
+    -buffer_name north_strip_delay_$north_delays -net_name north_strip_delay_${north_delays}_net
+  set trial [north_offsets]
+  utl::info FLW 974 "North strip with [expr {$north_delays + 1}] delay buffers: $trial ps from the mean"
+  if {[north_score $trial] >= [north_score $offsets]} {
+    undo_delay [$north_branch_start getName] A
+    break
+  }
+  set north_branch_start [driver_of $north_branch_start]
+  set offsets $trial
+  incr north_delays
+}
+utl::info FLW 975 "North strip: $north_delays delay buffers, then $offsets ps from the mean"
+
 estimate_parasitics -placement
 report_port_registers $::env(REPORTS_DIR)/4_port_registers.rpt
 report_partition_clocks $::env(REPORTS_DIR)/4_partition_clocks.rpt
@@ -226,6 +415,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Setup and hold repair against the tree, then legal places for the new cells
+source $::env(TOP_DIR)/hold_buffers.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

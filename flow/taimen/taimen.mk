@@ -8,7 +8,7 @@ RTL_taimen = rtl/taimen_pkg.sv rtl/taimen.sv 'rtl/top_*.sv' rtl/reset_sync.sv rt
 TOP_CONFIG = flow/common/config.mk flow/taimen/config.mk
 TOP_PLACE_HOOKS = flow/common/check_*.tcl flow/common/tapcell.tcl \
 	$(addprefix flow/taimen/,floorplan.tcl scan_flops.tcl bands.tcl pins.tcl pdn.tcl scan_chains.tcl)
-TOP_BACK_END_HOOKS = $(addprefix flow/taimen/,pre_cts.tcl post_cts.tcl partition_clocks.tcl global_route.tcl \
+TOP_BACK_END_HOOKS = $(addprefix flow/taimen/,pre_cts.tcl post_cts.tcl partition_clocks.tcl hold_buffers.tcl global_route.tcl \
 	post_global_route.tcl detail_route.tcl final_report.tcl)
 TOP_HOOKS = $(TOP_PLACE_HOOKS) flow/common/port_registers.tcl $(TOP_BACK_END_HOOKS)
 top_orfs = $(call orfs,taimen) NUM_CORES=$(TOP_CORES) ABSTRACT_DIR=$(abstract_dir) \
@@ -105,6 +105,10 @@ route-taimen: grt-taimen
 # and the crossings. A second round balances the clock branches on the
 # extracted wires and repairs hold with the placed cells locked; it reads a
 # copy of the first round's result, so that it can be rerun on its own.
+# Setup is left to the second round. In the first, at the top, the setup
+# repair's buffer removal crashed (a segmentation fault in its slew
+# estimate), and without removal it sized up the pixel inputs' hold buffers
+# until the north strip had no room for them (r21).
 eco-taimen: route-taimen
 	$(call stage,taimen,eco_extract) --result $(call flow_results,taimen)/5_eco.spef \
 		--after $(call flow_stamps,taimen)/route \
@@ -113,7 +117,7 @@ eco-taimen: route-taimen
 	$(call stage,taimen,eco) --result $(call flow_results,taimen)/5_route.odb \
 		--after $(call flow_stamps,taimen)/eco_extract \
 		--inputs $(TOP_INPUTS) scripts/eco_timing.tcl \
-		-- $(call top_run,scripts/eco_timing.tcl)
+		-- $(call top_run,scripts/eco_timing.tcl) ECO_SETUP=0
 	$(call stage,taimen,eco_keep) --result $(call flow_results,taimen)/5_eco_first.odb \
 		--after $(call flow_stamps,taimen)/eco \
 		-- cp $(call flow_results,taimen)/5_route.odb $(call flow_results,taimen)/5_eco_first.odb
