@@ -238,6 +238,41 @@ foreach name $partitions {
 }
 report_state branches
 
+# Partition inputs with a slow edge
+#
+# A partition's view gives the setup and hold of its inputs as scalars,
+# taken at an ideal edge, so a slow edge from the top goes unseen there:
+# u_slice0/mbist_active took 158 ps at SS, slowed the slice's own input
+# buffer by 90 ps, and flat timing missed setup by 7 to 11 ps where the view
+# met it. The edge comes from long wires in the west strip, which a larger
+# driver hardly speeds up (568 ps from a BUFx3, 449 ps from a BUFx16f), so
+# each partition input slower than 150 ps at SS gets a buffer halfway along
+# its wire. Inputs tied to a constant keep their wire.
+set repeated 0
+foreach name $partitions {
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "clk"
+        || [get_property $pin slew_max] <= 150} {
+      continue
+    }
+    set load [sta::sta_to_db_pin $pin]
+    set driver [[$load getNet] getFirstOutput]
+    if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set load_box [$load getBBox]
+    set driver_box [$driver getBBox]
+    set x [expr {([$load_box xMin] + [$load_box xMax] + [$driver_box xMin] + [$driver_box xMax]) / 4000.0}]
+    set y [expr {([$load_box yMin] + [$load_box yMax] + [$driver_box yMin] + [$driver_box yMax]) / 4000.0}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $pin -location [list $x $y] \
+      -buffer_name ${name}_input_repeater_$repeated -net_name ${name}_input_repeater_${repeated}_net
+    incr repeated
+  }
+}
+set line "partition inputs slower than 150 ps at SS, each given a buffer halfway: $repeated"
+utl::info FLW 959 $line
+puts $report $line
+
 # Surplus hold buffers on the pixel inputs
 #
 # The estimates before routing put the north strip later at FF than it came
