@@ -292,6 +292,8 @@ scan          60%        ``scan_in``, ``scan_out``                              
 
 The top's own ports use the budgets of the specification's targets: 578 ps outside for ``pix_*`` in func and mbist, 4 ns for ``apb_*`` and 5 ns for ``scan_*`` in shift.
 
+The partitions' timing views give the setup and hold of each input as a scalar, taken at an ideal edge, so they cannot see a slow edge from the top. The top keeps the edge at every partition input under 150 ps at SS by putting a buffer halfway along any longer wire, since the long runs in the west strip stay slow whatever drives them.
+
 Clock tree of the top
 ---------------------
 

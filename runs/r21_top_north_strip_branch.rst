@@ -80,4 +80,4 @@ The flow's own final report read setup -19.8 ps at SS on ``input_data[33]``. Tha
 Partition input slews
 ---------------------
 
-Flat timing's one MBIST miss of r19 (-10.8 ps at SS) came from a slow edge: the net from the top's MBIST controller reached ``u_slice0/mbist_active`` at 158 ps of slew and slowed the slice's own input buffer by 90 ps, which the slice's view does not see, since its setup and hold on an input are scalars taken at an ideal edge and it carries no slew limit. On r19's layout 224 partition inputs saw more than 150 ps at SS, up to 568 ps (``u_slice0/cfg_data[11]``, 212 um from a BUFx3 in the west strip). Sizing the drivers does not help, since the wire itself sets the edge: BUFx16f in place of that BUFx3 took it only to 449 ps. The fix wants repeaters on those nets, from a slew limit in the views that placement and repair can live with; it is open.
+Flat timing's one MBIST miss of r19 (-10.8 ps at SS) came from a slow edge: the net from the top's MBIST controller reached ``u_slice0/mbist_active`` at 158 ps of slew and slowed the slice's own input buffer by 90 ps, which the slice's view does not see, since its setup and hold on an input are scalars taken at an ideal edge and it carries no slew limit. On r19's layout 224 partition inputs saw more than 150 ps at SS, up to 568 ps (``u_slice0/cfg_data[11]``, 212 um from a BUFx3 in the west strip). Sizing the drivers does not help, since the wire itself sets the edge: BUFx16f in place of that BUFx3 took it only to 449 ps. The fix wants repeaters on those nets; r23 puts one halfway along each (runs/r23_top_partition_input_repeaters.rst).

@@ -21,3 +21,4 @@ r19,2026-12-25,76dffc6,taimen,r17 flow with the supply pin pieces in the partiti
 r20,2026-12-25,eac3fd0,all levels,make signoff from a fresh clone: both partitions SIGNOFF PASS byte for byte as r12 and r13; top SIGNOFF OPEN on its pending rows (as r15),,,,,,,,,runs/r20_make_signoff_clean_checkout.rst
 r21,2026-12-26,dd3127e,taimen,north strip on its own clock branch; SLVT repair buffers; strip balanced on extracted wires; whole sign-off (PASS; 29 checks); flat timing -7.1 ps on one MBIST path and clock arrival across the levels 43.8 ps (own checks FAIL),3.5,0,3.7,0,0,1108,238.68 x 477.36 (die),8211,runs/r21_top_north_strip_branch.rst
 r22,2026-12-26,81602d2,all levels,testbench at 32.3 s; both partitions rebuilt byte for byte from the changed collar assertions and signed off again (PASS),19.7 (slice); 33.4 (limiter),0,3.7 (slice); 4.9 (limiter),0,0,,,,runs/r22_testbench_time.rst
+r23,2026-12-26,a259603,taimen,second ECO round buffers the partition inputs slower than 150 ps halfway; whole sign-off (PASS; 29 checks); flat timing PASS; clock arrival across the levels 44.2 ps (own check FAIL),3.8,0,3.7,0,0,1135,238.68 x 477.36 (die),8439,runs/r23_top_partition_input_repeaters.rst

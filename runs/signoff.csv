@@ -32,16 +32,16 @@ stripe_slice,wire_length_um,179413
 taimen,bench_latency_cycles,12
 taimen,bench_mbist_cycles,2666
 taimen,bench_pixels_per_cycle,4
-taimen,cell_area_um2,1107.99
+taimen,cell_area_um2,1134.59
 taimen,core_area_um2,112394
 taimen,die_area_um2,113936
 taimen,excepted_endpoints,498
 taimen,exceptions,15
-taimen,hold_slack_ns,0.003724
+taimen,hold_slack_ns,0.003701
 taimen,max_delays_ns,33.1111
 taimen,period_ns,0.8889
-taimen,power_mw,354.23
-taimen,setup_slack_ns,0.003465
+taimen,power_mw,354.245
+taimen,setup_slack_ns,0.00376
 taimen,synth_cells,4599
 taimen,timed_endpoints,10125
-taimen,wire_length_um,198272
+taimen,wire_length_um,200874

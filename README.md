@@ -6,38 +6,38 @@ Taimen-SRL is the static-region detector and limiter of an 8K OLED display proce
 
 ## Status
 
-**Not signed off.** Every level now ends in SIGNOFF PASS: both partitions in runs of the final RTL at commit 81602d2 (r22, on the layouts of r12 and r13, which the rebuild of r22 reproduced byte for byte), and the top in run r21, built at commit dd3127e on views of those partitions. Two of the project's own checks across the levels still fail, each under its row in `signoff/pending`: flat timing, on one MBIST path 7.1 ps short at SS, and the clock arrival across the levels, where 30 of the top's output registers in the south strip clock up to 43.8 ps before the mean at SS and some partition port registers up to 34.6 ps after it at FF, against the plan's 30 ps. The design counts as signed off once one run of `make signoff` gives SIGNOFF PASS at every level and these checks pass as well.
+**Not signed off.** Every level ends in SIGNOFF PASS: both partitions in runs of the final RTL at commit 81602d2 (r22, on the layouts of r12 and r13, which the rebuild of r22 reproduced byte for byte), and the top in run r23, built at commit a259603 on views of those partitions. Flat timing across the levels and the IR drop added over them pass. One of the project's own checks still fails, under its row in `signoff/pending`: the clock arrival across the levels, where port registers of u_slice0 clock up to 44.2 ps after the top's mean at FF and 30 output registers of the top's south strip up to 43.1 ps before it at SS, against the plan's 30 ps. The design counts as signed off once one run of `make signoff` from a clean checkout gives SIGNOFF PASS at every level and that check passes as well.
 
-The top's figures come from run r21 at commit dd3127e (runs/r21_top_north_strip_branch.rst); the partitions' from r12 and r13 at commit 34bc30c, confirmed by the sign-off runs of r22 at commit 81602d2.
+The top's figures come from run r23 at commit a259603 (runs/r21_top_north_strip_branch.rst and runs/r23_top_partition_input_repeaters.rst); the partitions' from r12 and r13 at commit 34bc30c, confirmed by the sign-off runs of r22 at commit 81602d2.
 
 The RTL is frozen at commit 439e4f9. Since then one change has gone into `rtl/`, at commit 81602d2: the collars' idle-window assertions, which only the testbench sees, read shift registers instead of `$past` (runs/r22_testbench_time.rst). From here an RTL change needs a reason from a report, a review or a failing test, named in its commit. Each level's die area at the freeze is a goal in its sign-off configuration.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps | sign-off setup slack +19.7 ps slice, +33.4 ps limiter, +3.5 ps top (every mode); flat timing -7.1 ps on one MBIST path | r12, r13, r21 |
-| Hold at FF and SS | 0 ps | +3.7 ps slice, +4.9 ps limiter, +3.7 ps top (FF; r19: -26.8 ps on the pixel inputs) | r12, r13, r21 |
-| Flat timing over the levels, func, shift and mbist at SS and FF | 0 ps | hold +3.7 ps (FF); setup -7.1 ps (SS, func, MBIST active into a slice collar), met in shift and mbist | r21 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps | sign-off setup slack +19.7 ps slice, +33.4 ps limiter, +3.8 ps top (every mode) | r12, r13, r23 |
+| Hold at FF and SS | 0 ps | +3.7 ps slice, +4.9 ps limiter, +3.7 ps top (FF; r19: -26.8 ps on the pixel inputs) | r12, r13, r23 |
+| Flat timing over the levels, func, shift and mbist at SS and FF | 0 ps | setup +3.8 ps (SS), hold +2.6 ps (FF), in every mode | r23 |
 | Pixel latency, input to output port | at most 14 clocks | 12 | testbench |
 | Sustained throughput | at least 4.0 pixels per clock | 4.0 | testbench |
 | MBIST, all 50 macros | under 20,000 clocks | 2,666 (start write to done) | testbench |
 | Forced bit error in one macro | flagged against that macro alone | each of the 50 macros, on RTL and on both partitions' netlists | testbench, gatesim |
-| Static IR drop | 1.0% per partition, 2.0% top, 3% per rail in all | slice 0.64%, limiter 0.42%, top 0.82% VDD and 0.77% VSS; at most 0.97% added over the levels | r12, r13, r21 |
+| Static IR drop | 1.0% per partition, 2.0% top, 3% per rail in all | slice 0.64%, limiter 0.42%, top 0.82% VDD and 0.76% VSS; at most 0.97% added over the levels | r12, r13, r23 |
 | SLVT share | at most 35% of cells | 0.4% slice, 0.3% limiter | r12, r13 |
 | Starting utilization | slice 53%, limiter 54% | 53.2%, 54.1% | r03, r04 |
 | Scan chains | at most 250 flip-flops, in one partition and clock | slice 20 chains of 132 to 133, limiter 13 of 223 to 224, top 11 of 79 to 123; all 104 shift at the top | r12, r13, own check |
-| Port registers within 30 ps of the mean arrival | 30 ps | top 43.8 ps (south strip, SS; sign-off's limit 44.4 ps); across the levels up to +34.6 ps (partition port registers, FF) | r21 |
+| Port registers within 30 ps of the mean arrival | 30 ps | top 43.1 ps (south strip, SS; sign-off's limit 44.4 ps); across the levels up to +44.2 ps (u_slice0, FF) | r23 |
 | Channels between partitions | at most 12 um | 10.22 to 10.27 um | r07 |
 | Top outline | 2:1 | 238.68 x 477.36 um | r07 |
 | BIST collars | one mux level on inputs, none on read data | both partitions pass the collar check | own check |
-| Testbench mutants | 85% of 30, 70% of 20 in control | slice 90% and 100%, limiter 93% and 80%, top 90% and 90% | r21, r22 |
-| RTL coverage | 90% of lines and branches | at least 98% at every level | r21, r22 |
+| Testbench mutants | 85% of 30, 70% of 20 in control | slice 90% and 100%, limiter 93% and 80%, top 90% and 90% | r22, r23 |
+| RTL coverage | 90% of lines and branches | at least 98% at every level | r22, r23 |
 | Testbench runs | at most 12, under 40 s together | 11 runs, 32.3 s (machine loaded) | r22 |
 
-Routed cell counts are 19,500 per slice, 24,254 for the limiter and 8,211 for the top's own logic: 110,465 cells in all, against the first estimate of 124,000 (runs/r01_first_synthesis.rst).
+Routed cell counts are 19,500 per slice, 24,254 for the limiter and 8,439 for the top's own logic: 110,693 cells in all, against the first estimate of 124,000 (runs/r01_first_synthesis.rst).
 
 ![Routed top: the west strip, four slices and the limiter as bands](runs/pictures/taimen_routed.png)
 
-Closed: every level routed to GDS and in SIGNOFF PASS (r21, r22), the top's IR drop and its routing short (r17, r19), the top's hold at its pixel inputs (r21: a clock branch of its own for the north strip), flat timing in three modes, the own checks inside `make signoff`, one run of `make signoff` from a clean checkout (r20, before r21 and r22), and the testbench's runs under 40 s (r22). What is open, in order: the one MBIST path that flat timing finds 7.1 ps short at SS, which comes from slow edges on the top's nets into the partitions that the partitions' views do not see (224 inputs over 150 ps at SS in r19; the fix wants repeaters on those nets); the clock arrival across the levels, within 44 ps where the plan allows 30 ps, now set by the south strip, whose branch is wire-heavy as the north strip's was; and a run of `make signoff` from a clean checkout of this commit.
+Closed: every level routed to GDS and in SIGNOFF PASS (r22, r23), the top's IR drop and its routing short (r17, r19), the top's hold at its pixel inputs (r21: a clock branch of its own for the north strip), flat timing in three modes, now passing (r23: buffers halfway along the slow wires into the partitions), the own checks inside `make signoff`, one run of `make signoff` from a clean checkout (r20, before r21 to r23), and the testbench's runs under 40 s (r22). What is open: the clock arrival across the levels, within 44.2 ps where the plan allows 30 ps, set by u_slice0's port registers at FF and by the south strip, whose branch is wire-heavy as the north strip's was; the partitions' views, which carry no input slew limit (a limit of 50 ps there made the top's placement diverge); and a run of `make signoff` from a clean checkout of this commit.
 
 ## Tools
 
@@ -47,7 +47,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 
     make ci
 
-`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit d5ccce5, with an empty HOME, passed in 14 min 1 s on 15 cores. The eleven testbench runs take 32.3 s together on a loaded machine (45.3 s in r19), under the 40 s that the statement of work allows (runs/r22_testbench_time.rst). It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
+`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit c5010dc, with an empty HOME, passed in 14 min 56 s on 15 cores, beside a top build. The eleven testbench runs take 32.3 s together on a loaded machine (45.3 s in r19), under the 40 s that the statement of work allows (runs/r22_testbench_time.rst). It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
 
 ## Layout of the repository
 
