@@ -87,7 +87,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
 
-# Outline at RTL freeze: the die of the first full pass may not grow
-[[goal]]
-figure = "die_area_um2"
-max = 19962

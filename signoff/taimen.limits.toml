@@ -65,3 +65,8 @@ max = 14
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 19999
+
+# Outline at RTL freeze: the die may not grow
+[[goal]]
+figure = "die_area_um2"
+max = 113937
