@@ -122,3 +122,74 @@ test-check-levels:
 	cat $(LEVELS_TEST)/late.log
 	grep -Eq "^func +slow +setup +-[0-9]{3,}\.[0-9] .* -> u_limiter/" $(LEVELS_TEST)/late.log
 	@echo "test-check-levels: flat timing rejects a missing SPEF and a late path"
+
+# Input edges of the partitions. Each mode is timed at the slow corner twice,
+# with the data inputs at the transition budget of the partition's ports.sdc
+# and with the SDC's BUFx2 as sign-off reads it, in sessions of one thread, at
+# most three at a time. Only the budget edge is judged.
+INPUT_EDGES_WORK = $(LEVELS_WORK)/input_edges
+INPUT_EDGES_JOBS = 3
+INPUT_EDGES_MODES = func shift mbist
+INPUT_EDGES_NETLIST_stripe_slice = $(LEVELS_SLICE_NETLIST)
+INPUT_EDGES_SPEF_stripe_slice = $(LEVELS_SLICE_SPEF)
+INPUT_EDGES_NETLIST_limiter = $(LEVELS_LIMITER_NETLIST)
+INPUT_EDGES_SPEF_limiter = $(LEVELS_LIMITER_SPEF)
+
+input_edges_platform = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p')
+input_edges_pairs = $(foreach partition,$(1),$(foreach mode,$(2),$(partition)-$(mode)))
+input_edges_sessions = $(foreach pair,$(1),input-edges-$(pair)-budget input-edges-$(pair)-driver)
+input_edges_run = $(MAKE) --no-print-directory -k -j $(INPUT_EDGES_JOBS) INPUT_EDGES_WORK=$(1) $(2)
+input_edges_summary = INPUT_EDGES_STEP=summary INPUT_EDGES_WORK=$(1) INPUT_EDGES_SESSIONS='$(2)' \
+	INPUT_EDGES_SUMMARY=$(3) $(checks_openroad) scripts/input_edges.tcl
+input_edges_field = $(word $(2),$(subst -, ,$(1)))
+INPUT_EDGES_PAIRS = $(call input_edges_pairs,$(PARTITIONS),$(INPUT_EDGES_MODES))
+
+.PHONY: check-input-edges test-check-input-edges
+.PHONY: $(call input_edges_sessions,$(INPUT_EDGES_PAIRS))
+
+# A session that fails leaves no result, which the summary reports
+check-input-edges: timed-gates-liberty
+	rm -rf $(INPUT_EDGES_WORK) && mkdir -p $(INPUT_EDGES_WORK)
+	-$(call input_edges_run,$(INPUT_EDGES_WORK),$(call input_edges_sessions,$(INPUT_EDGES_PAIRS)))
+	$(call input_edges_summary,$(INPUT_EDGES_WORK),$(INPUT_EDGES_PAIRS),$(LEVELS_WORK)/input_edges.txt)
+
+$(call input_edges_sessions,$(INPUT_EDGES_PAIRS)): input-edges-%:
+	mkdir -p $(INPUT_EDGES_WORK)/$*
+	INPUT_EDGES_STEP=session INPUT_EDGES_OUT=$(INPUT_EDGES_WORK)/$* \
+		INPUT_EDGES_PARTITION=$(call input_edges_field,$*,1) INPUT_EDGES_MODE=$(call input_edges_field,$*,2) \
+		INPUT_EDGES_EDGE=$(call input_edges_field,$*,3) \
+		INPUT_EDGES_LEF='$(call input_edges_platform,$(call input_edges_field,$*,1))' \
+		INPUT_EDGES_LIBERTY='$(LEVELS_SLOW_LIBS)' \
+		INPUT_EDGES_NETLIST=$(INPUT_EDGES_NETLIST_$(call input_edges_field,$*,1)) \
+		INPUT_EDGES_SPEF=$(INPUT_EDGES_SPEF_$(call input_edges_field,$*,1)) \
+		$(checks_openroad) scripts/input_edges.tcl > $(INPUT_EDGES_WORK)/$*/session.log 2>&1
+
+# The check on a broken input, passing only when the check fails for the
+# expected reason: the limiter without its SPEF, the slice in mbist with a
+# 600 ps edge, which must show as a setup miss there and nowhere else (the
+# slice has about 30 ps to spare at 150 ps), and a budget from the
+# environment below the SDC's
+INPUT_EDGES_TEST = $(LEVELS_WORK)/test_input_edges
+
+test-check-input-edges: timed-gates-liberty
+	rm -rf $(INPUT_EDGES_TEST) && mkdir -p $(INPUT_EDGES_TEST)
+	-$(call input_edges_run,$(INPUT_EDGES_TEST)/no_spef,$(call input_edges_sessions,limiter-func)) \
+		INPUT_EDGES_SPEF_limiter=$(INPUT_EDGES_TEST)/none.spef
+	if $(call input_edges_summary,$(INPUT_EDGES_TEST)/no_spef,limiter-func,$(INPUT_EDGES_TEST)/no_spef.txt) \
+		> $(INPUT_EDGES_TEST)/no_spef.log; then echo "test-check-input-edges: the limiter passed without its SPEF"; exit 1; fi
+	cat $(INPUT_EDGES_TEST)/no_spef.log
+	grep -q "^limiter func (budget): no result in $(INPUT_EDGES_TEST)/no_spef/limiter-func-budget" $(INPUT_EDGES_TEST)/no_spef.log
+	grep -q "missing $(INPUT_EDGES_TEST)/none.spef" $(INPUT_EDGES_TEST)/no_spef/limiter-func-budget/session.log
+
+	-INPUT_TRANSITION_BUDGET=600 $(call input_edges_run,$(INPUT_EDGES_TEST)/slow,$(call input_edges_sessions,stripe_slice-mbist))
+	if $(call input_edges_summary,$(INPUT_EDGES_TEST)/slow,stripe_slice-mbist,$(INPUT_EDGES_TEST)/slow.txt) \
+		> $(INPUT_EDGES_TEST)/slow.log; then echo "test-check-input-edges: a 600 ps edge passed"; exit 1; fi
+	cat $(INPUT_EDGES_TEST)/slow.log
+	grep -Eq "^stripe_slice mbist: worst slack -[0-9]+\.[0-9] ps with a 600 ps edge .*, failing endpoints [1-9]" $(INPUT_EDGES_TEST)/slow.log
+	test $$(grep -c "^stripe_slice mbist" $(INPUT_EDGES_TEST)/slow.log) -eq 1
+
+	-INPUT_TRANSITION_BUDGET=10 $(call input_edges_run,$(INPUT_EDGES_TEST)/fast,input-edges-stripe_slice-mbist-budget)
+	grep -q "INPUT_TRANSITION_BUDGET 10 is below the SDC's 150 ps" $(INPUT_EDGES_TEST)/fast/stripe_slice-mbist-budget/session.log
+	test ! -e $(INPUT_EDGES_TEST)/fast/stripe_slice-mbist-budget/result.txt
+	@echo "test-check-input-edges: the check rejects a missing SPEF, a 600 ps edge and a budget below the SDC's"

@@ -1,8 +1,24 @@
 # Port budgets of the limiter (ps, fF)
 
 # Boundary drive and load, as in the top's limits
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+
+# Input transition budget (ps). The top keeps every edge into the limiter
+# under it, and the limiter's timing views carry it as each data input's
+# max_transition. Sign-off wants a BUFx2 driving cell on both edges of every
+# input, and a driving cell overrides set_input_transition, so the sign-off
+# modes time the inputs with the BUFx2 and make check-input-edges times them
+# at the budget. The physical flow (flow.sdc) sets timed_input_edge, so that
+# setup repair sees the budget's edge and hold repair the BUFx2's.
+set input_transition_budget 150
+if {[info exists timed_input_edge] && $timed_input_edge} {
+  set data_inputs [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+  set_driving_cell -min -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+  set_input_transition -max $input_transition_budget $data_inputs
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Every port of the limiter is driven or captured by a register of the top,
 # and the budgets count from the mean clock arrival. The top's share is that
