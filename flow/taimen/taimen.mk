@@ -35,7 +35,7 @@ partition_database = $(if $(PARTITION_WORK),$(PARTITION_WORK)/$(1)/results/asap7
 abstract_view = $(call stage,taimen,abstract_$(1)_$(2)) --result $(abstract_dir)/$(1)_$(2).lib \
 	--inputs $(call partition_database,$(1)) \
 	$(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(basename $(call partition_database,$(1))).spef) \
-	scripts/write_top_views.tcl constraints/taimen/partition_view.sdc \
+	scripts/write_top_views.tcl constraints/taimen/partition_view.sdc constraints/$(1)/ports.sdc \
 	--tool 'openroad -version' \
 	-- $(call orfs,$(1)) NUM_CORES=$(TOP_CORES) WORK_HOME=$(abstract_dir)/work \
 	SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
