@@ -18,10 +18,10 @@ SLVT_STAGE ?= 3_place
 
 .PHONY: checks checks-rtl test-checks check-reset-x test-reset-x mbist-map check-mbist-map test-mbist-map \
 	$(addprefix check-collars-,$(CHECK_PARTITIONS)) test-collars \
-	$(addprefix check-slvt-,$(CHECK_PARTITIONS)) test-slvt \
+	$(addprefix check-slvt-,$(CHECK_PARTITIONS) taimen) test-slvt \
 	$(addprefix check-scan-shift-,$(CHECK_PARTITIONS)) test-scan-shift check-scan-shift-taimen test-scan-shift-taimen
 
-checks: checks-rtl $(addprefix check-collars-,$(CHECK_PARTITIONS)) $(addprefix check-slvt-,$(CHECK_PARTITIONS)) \
+checks: checks-rtl $(addprefix check-collars-,$(CHECK_PARTITIONS)) $(addprefix check-slvt-,$(CHECK_PARTITIONS) taimen) \
 	$(addprefix check-scan-shift-,$(CHECK_PARTITIONS)) check-scan-shift-taimen
 
 checks-rtl: check-reset-x check-mbist-map
@@ -70,7 +70,7 @@ test-collars: synth-limiter
 		$(CHECKS_WORK)/collars/second_level
 
 # SLVT share of the cells
-$(addprefix check-slvt-,$(CHECK_PARTITIONS)): check-slvt-%:
+$(addprefix check-slvt-,$(CHECK_PARTITIONS) taimen): check-slvt-%:
 	DATABASE=$(call checks_results,$*)/$(SLVT_STAGE).odb $(checks_openroad) scripts/slvt_share.tcl
 
 test-slvt: place-limiter
