@@ -3,8 +3,9 @@
 source $::env(PLATFORM_TCL)
 set corner $::env(VIEW_CORNER)
 set output $::env(VIEW_DIR)
+set database $::env(VIEW_DATABASE)
 
-# One corner a session, with the partitions' views of the same corner
+# One corner a session, with the partitions' hand-off views of the same corner
 set corner_libraries [dict create slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES]
 if {![dict exists $corner_libraries $corner]} {
   utl::error FLW 970 "Unknown corner $corner"
@@ -12,7 +13,9 @@ if {![dict exists $corner_libraries $corner]} {
 set macro_libraries [lmap name {fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeram7_64x256} {
   expr {"$::env(PLATFORM_DIR)/lib/NLDM/$name.lib"}
 }]
-set partition_libraries [lmap name {stripe_slice limiter} {expr {"$::env(ABSTRACT_DIR)/${name}_$corner.lib"}}]
+set partition_libraries [lmap name $::env(VIEW_PARTITIONS) {
+  expr {"$::env(VIEW_PARTITION_DIR)/$name/${name}_$corner.lib"}
+}]
 set cell_libraries [lmap library $::env([dict get $corner_libraries $corner]) {
   set timed $::env(TIMED_GATES_LIBERTY)/[file tail $library]
   expr {[file exists $timed] ? $timed : $library}
@@ -20,8 +23,9 @@ set cell_libraries [lmap library $::env([dict get $corner_libraries $corner]) {
 foreach library [concat $cell_libraries $macro_libraries $partition_libraries] {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_db $database
+read_spef [file rootname $database].spef
+report_parasitic_annotation
 read_sdc $::env(PROJECT_DIR)/constraints/taimen/handoff_view.sdc
 set_propagated_clock [all_clocks]
 
