@@ -150,20 +150,26 @@ ci-early-taimen: synth-taimen
 
 ci: model-test checks-rtl $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS)) test-check-floorplan
 
-# Layout pictures for runs/, from a stage's database of each level
+# Layout pictures for runs/, from a stage's database of each level. A routed
+# top is drawn with the partitions' own layouts, so they are written first.
 PICTURE_STAGE ?= 3_place
 PICTURE_NAME ?= placed
+PICTURE_DIR ?= runs/pictures
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS = $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(wildcard $(KIT_LEF)/fakeram*.lef $(KIT_LEF)/fakeregfile*.lef) \
 	$(wildcard build/flow/*/abstract/*.lef build/flow/taimen/abstracts/*.lef)
+PICTURE_INSIDES = stripe_slice=build/pictures/stripe_slice.def limiter=build/pictures/limiter.def
 
 .PHONY: pictures
 pictures:
-	mkdir -p runs/pictures build/pictures
+	mkdir -p $(PICTURE_DIR) build/pictures
 	for level in stripe_slice limiter taimen; do \
 		odb=$(call flow_results,$$level)/$(PICTURE_STAGE).odb; \
 		[ -f $$odb ] || { echo "no $$odb"; exit 1; }; \
 		PICTURE_ODB=$$odb PICTURE_DEF=build/pictures/$$level.def openroad -exit -no_init scripts/write_def.tcl > build/pictures/$$level.log || exit 1; \
-		$(PYTHON) scripts/layout_picture.py build/pictures/$$level.def runs/pictures/$${level}_$(PICTURE_NAME).png --lef $(PICTURE_LEFS) || exit 1; \
+		insides=; \
+		if [ $$level = taimen ]; then insides="--inside $(PICTURE_INSIDES)"; fi; \
+		OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 $(PYTHON) scripts/layout_picture.py build/pictures/$$level.def \
+			$(PICTURE_DIR)/$${level}_$(PICTURE_NAME).png --lef $(PICTURE_LEFS) $$insides || exit 1; \
 	done
