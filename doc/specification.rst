@@ -10,13 +10,15 @@ Ports, registers and bus encodings are in the interface description. This page g
 Levels
 ------
 
-===================  ==============  ===========================  =================  ======
-Level                Module          Instances                    Cells (estimate)   Macros
-===================  ==============  ===========================  =================  ======
-top                  ``taimen``      1                            10,000 own         0
-stripe slice         ``stripe_slice`` ``u_slice0`` .. ``u_slice3``   24,000 each        12 each
-limiter              ``limiter``     ``u_limiter``                18,000             2
-===================  ==============  ===========================  =================  ======
+============  ================  ============================  ================  ==================  =======
+Level         Module            Instances                     Cells (estimate)  Cells (measured)    Macros
+============  ================  ============================  ================  ==================  =======
+top           ``taimen``        1                             10,000 own        8,439 own (r23)     0
+stripe slice  ``stripe_slice``  ``u_slice0`` .. ``u_slice3``  24,000 each       19,500 each (r12)   12 each
+limiter       ``limiter``       ``u_limiter``                 18,000            24,254 (r13)        2
+============  ================  ============================  ================  ==================  =======
+
+The estimates are the plan's. The measured counts are those of the routed layouts of the runs named, and they are the planned sizes from here on. ``UPDATE_ENGINES`` was to set the slice nearest 24,000 cells, but even at its upper bound of 4, the largest slice that the design allows, the slice has 19,500 cells, so it stays at 4 and no logic is added to reach a size. The design has 110,693 cells in all, against the estimate of 124,000.
 
 Stripe 0 is the picture's left stripe. The slice and the limiter are hardened partitions. The top holds the pixel input and output registers, the stripe distribution, the gain relay, the APB register file, the configuration bus, the MBIST controller and the reset synchronisers.
 
@@ -297,7 +299,9 @@ The partitions' timing views give the setup and hold of each input as a scalar, 
 Clock tree of the top
 ---------------------
 
-The core clock enters on the west edge at the limiter's height. The tree builder drives the partitions' clock pins and the top's registers from there, and the flow then moves each branch onto the mean arrival at the top's registers, which is what every port budget counts from. A partition's registers come after its pin by the insertion delay that its view gives, so the pin gets delay buffers until its registers are near the mean. A leaf of the top's registers that comes early gets delay buffers ahead of it.
+The core clock enters on the west edge at the limiter's height. The tree builder drives the partitions' clock pins and the top's registers from there, and the flow then moves each branch onto the mean arrival at the top's registers, which is what every port budget counts from. A leaf of the top's registers that comes early gets delay buffers ahead of it.
+
+The clock arrival at every port register of every level must lie within 30 ps of that mean at SS and at FF alike. A partition's port registers come after its clock pin by a latency that its views give as a window (earliest and latest, at each corner, written beside the timing view when the view is made), and the windows are wide: about 40 ps in the slice and 51 ps in the limiter. A branch of the top's tree drifts from the mean between the corners when its mix of wire and buffers differs from the average branch, since wire delay hardly changes between FF and SS while a buffer's delay grows by a factor that depends on its threshold voltage (SLVT least, RVT most). So the second ECO round rebuilds the delay chain ahead of each partition's clock pin, and of each leaf of the top's port registers whose window lies more than 12 ps from the mean, from a mix of LVT, RVT and SLVT buffers. It measures the bare branch and each kind of buffer once and twice on the extracted wires, picks the chain of up to ten buffers that brings the worst offset over both corners closest to the mean, builds it and improves it a buffer at a time. The best that a partition can reach is half its window, about 20 ps for a slice and 26 ps for the limiter.
 
 The north strip's pixel input registers need more than balance at one corner. Their window is narrow: the 578 ps input budget leaves them about 20 ps of setup slack at SS, while hold at FF needs their clock no later than the mean. Wire delay hardly changes between the corners and a buffer's delay about doubles from FF to SS, so a branch with more wire than the average one is late at FF where it is on time at SS. On the tree builder's own tree the strip hung on about 300 um of wire from the middle of the die and clocked 43 ps after the mean at FF. The strip therefore has a branch of its own from the tree's first split: RVT repeaters in the channels between the partitions, a feed buffer in the strip, and RVT delay buffers at its head, whose number is set so that the strip is as near the mean at SS as at FF. Input registers that the tree builder hung on a leaf outside the strip are moved to the strip's nearest leaf. The tree stage can only estimate the branch's long M7 hops, so the second ECO round sets the number of delay buffers again on the extracted wires, at the branch's first repeater in the middle of the die, where there is room for them. The routed strip clocks about 9 ps after the mean at SS and 11 ps before it at FF, which suits both the setup and the hold of its inputs.
 

@@ -1,0 +1,689 @@
+Taimen-SRL integration
+======================
+
+Taimen-SRL goes to the chip as one hard block, ``taimen``. It contains four copies of the ``stripe_slice`` partition (``u_slice0`` to ``u_slice3``, stripe 0 being the picture's left stripe) and one ``limiter`` (``u_limiter``), placed as bands from north to south. The top's own logic sits in a strip along the west edge, next to the APB and test pins, and in two thin strips at the north and south edges that hold the pixel input and output registers. The block runs on the core clock ``clk`` at 1.125 GHz and the APB clock ``pclk`` at 100 MHz, which are asynchronous. It has MBIST of all 50 macros over APB and full scan in 104 chains. The function is described in the specification, and the ports, registers and bus encodings in the interface description.
+
+``make handoff`` writes the views of every level under ``build/handoff/LEVEL``: the GDS, netlist and SPEF of the routed layout, the LEF abstract, Liberty views at the slow, fast and typical corners, and the SDC of each mode, with their checksums in ``build/handoff/SHA256SUMS``. Every level ends in SIGNOFF PASS. The partitions were signed off in r22 on the layouts of r12 and r13, and the top in r23 on views of those partitions. Flat timing across the levels passes in every mode and corner (r23). One of the project's own checks is still open (see Open items).
+
+Outline, pins and layers
+------------------------
+
+Figures are read from the routed databases of r12 (slice), r13 (limiter) and r23 (top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 36 10 14
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Signal pins
+     - Supply pins
+     - Routing layers
+   * - ``taimen``
+     - 238.68 x 477.36
+     - 236.52 x 475.20
+     - 295 on the west edge in M4, ``pix_in_*`` (123) on the north edge and ``pix_out_*`` (123) on the south edge in M5
+     - M9
+     - M2 to M7, M8 and M9 for power only
+   * - ``stripe_slice``
+     - 214.92 x 92.88
+     - 212.76 x 90.72
+     - all 167 on the west edge in M4
+     - M6
+     - M2 to M6
+   * - ``limiter``
+     - 185.76 x 51.84
+     - 183.60 x 49.68
+     - 224 on the west edge in M4, ``pix_in_*`` (123) on the north edge and ``pix_out_*`` (123) on the south edge in M5
+     - M6
+     - M2 to M6
+
+The partitions are placed in R0, flush with the top's core on the east (x = 237.6 um), with these lower left corners:
+
+=============  ================
+Instance       Lower left (um)
+=============  ================
+``u_slice0``   22.68, 378.000
+``u_slice1``   22.68, 274.896
+``u_limiter``  51.84, 212.784
+``u_slice2``   22.68, 109.632
+``u_slice3``   22.68, 6.480
+=============  ================
+
+This leaves a west strip of 21.6 um, north and south strips of 5.4 um and channels of 10.22 to 10.27 um between the bands. The limiter is narrower than a slice, so the top's area west of it is wider.
+
+A slice spreads its pins evenly over its west edge, from north to south: scan chains 10 to 19, the MBIST bus, the configuration bus, ``rst_n``, ``clk``, the pixel inputs, the gain outputs, ``test_mode``, ``scan_en`` and scan chains 0 to 9. The limiter puts its pixel pins in M5 over its datapath, each input straight above the output of the same bit, and the rest on its west edge in the same order, with scan chains 7 to 12 at the north end and 0 to 6 at the south end. The top's ``pix_in_*`` and ``pix_out_*`` pins stand straight over the limiter pins of the same name, so each bit runs north to south on M7 over the slices. On the top's west edge the APB pins, ``pclk``, ``presetn`` and the top's ``pclk`` chains are beside ``u_slice1``, ``clk`` is at the middle of the limiter's band with ``rst_n``, ``test_mode``, ``scan_en`` and the top's ``clk`` chains 94 to 99 below it, and chains 100 and 93 are at the north and south ends of the edge. Each partition's chain has its top pins at the height of the partition pin that it feeds or reads.
+
+Blockages
+~~~~~~~~~
+
+Every abstract obstructs each layer that its level uses over the whole outline, M1 to M6 for a partition and M1 to M9 for the top. The top therefore crosses a partition only on M7, which is vertical in this kit, and nothing of the top runs east to west over a partition. M8 and M9 carry the power mesh over the whole die and leave no track for chip signals over the block.
+
+The top keeps M7 clear for 0.4 um inside the west edge of every partition, over the full height of the band (x = 22.68 to 23.08 um at the slices, 51.84 to 52.24 um at the limiter). The partitions' pins are on M4 at that edge, and the router once reached a limiter pin from an M7 track there and left the via's M6 landing on the partition's obstruction, a short that detailed routing never removed.
+
+Power
+-----
+
+Each partition has M1 and M2 rails, M5 straps every 2.7 um and M6 straps every 5.4 um, with its supply pins on M6, and the register files have M5 straps of their own every 1.08 um. In its own areas the top has the same rails, M5 and M6 straps every 5.4 um, and M7 straps 0.544 um wide every 10.8 um, kept sparse for the pixel bus. Over the whole die it has a mesh of M8 (horizontal) and M9 (vertical) straps, 2 um wide with 0.8 um between the two straps of a pair, in pairs every 5.6 um on M8 and every 6.25 um on M9. The top's supply pins are on M9, and the partitions' M6 pins take stacked vias from the M7 straps that cross them.
+
+The IR figures assume a flip-chip bump array of 16 um pads in which each rail's bumps are 50 um apart and the VSS array is offset by 25 um in both directions from the VDD array. In the block's coordinates there are 45 VDD bumps, centred at x = 4.38 + 50i and y = 25 + 50j um, and 45 VSS bumps at x = 29.38 + 50i and y = 50 + 50j um, with i from 0 to 4 and j from 0 to 8. The M9 pairs are spaced so that every pad lies over straps of its own rail, and the sign-off analysis feeds each rail at five points 3 um apart along each such strap under each pad. These sources are generated from the top's floorplan, and ``make check-bump-sources`` compares them with a fresh copy. A chip whose bumps lie elsewhere must analyse the drop again.
+
+Static IR drop is shared as 2.0% for the top and 1.0% for each partition, 3% per rail in all (specification, section Power). The drops below are estimates, because the macro powers are the targets' estimates (see Estimates).
+
+======  =================  ======================================  ====================
+Rail    Top alone (r23)    Worst partition copy, both levels       Limit over the levels
+======  =================  ======================================  ====================
+VDD     0.82%              ``u_slice0``, 0.28% + 0.63% = 0.91%     3%
+VSS     0.76%              ``u_slice3``, 0.33% + 0.64% = 0.97%     3%
+======  =================  ======================================  ====================
+
+In this table the first term is the top's drop at the partition's pins (r23) and the second the partition's own drop (r12).
+
+Clocks
+------
+
+``clk`` enters on the west edge in M4 at y = 238.7 um, the middle of the limiter's band, so that the tree reaches the north and south ends alike. ``pclk`` enters at y = 366.3 um, beside ``u_slice1``, where the register file and the clock crossing sit. The tree drives the partitions' clock pins and the top's registers. Each partition's pin is then clocked ahead of the mean arrival at the top's registers by the insertion delay that the partition's view gives, so that the partition's registers come near that mean. The north strip of pixel input registers has a branch of its own (specification, section Clock tree of the top).
+
+Every port budget of the top counts from the mean clock arrival at its registers, not from the clock pin. A chip register that drives or captures a port of ``taimen`` should therefore be balanced against that mean. In r23 it lies 575.9 ps after the ``clk`` pin at SS and 364.5 ps at FF, and 171.9 ps and 101.4 ps after the ``pclk`` pin.
+
+The first table is the top's final report of r23. Pin is the clock arrival at the partition's clock pin, and offset is where the partition's registers then lie against the top's mean, with the insertion delay of its view (206.1 ps at SS and 148.1 ps at FF for a slice, 216.3 ps and 152.2 ps for the limiter).
+
+=============  ==============  ==========  ==============  ==========
+Partition      Pin, SS (ps)    Offset, SS  Pin, FF (ps)    Offset, FF
+=============  ==============  ==========  ==============  ==========
+``u_slice0``   374.4           +4.7        242.8           +26.4
+``u_slice1``   364.5           -5.2        228.3           +11.9
+``u_limiter``  359.8           +0.3        216.4           +4.0
+``u_slice2``   368.9           -0.9        230.6           +14.2
+``u_slice3``   350.2           -19.5       227.6           +11.1
+=============  ==============  ==========  ==============  ==========
+
+The second table comes from the check of the clock arrival across the levels in r23, which times the flat design with the partitions' extracted layouts. It gives the mean and the range of the arrival at the registers of each level, and how far that level's port registers lie from the top's mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 19 19 19 19
+
+   * - Level
+     - Registers
+     - SS, mean and range (ps)
+     - SS, port registers (ps)
+     - FF, mean and range (ps)
+     - FF, port registers (ps)
+   * - top, ``clk``
+     - 985
+     - 575.9 (495.3 to 649.3)
+     - -43.1 to +15.1
+     - 364.5 (324.0 to 415.2)
+     - -16.4 to +21.8
+   * - ``u_slice0``
+     - 2,658
+     - 582.6 (525.0 to 656.0)
+     - -6.0 to +34.0
+     - 385.8 (342.8 to 440.2)
+     - +9.8 to +44.2
+   * - ``u_slice1``
+     - 2,658
+     - 572.6 (515.5 to 645.6)
+     - -16.0 to +24.0
+     - 371.3 (329.0 to 425.0)
+     - -4.7 to +29.7
+   * - ``u_limiter``
+     - 2,911
+     - 571.8 (517.0 to 652.9)
+     - -18.2 to +32.8
+     - 356.4 (317.8 to 421.7)
+     - -23.2 to +28.8
+   * - ``u_slice2``
+     - 2,658
+     - 577.1 (519.9 to 650.2)
+     - -11.5 to +28.5
+     - 373.7 (331.4 to 427.3)
+     - -2.3 to +32.1
+   * - ``u_slice3``
+     - 2,658
+     - 558.3 (502.2 to 630.3)
+     - -30.3 to +9.7
+     - 370.6 (328.5 to 424.0)
+     - -5.4 to +28.9
+   * - top, ``pclk``
+     - 239
+     - 171.9 (154.1 to 193.9)
+     - -5.7 to +8.4
+     - 101.4 (89.0 to 117.7)
+     - -5.4 to +8.0
+
+The worst clock pin slew of the top over the corners is 70.6 ps, at ``u_slice2/clk`` (r23). These figures are those of r23 and will change with the run that closes the clock arrival (see Open items).
+
+Resets
+------
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and asserted asynchronously at the pins. Each is synchronised once in the top and reaches every other flip-flop as a registered synchronous reset, so both clocks must run while a reset is asserted. Each reset must be held low for at least 40 ns, which is four ``pclk`` periods, because the other domain must see it through a two-stage synchroniser to clear its half of the configuration handshake.
+
+No order is required between the two. Either can be asserted and released alone, in mid-traffic, or together with the other. After ``rst_n`` rises, pixels are accepted from the fourth ``clk`` edge, and the pixel path waits for the next ``pix_in_sof``. After either reset, once the core is out of reset, the top loads the whole register file into the partitions, and frames that start before the load is done pass at unity and are not used for statistics. An APB access that starts in the cycle after ``presetn`` rises is held with ``apb_ready`` low until the APB domain is out of reset. An access to a register backed by the core domain while the core is in reset completes with ``apb_slverr``. ``STATUS`` shows whether the core is out of reset (bit 0) and whether the settings are loaded (bit 1). What each reset alone does is given in the specification, section Resets.
+
+In ``test_mode`` the synchronised resets are bypassed by the pins, and in the shift mode the tester drives ``rst_n`` and ``presetn`` like scan data.
+
+Constraints by mode
+-------------------
+
+Each level has one SDC a mode in ``constraints/LEVEL``: ``func.sdc``, ``shift.sdc`` and ``mbist.sdc``. Each sets the period and sources ``clock.sdc`` (clocks, uncertainty and derates) and ``ports.sdc`` (drive, load and port budgets), and the top's also source ``crossings.sdc``. Times are in ps and loads in fF.
+
+==========  =====  =========================  ===================================================
+Level       Mode   Clocks (period, ps)        Case analysis
+==========  =====  =========================  ===================================================
+partitions  func   ``clk`` 888.9              ``test_mode`` and ``scan_en`` at 0, collar selects
+                                              at the functional side
+partitions  shift  ``clk`` 10,000             ``test_mode`` and ``scan_en`` at 1
+partitions  mbist  ``clk`` 888.9              ``test_mode`` and ``scan_en`` at 0, collar selects
+                                              at the BIST side
+top         func   ``clk`` 888.9,             ``test_mode`` and ``scan_en`` at 0
+                   ``pclk`` 10,000
+top         shift  ``clk`` 10,000,            ``test_mode`` and ``scan_en`` at 1
+                   ``pclk`` 10,000
+top         mbist  ``clk`` 888.9,             ``test_mode`` and ``scan_en`` at 0
+                   ``pclk`` 10,000
+==========  =====  =========================  ===================================================
+
+Every clock has 27 ps of setup and 8 ps of hold uncertainty. Cell and net delays are derated by 0.95 early and 1.05 late. In the partitions the kit's macros are derated by 0.90 and 1.10, because they have a typical view only. The top applies its derates to the partitions' views as to every other cell, so the views carry none of their own.
+
+The collar selects are held through the select flip-flop's inverted output (``u_*/u_collar/select*/QN``), at 1 in func and at 0 in mbist. The select's own transition is left untimed in both modes, because the MBIST controller keeps eight idle cycles after each change of ``mbist_active``, and a testbench assertion checks that no macro operation falls inside them. The top's mbist mode differs from its func mode only in name, because the selects are inside the partitions and their views are written with the selects free. A flat run of the mbist mode must add each partition's own case analysis under its instance name.
+
+Exceptions
+~~~~~~~~~~
+
+The partitions have none. The top's are in ``crossings.sdc`` and apply in every mode. The SDC declare no clock groups, so any path between ``clk`` and ``pclk`` that is not listed here is timed as a synchronous one. Every path between the two clocks ends on a synchroniser's first stage or on data that a synchronised handshake holds stable. Each keeps an upper bound of one ``clk`` period (888.9 ps in func and mbist, 10,000 ps in shift) with the clock latencies ignored, and has no hold check, because a synchroniser resolves whatever it samples and held data does not change while it is captured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Paths
+     - Bound
+     - Reason
+   * - ``clk`` to the first stages of the APB domain's synchronisers (core reset state, configuration acknowledge, settings loaded, MBIST running and finished)
+     - one ``clk`` period
+     - Single-bit levels and toggles enter two-stage synchronisers.
+   * - ``pclk`` to the first stages of the core domain's synchronisers (the APB half's reset state, configuration request)
+     - one ``clk`` period
+     - As above.
+   * - ``pclk`` to ``u_config_sink/held_address`` and ``held_data``
+     - one ``clk`` period
+     - The payload is held from the request toggle until the acknowledge returns. The core takes it two cycles after the toggle has passed its synchroniser, so this bound keeps it ahead of the toggle.
+   * - ``clk`` to ``u_status_sync/result_copy``
+     - one ``clk`` period
+     - The MBIST results change only at the end of a run, thousands of core cycles before the synchronised finish lets the APB side copy them.
+   * - ``rst_n`` to the reset pins of ``u_reset/u_core_sync``
+     - 1,333.3 (func, mbist), 15,000 (shift)
+     - The pin is asserted asynchronously at the synchroniser. With ``test_mode`` set it also reaches a synchronous reset register as a port path, so the bound adds the tester's delay outside the port to one ``clk`` period.
+   * - ``presetn`` to the reset pins of ``u_reset/u_apb_sync``
+     - 5,888.9 (func, mbist), 15,000 (shift)
+     - As for ``rst_n``, with the 5 ns of the APB test budget.
+
+The paths are named by their capturing registers, because synthesis merges equal launching registers.
+
+Flow and view SDC
+~~~~~~~~~~~~~~~~~
+
+``flow.sdc`` of each level is the physical flow's, not a sign-off mode. It is the functional mode with ``test_mode``, ``scan_en`` and the collar selects left free, so that repair also sees the shift and MBIST paths, hold above all. At the top it also cuts the paths from one clock through ``test_mode`` and ``scan_en`` to the other, since the test controls hold still while both clocks run, and bounds their paths to ``clk`` at 5,000 ps, since the tester changes them only at the shift period and their fanout inside the partitions could not settle in one core period.
+
+``partition_view.sdc`` is read when the partitions' timing views are written, and ``handoff_view.sdc`` when the top's are. They define the clocks only (``clk`` 888.9, and ``pclk`` 10,000 asynchronous to it at the top), with no driving cell, derates or uncertainty. The user of a view sets its own, and a driving cell on a clock port would be counted into every arc of the view.
+
+Top ports
+~~~~~~~~~
+
+The top drives every input, clocks included, with a ``BUFx2_ASAP7_75t_R`` and loads every output with 10 fF. Every -min delay is 0. The -max delays, counted from the mean arrival of the named clock at the top's registers, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16 15 15
+
+   * - Ports
+     - Dir
+     - Clock
+     - func, mbist (ps)
+     - shift (ps)
+   * - ``pix_in_*``, ``pix_out_*``
+     - in, out
+     - ``clk``
+     - 578
+     - 578
+   * - ``apb_*``
+     - in, out
+     - ``pclk``
+     - 4,000
+     - 4,000
+   * - ``scan_in[100:0]``, ``scan_out[100:0]``, ``rst_n``
+     - in, out
+     - ``clk``
+     - 444.5
+     - 5,000
+   * - ``scan_in[103:101]``, ``scan_out[103:101]``, ``presetn``
+     - in, out
+     - ``pclk``
+     - 5,000
+     - 5,000
+   * - ``test_mode``, ``scan_en``
+     - in
+     - ``clk`` and ``pclk``
+     - 444.5 and 5,000
+     - 5,000 and 5,000
+
+``test_mode`` and ``scan_en`` are held by case analysis in every sign-off mode, so their delays matter only in the flow.
+
+Hand-off SDC
+~~~~~~~~~~~~
+
+The sign-off SDC find the reference of every port delay on the layout itself. ``ports.sdc`` sources the sign-off command's helper script, which picks the register whose clock arrival is nearest the mean at each corner and passes it as ``-reference_pin``. The hand-off SDC hold the same clocks, uncertainty, derates, case analysis and exceptions, but give every port delay as a plain number against ``-clock``. The -max delays are the budget plus the slow corner's reference arrival, the -min delays the budget plus the fast corner's, and a comment names the reference pin. They read without the helper script, so any timer can use them.
+
+The reference pins and their arrivals from the clock pin are those of the sign-off runs. In the partitions they include the ``BUFx2_ASAP7_75t_R`` that the partition's SDC puts on its ``clk`` port.
+
+================  ======  ===================================================  ============  ==================
+Level             Corner  Reference pin                                        Arrival (ps)  Run
+================  ======  ===================================================  ============  ==================
+``stripe_slice``  SS      ``u_accumulate/final_sums[156]$_DFFE_PP_/CLK``       283.6         r22, layout of r12
+``stripe_slice``  FF      ``u_accumulate/u_delay_s6/data_out[0]$_DFF_P_/CLK``  170.3         r22, layout of r12
+``limiter``       SS      ``data_pipe[0][456]$_DFF_P_/CLK``                    277.0         r22, layout of r13
+``limiter``       FF      ``pix_out_data[80]$_DFF_P_/CLK``                     165.6         r22, layout of r13
+top, ``clk``      SS      ``u_gain_relay/middle_data[38]$_DFF_P_/CLK``         575.9         r23
+top, ``clk``      FF      ``u_pixel_path/pix_out_data[0]$_DFF_P_/CLK``         364.2         r23
+top, ``pclk``     SS      ``u_config_source/payload_data[6]$_DFFE_PP_/CLK``    171.9         r23
+top, ``pclk``     FF      ``u_status_sync/result_copy[30]$_SDFFE_PN0P_/CLK``   101.4         r23
+================  ======  ===================================================  ============  ==================
+
+For example, the slice's ``pix_data`` inputs in func carry ``-max`` 505.9 ps (222.2 ps of budget and 283.6 ps of reference arrival) and ``-min`` 170.3 ps against ``clk``.
+
+Port budgets of the partitions
+------------------------------
+
+Every partition port is driven or captured by a register of the top, and every budget counts from the mean clock arrival at the partition's registers, as the partition is signed off. For an input, Max is the time after that arrival by which the top must deliver the bit at the pin at SS, and Min the earliest time after it at which the bit may change at FF. For an output, Max is the part of the period that the partition leaves to the top's wire and capturing register, setup included, and the top's path from the pin must not be shorter than Min. The shares of the period are 25% for ports whose register in the top stands beside the pin, 45% for ports served from the west strip or across the die, and 60% for the scan chains. Their derivation is in the specification, section Port budgets of the partitions. The period is 888.9 ps in func and mbist and 10,000 ps in shift.
+
+Sign-off requires a driving cell on both edges of every input, and a driving cell overrides an input transition. The partitions are therefore signed off with a ``BUFx2_ASAP7_75t_R`` on every input and 10 fF on every output. The edge that the top may deliver is a budget of its own. Each partition's ``ports.sdc`` sets ``input_transition_budget`` to 150 ps, and the top must keep every edge into a partition under it at every corner. The partitions' timing views carry it as each data input's ``max_transition``, so the top's sign-off checks it, and ``make check-input-edges`` times each partition with that edge at SS. In r23 the top meets it by putting a buffer halfway along every wire into a partition that was slower than 150 ps at SS (228 inputs). The slowest edge that remains was not reported in that run.
+
+In every table the clock is ``clk`` and the reference its mean arrival at the partition's registers. Drive means the ``BUFx2_ASAP7_75t_R`` of sign-off with the 150 ps edge budget.
+
+Stripe slice, func
+~~~~~~~~~~~~~~~~~~
+
+``test_mode`` and ``scan_en`` are held at 0 in this mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 6 14 10 10 18
+
+   * - Ports
+     - Dir
+     - Clock, reference
+     - Max (ps)
+     - Min (ps)
+     - Edge or load
+   * - ``pix_valid``, ``pix_sof``, ``pix_eol``, ``pix_data[29:0]``
+     - in
+     - ``clk``, mean
+     - 222.2
+     - 0
+     - drive, 150 ps
+   * - ``gain_valid``, ``gain_first``, ``gain_word[3:0]``, ``gain_data[31:0]``
+     - out
+     - ``clk``, mean
+     - 222.2
+     - 0
+     - 10 fF
+   * - ``rst_n``, ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[15:0]``, ``mbist_active``, ``mbist_cmd[15:0]``, ``test_mode``, ``scan_en``
+     - in
+     - ``clk``, mean
+     - 400.0
+     - 0
+     - drive, 150 ps
+   * - ``mbist_fail[11:0]``
+     - out
+     - ``clk``, mean
+     - 400.0
+     - 0
+     - 10 fF
+   * - ``scan_in[19:0]``
+     - in
+     - ``clk``, mean
+     - 533.3
+     - 0
+     - drive, 150 ps
+   * - ``scan_out[19:0]``
+     - out
+     - ``clk``, mean
+     - 533.3
+     - 0
+     - 10 fF
+
+Stripe slice, shift
+~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` and ``scan_en`` are held at 1 in this mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 6 14 10 10 18
+
+   * - Ports
+     - Dir
+     - Clock, reference
+     - Max (ps)
+     - Min (ps)
+     - Edge or load
+   * - ``pix_valid``, ``pix_sof``, ``pix_eol``, ``pix_data[29:0]``
+     - in
+     - ``clk``, mean
+     - 2,500
+     - 0
+     - drive, 150 ps
+   * - ``gain_valid``, ``gain_first``, ``gain_word[3:0]``, ``gain_data[31:0]``
+     - out
+     - ``clk``, mean
+     - 2,500
+     - 0
+     - 10 fF
+   * - ``rst_n``, ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[15:0]``, ``mbist_active``, ``mbist_cmd[15:0]``, ``test_mode``, ``scan_en``
+     - in
+     - ``clk``, mean
+     - 4,500
+     - 0
+     - drive, 150 ps
+   * - ``mbist_fail[11:0]``
+     - out
+     - ``clk``, mean
+     - 4,500
+     - 0
+     - 10 fF
+   * - ``scan_in[19:0]``
+     - in
+     - ``clk``, mean
+     - 6,000
+     - 0
+     - drive, 150 ps
+   * - ``scan_out[19:0]``
+     - out
+     - ``clk``, mean
+     - 6,000
+     - 0
+     - 10 fF
+
+Stripe slice, mbist
+~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` and ``scan_en`` are held at 0 in this mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 6 14 10 10 18
+
+   * - Ports
+     - Dir
+     - Clock, reference
+     - Max (ps)
+     - Min (ps)
+     - Edge or load
+   * - ``pix_valid``, ``pix_sof``, ``pix_eol``, ``pix_data[29:0]``
+     - in
+     - ``clk``, mean
+     - 222.2
+     - 0
+     - drive, 150 ps
+   * - ``gain_valid``, ``gain_first``, ``gain_word[3:0]``, ``gain_data[31:0]``
+     - out
+     - ``clk``, mean
+     - 222.2
+     - 0
+     - 10 fF
+   * - ``rst_n``, ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[15:0]``, ``mbist_active``, ``mbist_cmd[15:0]``, ``test_mode``, ``scan_en``
+     - in
+     - ``clk``, mean
+     - 400.0
+     - 0
+     - drive, 150 ps
+   * - ``mbist_fail[11:0]``
+     - out
+     - ``clk``, mean
+     - 400.0
+     - 0
+     - 10 fF
+   * - ``scan_in[19:0]``
+     - in
+     - ``clk``, mean
+     - 533.3
+     - 0
+     - drive, 150 ps
+   * - ``scan_out[19:0]``
+     - out
+     - ``clk``, mean
+     - 533.3
+     - 0
+     - 10 fF
+
+Limiter, func
+~~~~~~~~~~~~~
+
+``test_mode`` and ``scan_en`` are held at 0 in this mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 6 14 10 10 18
+
+   * - Ports
+     - Dir
+     - Clock, reference
+     - Max (ps)
+     - Min (ps)
+     - Edge or load
+   * - ``pix_in_valid``, ``pix_in_sof``, ``pix_in_eol``, ``pix_in_data[119:0]`` (north edge)
+     - in
+     - ``clk``, mean
+     - 222.2
+     - 0
+     - drive, 150 ps
+   * - ``gain_valid[3:0]``, ``gain_first[3:0]``, ``gain_word[15:0]``, ``gain_data[127:0]``
+     - in
+     - ``clk``, mean
+     - 222.2
+     - 0
+     - drive, 150 ps
+   * - ``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol``, ``pix_out_data[119:0]`` (south edge)
+     - out
+     - ``clk``, mean
+     - 400.0
+     - 0
+     - 10 fF
+   * - ``rst_n``, ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[15:0]``, ``mbist_active``, ``mbist_cmd[15:0]``, ``test_mode``, ``scan_en``
+     - in
+     - ``clk``, mean
+     - 400.0
+     - 0
+     - drive, 150 ps
+   * - ``mbist_fail[1:0]``
+     - out
+     - ``clk``, mean
+     - 400.0
+     - 0
+     - 10 fF
+   * - ``scan_in[12:0]``
+     - in
+     - ``clk``, mean
+     - 533.3
+     - 0
+     - drive, 150 ps
+   * - ``scan_out[12:0]``
+     - out
+     - ``clk``, mean
+     - 533.3
+     - 0
+     - 10 fF
+
+Limiter, shift
+~~~~~~~~~~~~~~
+
+``test_mode`` and ``scan_en`` are held at 1 in this mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 6 14 10 10 18
+
+   * - Ports
+     - Dir
+     - Clock, reference
+     - Max (ps)
+     - Min (ps)
+     - Edge or load
+   * - ``pix_in_valid``, ``pix_in_sof``, ``pix_in_eol``, ``pix_in_data[119:0]`` (north edge)
+     - in
+     - ``clk``, mean
+     - 2,500
+     - 0
+     - drive, 150 ps
+   * - ``gain_valid[3:0]``, ``gain_first[3:0]``, ``gain_word[15:0]``, ``gain_data[127:0]``
+     - in
+     - ``clk``, mean
+     - 2,500
+     - 0
+     - drive, 150 ps
+   * - ``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol``, ``pix_out_data[119:0]`` (south edge)
+     - out
+     - ``clk``, mean
+     - 4,500
+     - 0
+     - 10 fF
+   * - ``rst_n``, ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[15:0]``, ``mbist_active``, ``mbist_cmd[15:0]``, ``test_mode``, ``scan_en``
+     - in
+     - ``clk``, mean
+     - 4,500
+     - 0
+     - drive, 150 ps
+   * - ``mbist_fail[1:0]``
+     - out
+     - ``clk``, mean
+     - 4,500
+     - 0
+     - 10 fF
+   * - ``scan_in[12:0]``
+     - in
+     - ``clk``, mean
+     - 6,000
+     - 0
+     - drive, 150 ps
+   * - ``scan_out[12:0]``
+     - out
+     - ``clk``, mean
+     - 6,000
+     - 0
+     - 10 fF
+
+Limiter, mbist
+~~~~~~~~~~~~~~
+
+``test_mode`` and ``scan_en`` are held at 0 in this mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 6 14 10 10 18
+
+   * - Ports
+     - Dir
+     - Clock, reference
+     - Max (ps)
+     - Min (ps)
+     - Edge or load
+   * - ``pix_in_valid``, ``pix_in_sof``, ``pix_in_eol``, ``pix_in_data[119:0]`` (north edge)
+     - in
+     - ``clk``, mean
+     - 222.2
+     - 0
+     - drive, 150 ps
+   * - ``gain_valid[3:0]``, ``gain_first[3:0]``, ``gain_word[15:0]``, ``gain_data[127:0]``
+     - in
+     - ``clk``, mean
+     - 222.2
+     - 0
+     - drive, 150 ps
+   * - ``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol``, ``pix_out_data[119:0]`` (south edge)
+     - out
+     - ``clk``, mean
+     - 400.0
+     - 0
+     - 10 fF
+   * - ``rst_n``, ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[15:0]``, ``mbist_active``, ``mbist_cmd[15:0]``, ``test_mode``, ``scan_en``
+     - in
+     - ``clk``, mean
+     - 400.0
+     - 0
+     - drive, 150 ps
+   * - ``mbist_fail[1:0]``
+     - out
+     - ``clk``, mean
+     - 400.0
+     - 0
+     - 10 fF
+   * - ``scan_in[12:0]``
+     - in
+     - ``clk``, mean
+     - 533.3
+     - 0
+     - drive, 150 ps
+   * - ``scan_out[12:0]``
+     - out
+     - ``clk``, mean
+     - 533.3
+     - 0
+     - 10 fF
+
+MBIST
+-----
+
+MBIST runs in the mbist mode, with ``test_mode`` and ``scan_en`` at 0 and ``clk`` at 1.125 GHz. One controller in the top tests all 50 macros at once with March C-, and the pixel stream may go on meanwhile. While it runs the statistics stop and the limiter passes pixels at unity. Afterwards the slices clear their state banks, and statistics start again at the next start of frame.
+
+A run over APB goes as follows:
+
+1. Check that ``STATUS`` (0x004) reads bit 0 set (core out of reset). ``MBIST_CONTROL`` is backed by the core domain, so a write to it during a core reset completes with ``apb_slverr``.
+2. Write 1 to bit 0 of ``MBIST_CONTROL`` (0x008). From this write on, ``STATUS`` bit 2 (running) reads 1 and bit 3 (done) reads 0, so a poll cannot see the previous run's done. A start written while a run is going on is ignored.
+3. Poll ``STATUS`` until bit 3 (done) is set. The testbench measures 2,666 ``clk`` cycles from the start write to done (r23).
+4. ``STATUS`` bit 4 is set if any macro failed. ``MBIST_RESULT_LOW`` (0x010) holds status bits 31:0 and ``MBIST_RESULT_HIGH`` (0x014) status bits 49:32 in its bits 17:0. A set bit names the failing macro.
+
+The results read 0 after either reset until the next run ends. The status bits map to the macros as below, and the MBIST status map lists every instance with its register and bit. The names ``u_bank<b>``, ``u_line0`` and so on are collars, and the macro inside each is ``u_macro``.
+
+In slice s, status bit 12s + b is state bank b (``u_bank<b>``, b from 0 to 7), bits 12s + 8 and 12s + 9 are the line buffers ``u_line0`` and ``u_line1``, and bits 12s + 10 and 12s + 11 the accumulators ``u_acc0`` (even cells) and ``u_acc1`` (odd cells).
+
+==============  ===========================  ====================================================
+Status bits     Register, bits               Macros
+==============  ===========================  ====================================================
+0 to 11         ``MBIST_RESULT_LOW`` 11:0    ``u_slice0``
+12 to 23        ``MBIST_RESULT_LOW`` 23:12   ``u_slice1``
+24 to 31        ``MBIST_RESULT_LOW`` 31:24   ``u_slice2``, state banks 0 to 7
+32 to 35        ``MBIST_RESULT_HIGH`` 3:0    ``u_slice2``, line buffers and accumulators
+36 to 47        ``MBIST_RESULT_HIGH`` 15:4   ``u_slice3``
+48, 49          ``MBIST_RESULT_HIGH`` 17:16  ``u_limiter.u_row0`` (even), ``u_row1`` (odd)
+==============  ===========================  ====================================================
+
+Scan
+----
+
+Full scan uses muxed scan flip-flops in 104 chains of at most 250 flip-flops, each inside one partition and on one clock. In the shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. The scan flip-flop used (SDFH) has only an inverted output, so each scan input takes the inverted output of the flip-flop before it and every chain inverts at every stage. Macros and the reset synchronisers are not on chains, and no chain ends on a synchroniser's first stage. The order of each chain is listed in ``scan_chains.txt`` among the results of its level's flow. The counts below are those of the routed layouts of r12, r13 and r23.
+
+=================  ======  ================================  ===========================  ===========  ===========
+Owner              Chains  Top ports                         Partition ports              Flip-flops   Shift clock
+=================  ======  ================================  ===========================  ===========  ===========
+``u_slice<s>``     20      ``scan_in``, ``scan_out``         ``scan_in[19:0]``,           132 to 133   ``clk``
+                           bits 20s+19 to 20s                ``scan_out[19:0]``
+``u_limiter``      13      bits 92 to 80                     ``scan_in[12:0]``,           223 to 224   ``clk``
+                                                             ``scan_out[12:0]``
+top                8       bits 100 to 93                                                 122 to 123   ``clk``
+top                3       bits 103 to 101                                                79           ``pclk``
+=================  ======  ================================  ===========================  ===========  ===========
+
+The chains of the partitions run straight through the top to its pins. At the top's pins the ``clk`` chains are timed against ``clk`` and the ``pclk`` chains against ``pclk``, with 5 ns outside the block in the shift mode.
+
+Estimates
+---------
+
+The kit's macros (``fakeram_256x128``, ``fakeram_256x64``, ``fakeregfile_32x46`` and ``fakeram7_64x256``) come with one typical timing view only. Sign-off times them at SS and FF from that view, derated by 10% early and late, so every figure that rests on a macro's timing is an estimate. These are the paths that start at a macro's read data or end at its inputs, such as the MBIST compare and the inputs of the state banks. The slice's worst hold slack, +3.7 ps in shift at FF, ends at the input of ``u_bank0``'s macro (r22, layout of r12). The macro powers are the targets' estimates (3 mW a state bank, 2 mW a line or row buffer, 0.6 mW an accumulator), so the power figures (81.7 mW a slice and 20.8 mW for the limiter in r12 and r13, 354.2 mW at the top in r23) and every IR-drop figure above are estimates as well.
+
+Open items
+----------
+
+One check stands in ``signoff/pending``: the clock arrival across the levels (``clock_levels``, run by ``make check-clock-levels``). It requires the port registers of every level to lie within 30 ps of the mean arrival at the top's registers (Design review, case 11). In r23 the port registers of ``u_slice0`` lie up to +44.2 ps from that mean at FF, and 30 output registers of the top's south strip up to -43.1 ps at SS. Sign-off's own limit on the port registers (44.4 ps) passes at the top, and flat timing passes in every mode and corner (setup +3.8 ps at SS, hold +2.6 ps at FF, r23). The clock figures of this page will be replaced by those of the run that closes this item.
