@@ -149,6 +149,48 @@ proc remove_branch_delay {inst_name pin_name buffer} {
   odb::dbNet_destroy $net
 }
 
+# A chain listed from the pin back: the first buffer drives the pin
+proc build_branch_chain {inst_name pin_name chain prefix} {
+  set index 0
+  foreach master [lreverse $chain] {
+    insert_branch_delay $inst_name $pin_name $master ${prefix}_chain_$index
+    incr index
+  }
+}
+
+# Masters of a branch's delay chain, from the pin back
+proc chain_masters {inst_name pin_name patterns} {
+  set masters {}
+  set pin [pin_iterm $inst_name $pin_name]
+  while {1} {
+    set net [$pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$buffer getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      break
+    }
+    lappend masters [[$buffer getMaster] getName]
+    set pin [$buffer findITerm A]
+  }
+  return $masters
+}
+
+# Takes the chain out down to its anchor, the farthest buffer, which stays
+proc strip_branch_chain {inst_name pin_name patterns} {
+  while {[llength [chain_masters $inst_name $pin_name $patterns]] > 1} {
+    remove_branch_delay $inst_name $pin_name [branch_delay_driver $inst_name $pin_name $patterns]
+  }
+}
+
 # Windows as flat lists in a fixed corner order, for arithmetic
 proc window_values {windows} {
   concat {*}[lmap corner [lsort [dict keys $windows]] {dict get $windows $corner}]
@@ -174,12 +216,22 @@ proc tune_branch {inst_name pin_name measure patterns masters far_masters prefix
     return [list {} $windows $first_score]
   }
 
-  # Bare branch, then each kind of buffer once and twice at the pin
-  set removed 0
-  while {[set driver [branch_delay_driver $inst_name $pin_name $patterns]] ne ""} {
-    remove_branch_delay $inst_name $pin_name $driver
-    incr removed
+  # Bare branch, then each kind of buffer once and twice at the pin. The
+  # farthest buffer of the old chain stays as an anchor: a net whose pins
+  # change loses its extracted parasitics, and the wire into the branch is
+  # the long one (133 um into u_slice0), whose delay would then go unseen.
+  # A branch without a chain gets its anchor first, so its input net is
+  # changed once.
+  set original [chain_masters $inst_name $pin_name $patterns]
+  if {![llength $original]} {
+    insert_branch_delay $inst_name $pin_name [lindex $masters 0] ${prefix}_anchor
+    set anchored 0
+  } else {
+    set anchored 1
   }
+  set original [lrange $original 0 end-1]
+  strip_branch_chain $inst_name $pin_name $patterns
+  set removed [llength $original]
   set corners [lsort [dict keys [{*}$measure]]]
   set bare [window_values [{*}$measure]]
   set first {}
@@ -198,7 +250,7 @@ proc tune_branch {inst_name pin_name measure patterns masters far_masters prefix
   # Chain of up to ten buffers of two kinds, predicted from those steps: the
   # near kind drives the pin, the far kind stands ahead of it. Each buffer
   # costs 0.3 ps in the choice, so that a long chain must earn its place.
-  set best [list [values_score $bare] 0 0 [lindex $masters 0] [lindex $masters 0]]
+  set candidates [list [list [values_score $bare] 0 0 [lindex $masters 0] [lindex $masters 0]]]
   foreach near $masters {
     foreach far $far_masters {
       for {set near_count 0} {$near_count <= 10} {incr near_count} {
@@ -213,20 +265,28 @@ proc tune_branch {inst_name pin_name measure patterns masters far_masters prefix
             set predicted [lmap value $predicted delta [dict get $step $master] {expr {$value + $count * $delta}}]
           }
           set score [expr {[values_score $predicted] + 0.3 * ($near_count + $far_count)}]
-          if {$score < [lindex $best 0]} {
-            set best [list $score $near_count $far_count $near $far]
-          }
+          lappend candidates [list $score $near_count $far_count $near $far]
         }
       }
     }
   }
-  lassign $best predicted_score near_count far_count near far
-  for {set index 0} {$index < $far_count} {incr index} {
-    insert_branch_delay $inst_name $pin_name $far ${prefix}_far_$index
+
+  # The four best predictions are built and measured, since the first buffer
+  # changes the load on the wire ahead of it, and the best measured one stays
+  set candidates [lsort -real -index 0 $candidates]
+  set chosen ""
+  foreach candidate [lrange $candidates 0 3] {
+    lassign $candidate predicted_score near_count far_count near far
+    set chain [concat [lrepeat $near_count $near] [lrepeat $far_count $far]]
+    build_branch_chain $inst_name $pin_name $chain $prefix
+    set score [window_score [{*}$measure]]
+    strip_branch_chain $inst_name $pin_name $patterns
+    if {$chosen eq "" || $score < [lindex $chosen 0]} {
+      set chosen [list $score $chain $predicted_score $near_count $near $far_count $far]
+    }
   }
-  for {set index 0} {$index < $near_count} {incr index} {
-    insert_branch_delay $inst_name $pin_name $near ${prefix}_near_$index
-  }
+  lassign $chosen score chain predicted_score near_count near far_count far
+  build_branch_chain $inst_name $pin_name $chain $prefix
   set windows [{*}$measure]
   set score [window_score $windows]
   set moves [list "$removed out, $near_count [cell_label $near] near and $far_count [cell_label $far] ahead (predicted [format %.1f $predicted_score] ps)"]
@@ -248,12 +308,14 @@ proc tune_branch {inst_name pin_name measure patterns masters far_masters prefix
     if {$driver ne ""} {
       set driver_master [[$driver getMaster] getName]
       set driver_name [$driver getName]
-      remove_branch_delay $inst_name $pin_name $driver
-      set trial [window_score [{*}$measure]]
-      set driver_name [[insert_branch_delay $inst_name $pin_name $driver_master ${prefix}_back] getName]
-      if {$trial < $best_score} {
-        set best [list remove $driver_master]
-        set best_score $trial
+      if {[llength [chain_masters $inst_name $pin_name $patterns]] > 1} {
+        remove_branch_delay $inst_name $pin_name $driver
+        set trial [window_score [{*}$measure]]
+        set driver_name [[insert_branch_delay $inst_name $pin_name $driver_master ${prefix}_back] getName]
+        if {$trial < $best_score} {
+          set best [list remove $driver_master]
+          set best_score $trial
+        }
       }
       foreach master $masters {
         if {$master eq $driver_master} {
@@ -289,9 +351,15 @@ proc tune_branch {inst_name pin_name measure patterns masters far_masters prefix
   }
 
   # Never worse than the branch as it came
-  if {$score > $first_score + 0.5} {
-    utl::warn FLW 984 [format "%s/%s: tuned branch at %.1f ps, worse than the %.1f ps it came with" \
-      $inst_name $pin_name $score $first_score]
+  if {$score > $first_score} {
+    strip_branch_chain $inst_name $pin_name $patterns
+    build_branch_chain $inst_name $pin_name $original ${prefix}_kept
+    if {!$anchored} {
+      remove_branch_delay $inst_name $pin_name [branch_delay_driver $inst_name $pin_name $patterns]
+    }
+    set windows [{*}$measure]
+    set score [window_score $windows]
+    set moves [list "kept as it came"]
   }
   return [list $moves $windows $score]
 }
