@@ -294,7 +294,9 @@ scan          60%        ``scan_in``, ``scan_out``                              
 
 The top's own ports use the budgets of the specification's targets: 578 ps outside for ``pix_*`` in func and mbist, 4 ns for ``apb_*`` and 5 ns for ``scan_*`` in shift.
 
-The partitions' timing views give the setup and hold of each input as a scalar, taken at an ideal edge, so they cannot see a slow edge from the top. The top keeps the edge at every partition input under 150 ps at SS by putting a buffer halfway along any longer wire, since the long runs in the west strip stay slow whatever drives them.
+Every data input of a partition also has an input transition budget of 150 ps: the top must deliver each edge into a partition in 150 ps or less at every corner. The partition's physical flow times its inputs' setup with that edge (and their hold with a BUFx2's), its timing views carry the budget as each data input's ``max_transition``, so that the top's repair and sign-off hold every edge to it, and ``make check-input-edges`` times each partition in every mode at SS with the budget's edge. The sign-off runs of the partitions time the inputs with a BUFx2 on both edges, because sign-off wants a driving cell on both edges of every input and a driving cell overrides an input transition.
+
+The views give the setup and hold of each input as a scalar, taken at an ideal edge, so the budget is what covers a slow edge. The top keeps it by putting a buffer halfway along any wire into a partition whose edge is slower than 130 ps at SS, since the long runs in the west strip stay slow whatever drives them, and leaves the last 20 ps to the sign-off's own extraction.
 
 Clock tree of the top
 ---------------------

@@ -44,7 +44,7 @@ $(addprefix eco-,$(PARTITIONS)): eco-%: route-%
 		-- $(call backend_run,$*,scripts/eco_extract.tcl)
 	$(call stage,$*,eco) --result $(call flow_results,$*)/5_route.odb \
 		--after $(call flow_stamps,$*)/eco_extract \
-		--inputs $(BACKEND_INPUTS) scripts/eco_timing.tcl \
+		--inputs $(BACKEND_INPUTS) scripts/eco_timing.tcl scripts/eco_route.tcl \
 		-- $(call backend_run,$*,scripts/eco_timing.tcl)
 
 # Fill, the final report and GDS, then our own timing report with the

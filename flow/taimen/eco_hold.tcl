@@ -499,10 +499,11 @@ if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)]} {
   source $::env(PRE_DETAIL_ROUTE_TCL)
 }
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_hold_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_hold_maze.log -verbose 1]
-detailed_route {*}$route_arguments
+source $::env(PROJECT_DIR)/scripts/eco_route.tcl
+eco_detailed_route $route_arguments
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route {*}$route_arguments
+  eco_detailed_route $route_arguments
 }
 set violations 0
 if {[file exists $::env(REPORTS_DIR)/5_eco_hold_drc.rpt]} {

@@ -116,7 +116,7 @@ eco-taimen: route-taimen
 		-- $(call top_run,scripts/eco_extract.tcl)
 	$(call stage,taimen,eco) --result $(call flow_results,taimen)/5_route.odb \
 		--after $(call flow_stamps,taimen)/eco_extract \
-		--inputs $(TOP_INPUTS) scripts/eco_timing.tcl \
+		--inputs $(TOP_INPUTS) scripts/eco_timing.tcl scripts/eco_route.tcl \
 		-- $(call top_run,scripts/eco_timing.tcl) ECO_SETUP=0
 	$(call stage,taimen,eco_keep) --result $(call flow_results,taimen)/5_eco_first.odb \
 		--after $(call flow_stamps,taimen)/eco \
@@ -127,7 +127,7 @@ eco-taimen: route-taimen
 		-- $(call top_run,flow/taimen/hold_extract.tcl)
 	$(call stage,taimen,eco_hold) --result $(call flow_results,taimen)/5_route.odb \
 		--after $(call flow_stamps,taimen)/hold_extract \
-		--inputs $(TOP_INPUTS) flow/taimen/eco_hold.tcl \
+		--inputs $(TOP_INPUTS) flow/taimen/eco_hold.tcl scripts/eco_route.tcl \
 		-- $(call top_run,flow/taimen/eco_hold.tcl)
 
 # Fill, the final report, GDS, then timing with the parasitics read at each corner

@@ -61,7 +61,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 | `flow/` | OpenROAD-flow-scripts configuration and hook scripts per level |
 | `scripts/` | flow helpers and the project's own checks |
 | `signoff/` | sign-off configuration per level, with the locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, MBIST status map, design review |
 | `runs/` | table of runs, run records and layout pictures |
 
 ## Main targets
@@ -72,8 +72,9 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 | `make ci` | the checks of the test command |
 | `make final-stripe_slice`, `final-limiter`, `final-taimen ABSTRACT_SOURCE=6_final` | back end to GDS, with the timing ECO (`eco-<level>`) on the routed database; the top runs a second round that balances its clock branches and repairs hold on extracted parasitics |
 | `make signoff` | every level from the checkout to GDS, then the sign-off run of each level (`--record`), then the project's own checks; the builds go on past a failing level, and the checks run whatever the sign-off verdicts; from a fresh clone it took 3 h 28 min (r20) |
-| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of every level in `build/handoff` |
+| `make handoff` | after `make signoff`: for every level, GDS, LEF, Liberty at SS, TT and FF, the netlist, the sign-off runs' SS and FF SPEF and an SDC for each mode that reads without the sign-off command's helper, in `build/handoff`; every view is then read back in OpenROAD and each mode timed against sign-off's slacks (`make test-handoff` breaks one view at a time) |
 | `make checks`, `make test-checks` | the project's own checks, and each shown failing on a bad input |
 | `make check-levels`, `make test-check-levels` | flat timing, clock arrival and IR drop across the levels |
+| `make check-input-edges`, `make test-check-input-edges` | each partition timed at SS in every mode with its data inputs' 150 ps input transition budget |
 | `make pictures` | layout pictures of each level for runs/ |
 | `make cases` | regenerate the reference cases from the model |
