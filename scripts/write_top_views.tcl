@@ -185,9 +185,16 @@ set flip_flops {}
 foreach cell [all_registers -edge_triggered -cells] {
   dict set flip_flops [get_full_name $cell] 1
 }
+# Before the partition's tree (a placed database) the clock is ideal, and
+# every port register's latency is zero
+set ideal_clock [regexp {/[123]_[^/]*\.odb$} $database]
 set latencies {}
 foreach register [lsort -unique [lmap cell $port_registers {get_full_name $cell}]] {
   if {![dict exists $flip_flops $register]} {
+    continue
+  }
+  if {$ideal_clock} {
+    lappend latencies 0.0
     continue
   }
   set clock_pins [get_pins -quiet $register/CLK]
