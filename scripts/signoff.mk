@@ -97,7 +97,7 @@ $(addprefix handoff-liberty-,$(PARTITIONS)): handoff-liberty-%:
 	@mkdir -p $(HANDOFF_WORK)/$*
 	@$(foreach corner,$(VIEW_CORNERS),$(call orfs,$*) NUM_CORES=1 WORK_HOME=$(abspath $(HANDOFF_WORK))/$* \
 		SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run RUN_SCRIPT=$(CURDIR)/scripts/write_top_views.tcl \
-		RUN_LOG_NAME_STEM=view_$(corner) ABSTRACT_CORNER=$(corner) \
+		RUN_LOG_NAME_STEM=view_$(corner) ABSTRACT_CORNER=$(corner) VIEW_INPUT_LIMIT=1 \
 		ABSTRACT_DATABASE=$(call flow_results,$*)/6_final.odb ABSTRACT_DIR=$(abspath $(HANDOFF_WORK))/$*/views \
 		> $(HANDOFF_WORK)/$*/view_$(corner).log 2>&1 &&) true
 	mkdir -p $(call handoff_level,$*)

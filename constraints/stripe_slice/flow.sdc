@@ -3,6 +3,5 @@
 # The functional mode with test_mode, scan_en and the collar selects left
 # free, so that repair also sees the shift and MBIST paths (hold above all)
 set clock_period 888.9
-set timed_input_edge 1
 source constraints/stripe_slice/clock.sdc
 source constraints/stripe_slice/ports.sdc

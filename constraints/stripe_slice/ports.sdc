@@ -3,13 +3,12 @@
 # Boundary drive and load, as in the top's limits
 set_load 10 [all_outputs]
 
-# Input transition budget (ps). The top keeps every edge into the slice
-# under it, and the slice's timing views carry it as each data input's
+# Input transition budget (ps). The top must keep every edge into the slice
+# under it, and the slice's hand-off views carry it as each data input's
 # max_transition. Sign-off wants a BUFx2 driving cell on both edges of every
 # input, and a driving cell overrides set_input_transition, so the sign-off
-# modes time the inputs with the BUFx2 and make check-input-edges times them
-# at the budget. The physical flow (flow.sdc) sets timed_input_edge, so that
-# setup repair sees the budget's edge and hold repair the BUFx2's.
+# modes and the physical flow time the inputs with the BUFx2, and make
+# check-input-edges sets timed_input_edge to time their setup at the budget.
 set input_transition_budget 150
 if {[info exists timed_input_edge] && $timed_input_edge} {
   set data_inputs [all_inputs -no_clocks]
