@@ -277,29 +277,29 @@ Hand-off SDC
 
 The sign-off SDC find the reference of every port delay on the layout itself. ``ports.sdc`` sources the sign-off command's helper script, which picks the register whose clock arrival is nearest the mean at each corner and passes it as ``-reference_pin``. The hand-off SDC hold the same clocks, uncertainty, derates, case analysis and exceptions, but give every port delay as a plain number against ``-clock``. An input's delay is its budget plus the reference register's clock arrival, and an output's its budget minus that arrival. The -max delays take the late arrival at SS and the -min delays the early arrival at FF, exactly as -reference_pin does for setup at SS and hold at FF, and a comment above each group names the reference pin and the arrival. At other corners the numbers are an approximation. They read without the helper script, so any timer can use them.
 
-The reference pins and their arrivals from the clock pin are those of the sign-off runs. In the partitions they include the ``BUFx2_ASAP7_75t_R`` that the partition's SDC puts on its ``clk`` port.
+The reference pins are those that sign-off chose, and the arrivals are the late one at SS and the early one at FF, on-chip variation included, as the hand-off SDC of ``make handoff`` give them (built from the databases of r22 and r23). In the partitions they include the ``BUFx2_ASAP7_75t_R`` that the partition's SDC puts on its ``clk`` port.
 
 ================  ======  ===================================================  ============  ==================
 Level             Corner  Reference pin                                        Arrival (ps)  Run
 ================  ======  ===================================================  ============  ==================
-``stripe_slice``  SS      ``u_accumulate/final_sums[156]$_DFFE_PP_/CLK``       283.6         r22, layout of r12
-``stripe_slice``  FF      ``u_accumulate/u_delay_s6/data_out[0]$_DFF_P_/CLK``  170.3         r22, layout of r12
-``limiter``       SS      ``data_pipe[0][456]$_DFF_P_/CLK``                    277.0         r22, layout of r13
-``limiter``       FF      ``pix_out_data[80]$_DFF_P_/CLK``                     165.6         r22, layout of r13
-top, ``clk``      SS      ``u_gain_relay/middle_data[38]$_DFF_P_/CLK``         575.9         r23
-top, ``clk``      FF      ``u_pixel_path/pix_out_data[0]$_DFF_P_/CLK``         364.2         r23
-top, ``pclk``     SS      ``u_config_source/payload_data[6]$_DFFE_PP_/CLK``    171.9         r23
-top, ``pclk``     FF      ``u_status_sync/result_copy[30]$_SDFFE_PN0P_/CLK``   101.4         r23
+``stripe_slice``  SS      ``u_accumulate/final_sums[156]$_DFFE_PP_/CLK``       304.1 late    r22, layout of r12
+``stripe_slice``  FF      ``u_accumulate/u_delay_s6/data_out[0]$_DFF_P_/CLK``  157.9 early   r22, layout of r12
+``limiter``       SS      ``data_pipe[0][456]$_DFF_P_/CLK``                    298.4 late    r22, layout of r13
+``limiter``       FF      ``pix_out_data[80]$_DFF_P_/CLK``                     153.1 early   r22, layout of r13
+top, ``clk``      SS      ``u_gain_relay/middle_data[38]$_DFF_P_/CLK``         616.5 late    r23
+top, ``clk``      FF      ``u_pixel_path/pix_out_data[0]$_DFF_P_/CLK``         339.0 early   r23
+top, ``pclk``     SS      ``u_config_source/payload_data[6]$_DFFE_PP_/CLK``    184.5 late    r23
+top, ``pclk``     FF      ``u_status_sync/result_copy[30]$_SDFFE_PN0P_/CLK``   93.9 early    r23
 ================  ======  ===================================================  ============  ==================
 
-For example, the slice's ``pix_data`` inputs in func carry ``-max`` 505.9 ps (222.2 ps of budget and 283.6 ps of reference arrival) and ``-min`` 170.3 ps against ``clk``.
+For example, the slice's ``pix_data`` inputs in func carry ``-max`` 526.4 ps (222.2 ps of budget and 304.1 ps of late reference arrival) and ``-min`` 157.9 ps against ``clk``.
 
 Port budgets of the partitions
 ------------------------------
 
 Every partition port is driven or captured by a register of the top, and every budget counts from the mean clock arrival at the partition's registers, as the partition is signed off. For an input, Max is the time after that arrival by which the top must deliver the bit at the pin at SS, and Min the earliest time after it at which the bit may change at FF. For an output, Max is the part of the period that the partition leaves to the top's wire and capturing register, setup included, and the top's path from the pin must not be shorter than Min. The shares of the period are 25% for ports whose register in the top stands beside the pin, 45% for ports served from the west strip or across the die, and 60% for the scan chains. Their derivation is in the specification, section Port budgets of the partitions. The period is 888.9 ps in func and mbist and 10,000 ps in shift.
 
-Sign-off requires a driving cell on both edges of every input, and a driving cell overrides an input transition. The partitions are therefore signed off with a ``BUFx2_ASAP7_75t_R`` on every input and 10 fF on every output. The edge that the top may deliver is a budget of its own. Each partition's ``ports.sdc`` sets ``input_transition_budget`` to 150 ps, and the top must keep every edge into a partition under it at every corner. The partitions' timing views carry it as each data input's ``max_transition``, so the top's sign-off checks it, and ``make check-input-edges`` times each partition with that edge at SS. In r23 the top meets it by putting a buffer halfway along every wire into a partition that was slower than 150 ps at SS (228 inputs). The slowest edge that remains was not reported in that run.
+Sign-off requires a driving cell on both edges of every input, and a driving cell overrides an input transition. The partitions are therefore signed off with a ``BUFx2_ASAP7_75t_R`` on every input and 10 fF on every output. The edge that the top may deliver is a budget of its own. Each partition's ``ports.sdc`` sets ``input_transition_budget`` to 150 ps, and the top must keep every edge into a partition under it at every corner. The partitions' hand-off views carry it as each data input's ``max_transition``, so that a chip's own sign-off checks it, and ``make check-input-edges`` times each partition with that edge at SS; the partitions do not meet it yet (see Open items). The top's own views of the partitions carry no slew limit, because with one the top's timing-driven global placement diverged (r25). In r23 the top puts a buffer halfway along every wire into a partition that was slower than 150 ps at SS (228 inputs). The slowest edge that remains was not reported in that run.
 
 In every table the clock is ``clk`` and the reference its mean arrival at the partition's registers. Drive means the ``BUFx2_ASAP7_75t_R`` of sign-off with the 150 ps edge budget.
 
@@ -686,4 +686,4 @@ The kit's macros (``fakeram_256x128``, ``fakeram_256x64``, ``fakeregfile_32x46``
 Open items
 ----------
 
-One check stands in ``signoff/pending``: the clock arrival across the levels (``clock_levels``, run by ``make check-clock-levels``). It requires the port registers of every level to lie within 30 ps of the mean arrival at the top's registers (Design review, case 11). In r23 the port registers of ``u_slice0`` lie up to +44.2 ps from that mean at FF, and 30 output registers of the top's south strip up to -43.1 ps at SS. Sign-off's own limit on the port registers (44.4 ps) passes at the top, and flat timing passes in every mode and corner (setup +3.8 ps at SS, hold +2.6 ps at FF, r23). The clock figures of this page will be replaced by those of the run that closes this item.
+Two checks stand in ``signoff/pending``. The first is the partitions' inputs at their 150 ps input transition budget (``input_edges``, run by ``make check-input-edges``): on the layouts of r12 and r13 the slice misses setup by 6.1 ps (``mbist_active`` into a collar) and the limiter by 2.1 ps (``scan_in`` into a scan input) with that edge (r24). Until it closes, the top must deliver a faster edge to those inputs. The second is the clock arrival across the levels (``clock_levels``, run by ``make check-clock-levels``). It requires the port registers of every level to lie within 30 ps of the mean arrival at the top's registers (specification, section Clock tree of the top). In r23 the port registers of ``u_slice0`` lie up to +44.2 ps from that mean at FF, and 30 output registers of the top's south strip up to -43.1 ps at SS. Sign-off's own limit on the port registers (44.4 ps) passes at the top, and flat timing passes in every mode and corner (setup +3.8 ps at SS, hold +2.6 ps at FF, r23). The clock figures of this page will be replaced by those of the run that closes this item.

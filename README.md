@@ -6,11 +6,16 @@ Taimen-SRL is the static-region detector and limiter of an 8K OLED display proce
 
 ## Status
 
-**Not signed off.** Every level ends in SIGNOFF PASS: both partitions in runs of the final RTL at commit 81602d2 (r22, on the layouts of r12 and r13, which the rebuild of r22 reproduced byte for byte), and the top in run r23, built at commit a259603 on views of those partitions. Flat timing across the levels and the IR drop added over them pass. One of the project's own checks still fails, under its row in `signoff/pending`: the clock arrival across the levels, where port registers of u_slice0 clock up to 44.2 ps after the top's mean at FF and 30 output registers of the top's south strip up to 43.1 ps before it at SS, against the plan's 30 ps. The design counts as signed off once one run of `make signoff` from a clean checkout gives SIGNOFF PASS at every level and that check passes as well.
+**Not signed off.** Every level ends in SIGNOFF PASS in its own run: both partitions at commit 81602d2 (r22, on the layouts of r12 and r13, which the rebuild of r22 reproduced byte for byte) and the top in run r23 at commit a259603, on views of those partitions. Flat timing across the levels and the IR drop added over them pass. Two of the project's own checks fail, each under its row in `signoff/pending`:
+
+- the clock arrival across the levels (`make check-clock-levels`): port registers of u_slice0 up to 44.2 ps after the top's mean at FF and 30 output registers of the top's south strip up to 43.1 ps before it at SS, against the specification's 30 ps (r23);
+- the partitions' inputs at their 150 ps input transition budget (`make check-input-edges`): setup -6.1 ps in the slice and -2.1 ps in the limiter at SS (r24, on the layouts of r12 and r13).
+
+The design counts as signed off once one run of `make signoff` from a clean checkout gives SIGNOFF PASS at every level and both checks pass. The flow at commit 3fcab6e is the one that built the signed-off layouts of r22 and r23, with an ECO routing restart that only acts on a router stop (DRT-1231); its run of `make signoff` from a clean checkout is r27. The closing runs of r25, from the commits that carried the new clock tuning and the partitions' slow-edge timing, stopped: the rebuilt slice failed sign-off's port skew (49.2 ps against 44.4 ps) and the top's global placement diverged on views that carry the 150 ps limit (runs/r25_closing_runs_stopped.rst).
 
 The top's figures come from run r23 at commit a259603 (runs/r21_top_north_strip_branch.rst and runs/r23_top_partition_input_repeaters.rst); the partitions' from r12 and r13 at commit 34bc30c, confirmed by the sign-off runs of r22 at commit 81602d2.
 
-The RTL is frozen at commit 439e4f9. Since then one change has gone into `rtl/`, at commit 81602d2: the collars' idle-window assertions, which only the testbench sees, read shift registers instead of `$past` (runs/r22_testbench_time.rst). From here an RTL change needs a reason from a report, a review or a failing test, named in its commit. Each level's die area at the freeze is a goal in its sign-off configuration.
+The RTL is frozen at commit 439e4f9. Since then one change has gone into `rtl/`, at commit 81602d2: the collars' idle-window assertions, which only the testbench sees, read shift registers instead of `$past` (runs/r22_testbench_time.rst). From here an RTL change needs a reason from a report, a review or a failing test, named in its commit. Each level's die area at the freeze is a goal of the locked limits.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -22,10 +27,11 @@ The RTL is frozen at commit 439e4f9. Since then one change has gone into `rtl/`,
 | MBIST, all 50 macros | under 20,000 clocks | 2,666 (start write to done) | testbench |
 | Forced bit error in one macro | flagged against that macro alone | each of the 50 macros, on RTL and on both partitions' netlists | testbench, gatesim |
 | Static IR drop | 1.0% per partition, 2.0% top, 3% per rail in all | slice 0.64%, limiter 0.42%, top 0.82% VDD and 0.76% VSS; at most 0.97% added over the levels | r12, r13, r23 |
-| SLVT share | at most 35% of cells | 0.4% slice, 0.3% limiter | r12, r13 |
+| SLVT share | at most 35% of cells | 0.4% slice, 0.3% limiter, 23.7% top (1,998 of 8,439) | r12, r13, r23 |
 | Starting utilization | slice 53%, limiter 54% | 53.2%, 54.1% | r03, r04 |
 | Scan chains | at most 250 flip-flops, in one partition and clock | slice 20 chains of 132 to 133, limiter 13 of 223 to 224, top 11 of 79 to 123; all 104 shift at the top | r12, r13, own check |
 | Port registers within 30 ps of the mean arrival | 30 ps | top 43.1 ps (south strip, SS; sign-off's limit 44.4 ps); across the levels up to +44.2 ps (u_slice0, FF) | r23 |
+| Edge into a partition input | at most 150 ps (input transition budget) | partitions' setup at that edge -6.1 ps (slice), -2.1 ps (limiter); the top buffers every input slower than 150 ps at SS | r24, r23 |
 | Channels between partitions | at most 12 um | 10.22 to 10.27 um | r07 |
 | Top outline | 2:1 | 238.68 x 477.36 um | r07 |
 | BIST collars | one mux level on inputs, none on read data | both partitions pass the collar check | own check |
@@ -37,7 +43,7 @@ Routed cell counts are 19,500 per slice, 24,254 for the limiter and 8,439 for th
 
 ![Routed top: the west strip, four slices and the limiter as bands](runs/pictures/taimen_routed.png)
 
-Closed: every level routed to GDS and in SIGNOFF PASS (r22, r23), the top's IR drop and its routing short (r17, r19), the top's hold at its pixel inputs (r21: a clock branch of its own for the north strip), flat timing in three modes, now passing (r23: buffers halfway along the slow wires into the partitions), the own checks inside `make signoff`, one run of `make signoff` from a clean checkout (r20, before r21 to r23), and the testbench's runs under 40 s (r22). What is open: the clock arrival across the levels, within 44.2 ps where the plan allows 30 ps, set by u_slice0's port registers at FF and by the south strip, whose branch is wire-heavy as the north strip's was; the partitions' views, which carry no input slew limit (a limit of 50 ps there made the top's placement diverge); and a run of `make signoff` from a clean checkout of this commit.
+Closed: every level routed to GDS and in SIGNOFF PASS (r22, r23), the top's IR drop and its routing short (r17, r19), the top's hold at its pixel inputs (r21), flat timing in three modes (r23), the own checks inside `make signoff`, the testbench's runs under 40 s (r22), the locked die-area goals, the SLVT share checked at the top as well, hand-off views that read without the sign-off helper and are read back by `make handoff`, the integration notes (`doc/integration.rst`) and routed pictures that show cells and routing. Open: the two own checks above, with their attempts in runs/r24 to r26, and a run of `make signoff` from a clean checkout that signs every level off (r27 is that run at commit 3fcab6e); release 1.0 waits for it.
 
 ## Tools
 
@@ -47,7 +53,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 
     make ci
 
-`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit c5010dc, with an empty HOME, passed in 14 min 56 s on 15 cores, beside a top build. The eleven testbench runs take 32.3 s together on a loaded machine (45.3 s in r19), under the 40 s that the statement of work allows (runs/r22_testbench_time.rst). It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
+`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit 9020ee8, with an empty HOME, passed in 15 min 10 s on 15 cores, beside a top build. The eleven testbench runs take 32.3 s together on a loaded machine (45.3 s in r19), under the 40 s that the statement of work allows (runs/r22_testbench_time.rst). It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
 
 ## Layout of the repository
 
