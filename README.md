@@ -45,6 +45,17 @@ Routed cell counts are 19,500 per slice, 24,254 for the limiter and 8,439 for th
 
 Closed: every level routed to GDS and in SIGNOFF PASS (r22, r23), the top's IR drop and its routing short (r17, r19), the top's hold at its pixel inputs (r21), flat timing in three modes (r23), the own checks inside `make signoff`, the testbench's runs under 40 s (r22), the locked die-area goals, the SLVT share checked at the top as well, hand-off views that read without the sign-off helper and are read back by `make handoff`, the integration notes (`doc/integration.rst`) and routed pictures that show cells and routing. Open: the two own checks above, with their attempts in runs/r24 to r26, and a run of `make signoff` from a clean checkout that signs every level off (r27 is that run at commit 3fcab6e); release 1.0 waits for it.
 
+## Release 1.0
+
+Release 1.0 is not made: it waits for a run of `make signoff` from a clean checkout in which every level passes and no row of `signoff/pending` stands. Two rows keep it open:
+
+| Row | Figure | Cause |
+|---|---|---|
+| `clock_levels` | port registers up to 44.2 ps from the top's mean (u_slice0 at FF), against 30 ps (r23) | each partition's clock branch is mostly wire and drifts by up to 20 ps between SS and FF, while its port registers spread over 40 ps (slice) and 51 ps (limiter) |
+| `input_edges` | partitions' setup with a 150 ps edge on their inputs, -6.1 ps (slice) and -2.1 ps (limiter) (r24) | the partitions were built and signed off with a BUFx2's edge; rebuilt with the slow edge, the slice failed sign-off's port skew (r25) |
+
+`make handoff`, after `make signoff`, delivers for `stripe_slice`, `limiter` and `taimen`: GDS, LEF abstract, Liberty at SS, TT and FF (one session a corner, the partitions' with the 150 ps `max_transition` on each data input), the final netlist, the sign-off runs' SS and FF SPEF, and an SDC for each of func, shift and mbist whose port delays are numbers against `-clock`, with their reference register named in a comment. It ends by reading every view back in OpenROAD and timing each mode with the hand-off SDC against sign-off's slacks. Built from the databases of r22 and r23 it read back cleanly and matched sign-off in all 18 setup and hold cases (6 min 56 s, 2 jobs). `signoff run --release` has not been run.
+
 ## Tools
 
 The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module and the installed `signoff` command, which is the project's sign-off: only SIGNOFF PASS counts as signed off. Python 3 with numpy and pytest runs the model.
@@ -53,7 +64,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 
     make ci
 
-`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit 9020ee8, with an empty HOME, passed in 15 min 10 s on 15 cores, beside a top build. The eleven testbench runs take 32.3 s together on a loaded machine (45.3 s in r19), under the 40 s that the statement of work allows (runs/r22_testbench_time.rst). It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
+`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit 6eeffe7, with an empty HOME, passed in 21 min 49 s on 15 cores, beside two top builds. The eleven testbench runs take 32.3 s together on a loaded machine (45.3 s in r19), under the 40 s that the statement of work allows (runs/r22_testbench_time.rst). It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
 
 ## Layout of the repository
 
