@@ -5,4 +5,6 @@ r27: make signoff from a clean checkout of commit 3fcab6e
 
 A first start at 08:43 stopped a minute in, when a stray kill meant for a scratch synthesis ended its own. The second start, at 08:46, built both partitions by 09:43; their final databases and netlists have the same SHA-256 as those of r12 and r13 that r22 signed off (``6_final.odb`` of the slice 0d5d4dc2..., of the limiter aef9c1cb...). The top was placed at 09:51.
 
-The top's global route database (``5_1_grt.odb``) and the database after its first ECO round (``5_eco_first.odb``) have the same SHA-256 as those of r21, on which r23 ran its second round (ba7a1ed0... and 8d487348...), and the parasitics extracted after routing and after the first round equal r21's but for the date line. At 11:27 the top was in its second ECO round, and the sign-off runs and the own checks had not started. With the sign-off runs of three levels (about 40 minutes) and the own checks still to come, the run could not end inside this working session, so its verdicts are not in this record.
+The top's global route database (``5_1_grt.odb``) and the database after its first ECO round (``5_eco_first.odb``) have the same SHA-256 as those of r21, on which r23 ran its second round (ba7a1ed0... and 8d487348...), and the parasitics extracted after routing and after the first round equal r21's but for the date line. The top's database after its second round (``5_route.odb``, 738d8cee...) and its final database and netlist (``6_final.odb`` ff91fa1c..., ``6_final.v`` 00e040fc...) have the same SHA-256 as those of r23. So every level of this run is the layout that r22 and r23 signed off.
+
+All three levels were built by 11:55 (3 h 9 min), and the sign-off runs started, the partitions' first. With those runs (about 40 minutes for the three) and the own checks still to come, the run could not end inside this working session, so its verdicts are not in this record, and the design is not signed off by it. The sign-off of these exact databases stands in r22 (partitions) and r23 (top).

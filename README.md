@@ -11,7 +11,7 @@ Taimen-SRL is the static-region detector and limiter of an 8K OLED display proce
 - the clock arrival across the levels (`make check-clock-levels`): port registers of u_slice0 up to 44.2 ps after the top's mean at FF and 30 output registers of the top's south strip up to 43.1 ps before it at SS, against the specification's 30 ps (r23);
 - the partitions' inputs at their 150 ps input transition budget (`make check-input-edges`): setup -6.1 ps in the slice and -2.1 ps in the limiter at SS (r24, on the layouts of r12 and r13).
 
-The design counts as signed off once one run of `make signoff` from a clean checkout gives SIGNOFF PASS at every level and both checks pass. The flow at commit 3fcab6e is the one that built the signed-off layouts of r22 and r23, with an ECO routing restart that only acts on a router stop (DRT-1231); its run of `make signoff` from a clean checkout, r27, reproduced the signed-off partitions and the top's global route and did not reach its sign-off runs within the session (runs/r27_make_signoff_closing.rst). The closing runs of r25, from the commits that carried the new clock tuning and the partitions' slow-edge timing, stopped: the rebuilt slice failed sign-off's port skew (49.2 ps against 44.4 ps) and the top's global placement diverged on views that carry the 150 ps limit (runs/r25_closing_runs_stopped.rst).
+The design counts as signed off once one run of `make signoff` from a clean checkout gives SIGNOFF PASS at every level and both checks pass. The flow at commit 3fcab6e is the one that built the signed-off layouts of r22 and r23, with an ECO routing restart that only acts on a router stop (DRT-1231); its run of `make signoff` from a clean checkout, r27, rebuilt every level byte for byte as the databases that r22 and r23 signed off, and its sign-off runs could not end within the session (runs/r27_make_signoff_closing.rst). The closing runs of r25, from the commits that carried the new clock tuning and the partitions' slow-edge timing, stopped: the rebuilt slice failed sign-off's port skew (49.2 ps against 44.4 ps) and the top's global placement diverged on views that carry the 150 ps limit (runs/r25_closing_runs_stopped.rst).
 
 The top's figures come from run r23 at commit a259603 (runs/r21_top_north_strip_branch.rst and runs/r23_top_partition_input_repeaters.rst); the partitions' from r12 and r13 at commit 34bc30c, confirmed by the sign-off runs of r22 at commit 81602d2.
 
@@ -43,7 +43,7 @@ Routed cell counts are 19,500 per slice, 24,254 for the limiter and 8,439 for th
 
 ![Routed top: the west strip, four slices and the limiter as bands](runs/pictures/taimen_routed.png)
 
-Closed: every level routed to GDS and in SIGNOFF PASS (r22, r23), the top's IR drop and its routing short (r17, r19), the top's hold at its pixel inputs (r21), flat timing in three modes (r23), the own checks inside `make signoff`, the testbench's runs under 40 s (r22), the locked die-area goals, the SLVT share checked at the top as well, hand-off views that read without the sign-off helper and are read back by `make handoff`, the integration notes (`doc/integration.rst`) and routed pictures that show cells and routing. Open: the two own checks above, with two attempts at the clock arrival (runs/r24, r26: the second brought the top's own port registers within 20.2 ps, but left u_slice3 45.2 ps late at SS), and a run of `make signoff` from a clean checkout that signs every level off: r27, from commit 3fcab6e, rebuilt both partitions byte for byte as r12 and r13 and the top's global route as r21's, but did not reach its sign-off runs within the session; release 1.0 waits for it.
+Closed: every level routed to GDS and in SIGNOFF PASS (r22, r23), the top's IR drop and its routing short (r17, r19), the top's hold at its pixel inputs (r21), flat timing in three modes (r23), the own checks inside `make signoff`, the testbench's runs under 40 s (r22), the locked die-area goals, the SLVT share checked at the top as well, hand-off views that read without the sign-off helper and are read back by `make handoff`, the integration notes (`doc/integration.rst`) and routed pictures that show cells and routing. Open: the two own checks above, with two attempts at the clock arrival (runs/r24, r26: the second brought the top's own port registers within 20.2 ps, but left u_slice3 45.2 ps late at SS), and a run of `make signoff` from a clean checkout that signs every level off: r27, from commit 3fcab6e, rebuilt every level byte for byte as the databases that r22 and r23 signed off, in 3 h 9 min, but its sign-off runs could not end within the session; release 1.0 waits for it.
 
 ## Release 1.0
 
