@@ -7,4 +7,9 @@ A first start at 08:43 stopped a minute in, when a stray kill meant for a scratc
 
 The top's global route database (``5_1_grt.odb``) and the database after its first ECO round (``5_eco_first.odb``) have the same SHA-256 as those of r21, on which r23 ran its second round (ba7a1ed0... and 8d487348...), and the parasitics extracted after routing and after the first round equal r21's but for the date line. The top's database after its second round (``5_route.odb``, 738d8cee...) and its final database and netlist (``6_final.odb`` ff91fa1c..., ``6_final.v`` 00e040fc...) have the same SHA-256 as those of r23. So every level of this run is the layout that r22 and r23 signed off.
 
-All three levels were built by 11:55 (3 h 9 min), and the sign-off runs started, the partitions' first. With those runs (about 40 minutes for the three) and the own checks still to come, the run could not end inside this working session, so its verdicts are not in this record, and the design is not signed off by it. The sign-off of these exact databases stands in r22 (partitions) and r23 (top).
+All three levels were built by 11:55 (3 h 9 min), and the sign-off runs started, the partitions' first::
+
+    SIGNOFF PASS limiter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS stripe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's sign-off run and the own checks were still to come at 12:16 and could not end inside this working session, so the top's verdict of this run is not in this record, and the design is not signed off by it. The top's database is r23's, which its own sign-off run passed (29 checks).

@@ -25,4 +25,4 @@ r23,2026-12-26,a259603,taimen,second ECO round buffers the partition inputs slow
 r24,2026-12-26,11b3964 and b107740 (scratch),taimen,second ECO round with the branches tuned at both corners on r23's first-round database; partitions 21 to 30 ps from the mean in the round's own measure (u_slice3 29.8 ps); input edges check FAIL on r12/r13 (-6.1 and -2.1 ps),12.5 (round estimate),,10.0 (FF; round estimate),,,,,,runs/r24_clock_branches_both_corners.rst
 r25,2026-12-26,b107740 d54422d 9020ee8,all levels,make signoff from fresh clones; stopped: slice ECO DRT-1231 (fixed by a restart in the ECO round); slice port skew 49.2 ps over 44.4 (clocks check); top global placement diverged (GPL-0305) on views with the 150 ps input limit,16.8 (slice; flow),,8.3 (slice FF; flow),,0,,,19600 (slice),runs/r25_closing_runs_stopped.rst
 r26,2026-12-26,9020ee8 with a change (scratch),taimen,second clock attempt: a repeater on each partition's clock wire and the tuned chains; flat check: top port registers within 20.2 ps; u_slice3 +45.2 ps and limiter +33.6 ps at SS (FAIL); flat setup -12.2 ps at SS (cfg_data into u_slice0),15.9 (round estimate),,10.6 (FF; round estimate),,,,,,runs/r26_partition_clock_repeaters.rst
-r27,2026-12-26,3fcab6e,all levels,make signoff from a fresh clone (empty build and HOME); every level built in 3 h 9 min byte for byte as the databases signed off in r22 and r23; its sign-off runs and own checks did not end in this session,,,,,,,,,runs/r27_make_signoff_closing.rst
+r27,2026-12-26,3fcab6e,all levels,make signoff from a fresh clone (empty build and HOME); every level built in 3 h 9 min byte for byte as the databases signed off in r22 and r23; both partitions SIGNOFF PASS (28 passed each); the top's sign-off run and the own checks did not end in this session,,,,,,,,,runs/r27_make_signoff_closing.rst

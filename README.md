@@ -43,7 +43,7 @@ Routed cell counts are 19,500 per slice, 24,254 for the limiter and 8,439 for th
 
 ![Routed top: the west strip, four slices and the limiter as bands](runs/pictures/taimen_routed.png)
 
-Closed: every level routed to GDS and in SIGNOFF PASS (r22, r23), the top's IR drop and its routing short (r17, r19), the top's hold at its pixel inputs (r21), flat timing in three modes (r23), the own checks inside `make signoff`, the testbench's runs under 40 s (r22), the locked die-area goals, the SLVT share checked at the top as well, hand-off views that read without the sign-off helper and are read back by `make handoff`, the integration notes (`doc/integration.rst`) and routed pictures that show cells and routing. Open: the two own checks above, with two attempts at the clock arrival (runs/r24, r26: the second brought the top's own port registers within 20.2 ps, but left u_slice3 45.2 ps late at SS), and a run of `make signoff` from a clean checkout that signs every level off: r27, from commit 3fcab6e, rebuilt every level byte for byte as the databases that r22 and r23 signed off, in 3 h 9 min, but its sign-off runs could not end within the session; release 1.0 waits for it.
+Closed: every level routed to GDS and in SIGNOFF PASS (r22, r23), the top's IR drop and its routing short (r17, r19), the top's hold at its pixel inputs (r21), flat timing in three modes (r23), the own checks inside `make signoff`, the testbench's runs under 40 s (r22), the locked die-area goals, the SLVT share checked at the top as well, hand-off views that read without the sign-off helper and are read back by `make handoff`, the integration notes (`doc/integration.rst`) and routed pictures that show cells and routing. Open: the two own checks above, with two attempts at the clock arrival (runs/r24, r26: the second brought the top's own port registers within 20.2 ps, but left u_slice3 45.2 ps late at SS), and a run of `make signoff` from a clean checkout that signs every level off: r27, from commit 3fcab6e, rebuilt every level byte for byte as the databases that r22 and r23 signed off, in 3 h 9 min, and passed sign-off at both partitions, but the top's sign-off run and the own checks could not end within the session; release 1.0 waits for it.
 
 ## Release 1.0
 
