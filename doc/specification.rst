@@ -294,16 +294,16 @@ scan          60%        ``scan_in``, ``scan_out``                              
 
 The top's own ports use the budgets of the specification's targets: 578 ps outside for ``pix_*`` in func and mbist, 4 ns for ``apb_*`` and 5 ns for ``scan_*`` in shift.
 
-Every data input of a partition also has an input transition budget of 150 ps: the top must deliver each edge into a partition in 150 ps or less at every corner. ``make check-input-edges`` times each partition in every mode at SS with the budget's edge on its inputs' setup (and a BUFx2's on their hold), and the partitions' hand-off views carry the budget as each data input's ``max_transition``. The sign-off runs and the physical flow of the partitions time the inputs with a BUFx2 on both edges, because sign-off wants a driving cell on both edges of every input and a driving cell overrides an input transition. The top's own views of the partitions carry no slew limit, since with one the top's timing-driven global placement diverged.
+Every data input of a partition also has an input transition budget of 150 ps: the top must deliver each edge into a partition in 150 ps or less at every corner. The partition's timing ECO round times its inputs' setup with that edge (and their hold with a BUFx2's) on the extracted wires and repairs any path under 12 ps, and ``make check-input-edges`` times each partition in every mode at SS with the budget's edge. The sign-off runs and the rest of the partitions' physical flow time the inputs with a BUFx2 on both edges, because sign-off wants a driving cell on both edges of every input and a driving cell overrides an input transition. The partitions' views carry the budget as each data input's ``max_transition``; the top reads such views from its first ECO round on and in sign-off, which therefore checks every edge into a partition, and views without the limit before, since with it the top's timing-driven global placement diverged (r21, r25).
 
-The views give the setup and hold of each input as a scalar, taken at an ideal edge, so the budget is what covers a slow edge. The top keeps it by putting a buffer halfway along any wire into a partition whose edge is slower than 130 ps at SS, since the long runs in the west strip stay slow whatever drives them, and leaves the last 20 ps to the sign-off's own extraction.
+The views give the setup and hold of each input as a scalar, taken at an ideal edge, so the budget is what covers a slow edge. The top keeps it in three steps: the first ECO round gives every partition input that a constant drives a tie cell of its own beside the pin (the synthesised tie cells each drove one input of all five partitions across the west strip) and buffers every edge over the limit on the extracted wires, and the second round puts a buffer halfway along any wire into a partition whose edge is still slower than 130 ps at SS, since the long runs in the west strip stay slow whatever drives them, and leaves the last 20 ps to the sign-off's own extraction.
 
 Clock tree of the top
 ---------------------
 
 The core clock enters on the west edge at the limiter's height. The tree builder drives the partitions' clock pins and the top's registers from there, and the flow then moves each branch onto the mean arrival at the top's registers, which is what every port budget counts from. A leaf of the top's registers that comes early gets delay buffers ahead of it.
 
-The clock arrival at every port register of every level must lie within 30 ps of that mean at SS and at FF alike. A partition's registers come after its pin by the insertion delay that its view gives, so the pin gets delay buffers until the middle of its registers is near the mean. Its port registers, however, spread over about 40 ps in the slice and 51 ps in the limiter, so a partition can lie no nearer than half that width, and its branch must drift by no more than the rest between the corners.
+The clock arrival at every port register of every level must lie within 30 ps of that mean at SS and at FF alike. A partition's port registers come after its clock pin by a latency that its views give as a window (earliest and latest, at each corner, written beside the timing view when the view is made), and the windows are wide: about 40 ps in the slice and 51 ps in the limiter. A branch of the top's tree drifts from the mean between the corners when its mix of wire and buffers differs from the average branch, since wire delay hardly changes between FF and SS while a buffer's delay grows by a factor that depends on its threshold voltage (SLVT least, RVT most). So the tree stage gives each partition clock pin more than 40 um from its driver an RVT repeater halfway along its wire, which turns most of that wire into buffer delay, and the second ECO round rebuilds the delay chain ahead of each partition's clock pin, and of each leaf of the top's port registers whose window lies more than 12 ps from the mean, from a mix of LVT, RVT and SLVT buffers, on the windows at both corners. The chains that round builds lie on new nets, which have no parasitics until they are routed, so a threshold-voltage round follows on the routed and extracted layout: the top and every partition copy are timed flat, each buffer of a partition's chain is tried at each other threshold voltage, whose cells keep the outline and pins, and the combination that brings the partition's window nearest the mean at both corners is kept; the setup that it costs is repaired by moving the top's cells on the worst path to SLVT. The best that a partition can reach is half its window, about 20 ps for a slice and 26 ps for the limiter.
 
 The north strip's pixel input registers need more than balance at one corner. Their window is narrow: the 578 ps input budget leaves them about 20 ps of setup slack at SS, while hold at FF needs their clock no later than the mean. Wire delay hardly changes between the corners and a buffer's delay about doubles from FF to SS, so a branch with more wire than the average one is late at FF where it is on time at SS. On the tree builder's own tree the strip hung on about 300 um of wire from the middle of the die and clocked 43 ps after the mean at FF. The strip therefore has a branch of its own from the tree's first split: RVT repeaters in the channels between the partitions, a feed buffer in the strip, and RVT delay buffers at its head, whose number is set so that the strip is as near the mean at SS as at FF. Input registers that the tree builder hung on a leaf outside the strip are moved to the strip's nearest leaf. The tree stage can only estimate the branch's long M7 hops, so the second ECO round sets the number of delay buffers again on the extracted wires, at the branch's first repeater in the middle of the die, where there is room for them. The routed strip clocks about 9 ps after the mean at SS and 11 ps before it at FF, which suits both the setup and the hold of its inputs.
 

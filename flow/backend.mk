@@ -34,9 +34,10 @@ $(addprefix route-,$(PARTITIONS)): route-%: grt-%
 		-- $(call backend_orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed database: extracted parasitics at each corner,
-# setup repair where routing left a miss, hold buffers where a path is under
-# the margin, then routing again. It reads the router's own 5_3_fillcell.odb
-# and writes 5_route.odb, so that it can be rerun.
+# setup repair where a path is under 12 ps, with the data inputs timed at the
+# input transition budget of the partition's SDC, hold buffers where a path is
+# under the margin, then routing again. It reads the router's own
+# 5_3_fillcell.odb and writes 5_route.odb, so that it can be rerun.
 $(addprefix eco-,$(PARTITIONS)): eco-%: route-%
 	$(call stage,$*,eco_extract) --result $(call flow_results,$*)/5_eco.spef \
 		--after $(call flow_stamps,$*)/route \
@@ -45,7 +46,7 @@ $(addprefix eco-,$(PARTITIONS)): eco-%: route-%
 	$(call stage,$*,eco) --result $(call flow_results,$*)/5_route.odb \
 		--after $(call flow_stamps,$*)/eco_extract \
 		--inputs $(BACKEND_INPUTS) scripts/eco_timing.tcl scripts/eco_route.tcl \
-		-- $(call backend_run,$*,scripts/eco_timing.tcl)
+		-- $(call backend_run,$*,scripts/eco_timing.tcl) ECO_SETUP_MARGIN=12
 
 # Fill, the final report and GDS, then our own timing report with the
 # parasitics read at each corner

@@ -1,7 +1,16 @@
 # Timing ECO on a routed level: hold, and setup where routing took it below zero
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+# A partition times its data inputs at the input transition budget of its own
+# SDC (ports.sdc, timed_input_edge). The routed SDC gives every input a
+# driving cell, which would override that transition, so a partition loads
+# its database with an empty SDC and reads only its own below.
+if {[info exists ::env(PARTITION_SDC)]} {
+  close [open $::env(RESULTS_DIR)/5_eco_empty.sdc w]
+  load_design 5_3_fillcell.odb 5_eco_empty.sdc
+} else {
+  load_design 5_3_fillcell.odb 5_route.sdc
+}
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -15,6 +24,7 @@ if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
 # partition reads its own SDC, the top its flow SDC and the crossings.
 set ::clock_tree_built 1
 if {[info exists ::env(PARTITION_SDC)]} {
+  set timed_input_edge 1
   source $::env(PARTITION_SDC)
 } else {
   source $::env(TOP_SDC)
@@ -35,6 +45,10 @@ foreach corner $::env(CORNERS) {
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
 set threshold [expr {[info exists ::env(ECO_HOLD_THRESHOLD)] ? $::env(ECO_HOLD_THRESHOLD) : 3}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+# A partition repairs setup below the margin: its inputs' setup at the budget
+# edge read 4 ps worse in make check-input-edges, on the final extraction,
+# than in this round (r30). The top repairs it only below zero.
+set setup_trigger [expr {[info exists ::env(PARTITION_SDC)] ? $setup_margin : 0}]
 
 proc report_slack {label} {
   set line [format "%-8s setup WNS at SS %7.1f ps, hold WNS at SS %7.1f ps, at FF %7.1f ps, hold endpoints failing %d" \
@@ -70,7 +84,7 @@ if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
   close $drc
 }
 puts $report "nets with routing markers: [dict size $marked_nets]"
-if {$worst_hold >= $threshold && $worst_setup >= 0 && $slew_violations == 0 && [dict size $marked_nets] == 0} {
+if {$worst_hold >= $threshold && $worst_setup >= $setup_trigger && $slew_violations == 0 && [dict size $marked_nets] == 0} {
   utl::info FLW 991 "Hold is at least $threshold ps at both corners, setup and slew are met; no ECO"
   puts $report "no ECO: hold at least $threshold ps at both corners, setup and slew met"
   close $report
@@ -97,11 +111,50 @@ foreach net [$block getNets] {
 # Slew first, then setup, then hold buffers, then legal places
 remove_fillers
 global_route -start_incremental
+
+# A partition input that a constant drives gets a tie cell of its own beside
+# its pin. The synthesised tie cells each drove one input of every partition
+# across the west strip, with edges of up to 362 ps at the slice's pins in
+# sign-off, against the partitions' 150 ps budget (r30). A level without
+# partitions has none.
+set split_ties 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set tie_master [[$driver getInst] getMaster]
+  set tie_port [[$driver getMTerm] getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set name [string map {[ _ ] _} "[$inst getName]_[[$iterm getMTerm] getName]_tie"]
+    set tie [odb::dbInst_create $block $tie_master $name]
+    $tie setLocation [expr {([$box xMin] + [$box xMax]) / 2 - [$tie_master getWidth] - 200}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $tie_net
+    [$tie findITerm $tie_port] connect $tie_net
+    incr split_ties
+  }
+}
+if {$split_ties} {
+  utl::info FLW 994 "Partition inputs given a tie cell of their own: $split_ties"
+  puts $report "partition inputs given a tie cell of their own: $split_ties"
+}
 if {$slew_violations} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 }
 # A level whose later round repairs setup sets ECO_SETUP to 0
-if {$worst_setup < 0 && (![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP))} {
+if {$worst_setup < $setup_trigger && (![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP))} {
   repair_timing -setup -setup_margin $setup_margin -verbose
 }
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose

@@ -136,6 +136,12 @@ if {$::env(LEVELS_TOP_SPEF) ne ""} {
 }
 stage constraints
 
+# The threshold-voltage round of the top (scripts/levels_swaps.tcl) reads the
+# design this far and times it itself
+if {[info exists ::env(LEVELS_LOAD_ONLY)] && $::env(LEVELS_LOAD_ONLY)} {
+  return
+}
+
 # Slack and the worst paths
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out/setup_paths.txt
 stage setup

@@ -34,7 +34,7 @@ dict for {corner mean} $means {
 line [format "port registers: %d, worst %.1f ps from the mean (%s)" [llength $offsets] {*}[lindex $offsets 0]]
 lassign [partition_clock_offsets] means rows
 foreach row $rows {
-  line [format "%s at %s: pin %.1f ps, inside %.1f ps, %+.1f ps from the mean" {*}$row]
+  line [format "%s at %s: pin %.1f ps, port registers %.1f ps inside, %+.1f ps from the mean (%+.1f to %+.1f)" {*}$row]
 }
 set slews {}
 foreach pin [all_registers -clock_pins] {

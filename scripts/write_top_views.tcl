@@ -163,6 +163,64 @@ write_timing_model -library_name ${name}_$corner -cell_name $name $output/${name
 if {[info exists ::env(VIEW_INPUT_LIMIT)] && $::env(VIEW_INPUT_LIMIT)} {
   write_input_transition_limits $output/${name}_$corner.lib [input_transition_budget $name]
 }
+# Clock arrival at the registers on the partition's functional port paths,
+# as in func (test controls off, collars on the functional side), from the
+# clock pin. The top balances each partition's clock pin on this window, since
+# the port registers, not the registers at large, have to lie near the top's
+# mean arrival.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_case_analysis 1 [get_pins -quiet u_*/u_collar/select*/QN]
+
+# The top drives the clock pin with an edge of this order (ps), which slows
+# the partition's first clock buffer. With it, the windows of r23's layout
+# came within 3 ps of flat timing at SS and FF.
+set_input_transition [dict get {slow 30 fast 15 typical 20} $corner] [get_ports clk]
+proc functional_ports {ports} {
+  lmap port $ports {expr {[regexp {^(scan_|test_mode|clk$)} [get_name $port]] ? [continue] : $port}}
+}
+source /opt/signoff/sdc.tcl
+::clock_arrival::measure clk
+set port_registers [concat \
+  [get_fanout -from [functional_ports [all_inputs -no_clocks]] -flat -only_cells -endpoints_only -trace_arcs enabled] \
+  [get_fanin -to [functional_ports [all_outputs]] -flat -only_cells -startpoints_only -trace_arcs enabled]]
+set flip_flops {}
+foreach cell [all_registers -edge_triggered -cells] {
+  dict set flip_flops [get_full_name $cell] 1
+}
+# Before the partition's tree (a placed database) the clock is ideal, and
+# every port register's latency is zero
+set ideal_clock [regexp {/[123]_[^/]*\.odb$} $database]
+set latencies {}
+foreach register [lsort -unique [lmap cell $port_registers {get_full_name $cell}]] {
+  if {![dict exists $flip_flops $register]} {
+    continue
+  }
+  if {$ideal_clock} {
+    lappend latencies 0.0
+    continue
+  }
+  set clock_pins [get_pins -quiet $register/CLK]
+  if {![llength $clock_pins]} {
+    continue
+  }
+  set vertex [lindex [[lindex $clock_pins 0] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $found clk]} {
+    utl::error FLW 967 "No clock arrival at $register/CLK"
+  }
+  lappend latencies [expr {[lindex [dict values [dict get $found clk]] 0] * 1e12}]
+}
+if {[llength $latencies] < 10} {
+  utl::error FLW 968 "Only [llength $latencies] port registers found in $name"
+}
+set stream [open $output/${name}_$corner.ports w]
+puts $stream [format "port_registers %d %.2f %.2f %.2f" [llength $latencies] \
+  [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+  [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+close $stream
+utl::info FLW 969 [format "%s at %s: %d port registers, clock latency %.1f to %.1f ps" $name $corner \
+  [llength $latencies] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $output/$name.lef
   write_supply_pieces $output/$name.lef

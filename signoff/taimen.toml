@@ -29,13 +29,13 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "stripe_slice"
 lef = "build/flow/taimen/abstracts/stripe_slice.lef"
 gds = "build/flow/stripe_slice/results/asap7/stripe_slice/base/6_final.gds"
-lib = { slow = "build/flow/taimen/abstracts/stripe_slice_slow.lib", typical = "build/flow/taimen/abstracts/stripe_slice_typical.lib", fast = "build/flow/taimen/abstracts/stripe_slice_fast.lib" }
+lib = { slow = "build/flow/taimen/abstracts/limit/stripe_slice_slow.lib", typical = "build/flow/taimen/abstracts/limit/stripe_slice_typical.lib", fast = "build/flow/taimen/abstracts/limit/stripe_slice_fast.lib" }
 
 [[macro]]
 name = "limiter"
 lef = "build/flow/taimen/abstracts/limiter.lef"
 gds = "build/flow/limiter/results/asap7/limiter/base/6_final.gds"
-lib = { slow = "build/flow/taimen/abstracts/limiter_slow.lib", typical = "build/flow/taimen/abstracts/limiter_typical.lib", fast = "build/flow/taimen/abstracts/limiter_fast.lib" }
+lib = { slow = "build/flow/taimen/abstracts/limit/limiter_slow.lib", typical = "build/flow/taimen/abstracts/limit/limiter_typical.lib", fast = "build/flow/taimen/abstracts/limit/limiter_fast.lib" }
 
 # Modes
 [[mode]]

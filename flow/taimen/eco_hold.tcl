@@ -36,10 +36,89 @@ proc report_state {label} {
   utl::info FLW 951 $line
   puts $report $line
   foreach row [lindex [partition_clock_offsets] 1] {
-    puts $report [format "%-8s %s at %s: pin %.1f ps, inside %.1f ps, %+.1f ps from the mean" $label {*}$row]
+    puts $report [format "%-8s %s at %s: pin %.1f ps, port registers %.1f ps inside, %+.1f ps from the mean (%+.1f to %+.1f)" $label {*}$row]
   }
 }
 report_state before
+
+set block [ord::get_db_block]
+
+# Registers of the top on port paths, the top's own and the partitions',
+# found before any edit, since the fan-in search crashed on an edited netlist
+proc functional_pins {pins} {
+  lmap pin $pins {expr {[regexp {(^|/)(scan_|test_mode|clk$|pclk$)} [get_full_name $pin]] ? [continue] : $pin}}
+}
+set flip_flops {}
+foreach cell [all_registers -edge_triggered -cells] {
+  dict set flip_flops [[sta::sta_to_db_inst $cell] getName] 1
+}
+# The fan-in search of OpenSTA crashed on the partitions' pins (signal 11 in
+# findFaninPins), so the top's side of each partition port is traced in the
+# database, through combinational cells, to its flip-flops
+proc trace_registers {iterms direction} {
+  upvar #0 flip_flops flip_flops
+  set found {}
+  set seen {}
+  set queue $iterms
+  while {[llength $queue] && [dict size $seen] < 200000} {
+    set queue [lassign $queue iterm]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[[$inst getMaster] isBlock] || [$other isOutputSignal] == ($direction eq "forward")} {
+        continue
+      }
+      if {[dict exists $flip_flops [$inst getName]]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {[$next isSpecial] || [$next getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {($direction eq "forward" && [$next isOutputSignal]) || ($direction ne "forward" && [$next isInputSignal])} {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+set partition_inputs {}
+set partition_outputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[regexp {^(scan_|test_mode|clk$|pclk$|VDD|VSS)} $name] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend partition_inputs $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      lappend partition_outputs $iterm
+    }
+  }
+}
+set port_registers {}
+foreach cell [concat \
+  [get_fanout -from [functional_pins [all_inputs -no_clocks]] -flat -only_cells -endpoints_only] \
+  [get_fanin -to [functional_pins [all_outputs]] -flat -only_cells -startpoints_only]] {
+  set register [[sta::sta_to_db_inst $cell] getName]
+  if {[dict exists $flip_flops $register]} {
+    dict set port_registers $register 1
+  }
+}
+foreach register [concat [trace_registers $partition_inputs backward] [trace_registers $partition_outputs forward]] {
+  dict set port_registers $register 1
+}
+utl::info FLW 982 "Top registers on port paths: [dict size $port_registers]"
 
 set block [ord::get_db_block]
 set cells [dict create]
@@ -202,39 +281,71 @@ if {$feed ne ""} {
   puts $report $line
 }
 
-# Leaves of the other pixel port registers, whose budgets count from the
-# mean, and the partitions' clock pins
-set port_leaves {}
-foreach cell [get_cells {u_pixel_path/input_* u_pixel_path/pix_out_*}] {
-  set clock [[sta::sta_to_db_inst $cell] findITerm CLK]
-  if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-    set driver [[$clock getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set feed_driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-    if {$feed ne "" && $feed_driver ne "NULL" && [[$feed_driver getInst] getName] eq $feed} {
-      continue
-    }
-    dict set port_leaves [[$driver getInst] getName] 1
+# The partitions' clock pins, on the latency of their port registers, and the
+# leaves of the top's registers on port paths, the top's own and the
+# partitions'. The north strip's leaves were set as a whole above. The
+# partitions come first, since the leaves move the mean a little.
+proc refresh_parasitics {} {}
+proc partition_tune {name} {
+  lassign [tune_branch $name clk [list partition_window $name] [list ${name}_clock_*] \
+    {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL} \
+    {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL} \
+    ${name}_clock_tune 0] moves windows score
+  set line [format "partition %s: %s, then %s ps from the mean" $name [expr {[llength $moves] ? [join $moves ", "] : "unchanged"}] $windows]
+  utl::info FLW 953 $line
+  puts $::report $line
+}
+set partitions [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]
+foreach name $partitions {
+  partition_tune $name
+}
+
+set leaf_registers {}
+foreach register [dict keys $port_registers] {
+  set inst [$block findInst $register]
+  if {$inst eq "NULL"} {
+    utl::error FLW 983 "No instance $register in the database"
   }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set leaf [[[$clock getNet] getFirstOutput] getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  set feed_driver [[[$leaf findITerm A] getNet] getFirstOutput]
+  if {$feed ne "" && $feed_driver ne "NULL" && [[$feed_driver getInst] getName] eq $feed} {
+    continue
+  }
+  dict set leaf_registers [$leaf getName] $register 1
 }
 set changed_branches 0
-foreach leaf [dict keys $port_leaves] {
-  lassign [balance_branch $leaf A [list leaf_offsets $leaf] ${leaf}_delay_* BUFx2_ASAP7_75t_L ${leaf}_eco_delay 10] moves offsets
-  if {$moves} {
+dict for {leaf registers} $leaf_registers {
+  lassign [tune_branch $leaf A [list register_window $registers] [list ${leaf}_*delay*] \
+    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL} {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL} \
+    ${leaf}_tune_delay 12] moves windows score
+  if {[llength $moves]} {
     incr changed_branches
-    set line [format "leaf %s: %+d delay buffers, then %s ps from the mean" $leaf $moves $offsets]
+    set line [format "leaf %s (%d port registers): %s, then %s ps from the mean" $leaf [dict size $registers] \
+      [join $moves ", "] $windows]
     utl::info FLW 952 $line
     puts $report $line
   }
 }
-set partitions [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]
-foreach name $partitions {
-  lassign [balance_branch $name clk [list partition_offsets $name] ${name}_clock_delay_* BUFx4_ASAP7_75t_L ${name}_clock_eco_delay 12] moves offsets
-  set line [format "partition %s: %+d delay buffers, then %s ps from the mean" $name $moves $offsets]
-  utl::info FLW 953 $line
+utl::info FLW 958 "Port register leaves: [dict size $leaf_registers], $changed_branches changed"
+
+# The leaves moved the mean, and the pixel inputs' setup at SS rests on the
+# north strip's offset from it, so the strip and the partitions are set again
+if {$north_head ne ""} {
+  lassign [balance_branch $north_head A [list strip_offsets u_pixel_path/input_*] north_strip_*delay_* \
+    BUFx2_ASAP7_75t_R north_strip_eco_delay 10] moves offsets
+  set line [format "north strip again: %+d delay buffers, then %s ps from the mean" $moves $offsets]
+  utl::info FLW 957 $line
   puts $report $line
+}
+foreach name $partitions {
+  partition_tune $name
 }
 report_state branches
 
@@ -246,13 +357,15 @@ report_state branches
 # buffer by 90 ps, and flat timing missed setup by 7 to 11 ps where the view
 # met it. The edge comes from long wires in the west strip, which a larger
 # driver hardly speeds up (568 ps from a BUFx3, 449 ps from a BUFx16f), so
-# each partition input slower than 150 ps at SS gets a buffer halfway along
-# its wire. Inputs tied to a constant keep their wire.
+# each partition input slower than 130 ps at SS gets a buffer halfway along
+# its wire. The views hold every input to 150 ps (their max_transition), and
+# the 20 ps below it cover the sign-off's own extraction. Inputs tied to a
+# constant keep their wire.
 set repeated 0
 foreach name $partitions {
   foreach pin [get_pins -of_objects [get_cells $name]] {
     if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "clk"
-        || [get_property $pin slew_max] <= 150} {
+        || [get_property $pin slew_max] <= 130} {
       continue
     }
     set load [sta::sta_to_db_pin $pin]
@@ -269,7 +382,7 @@ foreach name $partitions {
     incr repeated
   }
 }
-set line "partition inputs slower than 150 ps at SS, each given a buffer halfway: $repeated"
+set line "partition inputs slower than 130 ps at SS, each given a buffer halfway: $repeated"
 utl::info FLW 959 $line
 puts $report $line
 
@@ -278,7 +391,9 @@ puts $report $line
 # The estimates before routing put the north strip later at FF than it came
 # out, so its inputs can carry hold buffers that they no longer need and
 # miss setup at SS. From the register back, a hold buffer comes out while
-# the path misses setup and keeps the hold margin without it. The setup
+# the path has less than 10 ps of setup slack and keeps the hold margin
+# without it. Sign-off picks its reference register one corner at a time
+# and read setup there 7 ps below this session's figure in r23. The setup
 # repair below would size these buffers up instead, until the strip has no
 # room for them, since its own buffer removal crashed at the top (r21).
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
@@ -289,7 +404,7 @@ foreach cell [get_cells u_pixel_path/input_*] {
     continue
   }
   set register [[sta::sta_to_db_inst $cell] getName]
-  while {[get_property $data_pin slack_max] < 0} {
+  while {[get_property $data_pin slack_max] < 10} {
     set net [[sta::sta_to_db_pin $data_pin] getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || ![string match hold* [[$driver getInst] getName]]} {

@@ -309,6 +309,44 @@ for {set round 0} {$round < 6} {incr round} {
   utl::info FLW 991 [format "Delay buffer at SS %.1f ps, at FF %.1f ps" {*}[dict values $buffer_delay]]
 }
 
+# Repeaters on the partitions' clock wires
+#
+# The tree builder reaches the slices over clock wires of up to 133 um from
+# one SLVT buffer in the west strip. Wire delay hardly changes from FF to SS
+# while the mean's buffers slow down by 1.58 times, so those slices came out
+# early at SS and late at FF by up to 20 ps apart, more than a chain at the
+# pin could take back within their port registers' window (r24). Each
+# partition's clock pin that lies more than 40 um from its driver gets an RVT
+# repeater of its own halfway along, which turns most of that wire into
+# buffer delay that scales with the corners.
+set partition_repeaters 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set pin_box [$pin getBBox]
+  set driver_box [$driver getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2000.0}]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2000.0}]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2000.0}]
+  if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= 40} {
+    continue
+  }
+  set name [$inst getName]_clock_repeater
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins [$inst getName]/clk] \
+    -location [list [expr {($pin_x + $driver_x) / 2}] [expr {($pin_y + $driver_y) / 2}]] \
+    -buffer_name $name -net_name ${name}_net
+  incr partition_repeaters
+}
+utl::info FLW 977 "Partition clock wires given a repeater halfway: $partition_repeaters"
+detailed_placement
+
 # Partitions onto the mean. Their own insertion delay, from their views,
 # puts their registers after the pin, so a partition early at either corner
 # gets buffers ahead of its clock pin while they bring its worse corner closer. The

@@ -15,10 +15,18 @@ top_orfs = $(call orfs,taimen) NUM_CORES=$(TOP_CORES) ABSTRACT_DIR=$(abstract_di
 	PARTITION_LAYOUT_DIR=$(abspath $(or $(PARTITION_WORK),build/flow))
 top_run = $(top_orfs) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
 	RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))
+# From the first ECO round on, and at sign-off, the top reads partition views
+# that carry the input transition budget as each data input's max_transition,
+# so that repair and sign-off hold every edge into a partition to it. Before,
+# it reads views without the limit: with it, the timing-driven global
+# placement diverged (GPL-0305; r21 at 50 ps, r25 at 150 ps).
+top_orfs_limit = $(top_orfs) ABSTRACT_DIR=$(abstract_limit_dir)
+top_run_limit = $(top_orfs_limit) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+	RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))
 
 .PHONY: abstracts $(addprefix abstract-,$(PARTITIONS)) synth-taimen floorplan-taimen place-taimen \
 	check-floorplan-taimen test-check-floorplan-taimen ci-place-taimen clean-flow-taimen \
-	cts-taimen grt-taimen route-taimen eco-taimen final-taimen
+	cts-taimen grt-taimen route-taimen eco-taimen levels-taimen final-taimen
 
 # Partition views
 #
@@ -32,23 +40,29 @@ ABSTRACT_SOURCE ?= 3_place
 PARTITION_WORK ?=
 abstract_dir = $(call flow_work,taimen)/abstracts
 partition_database = $(if $(PARTITION_WORK),$(PARTITION_WORK)/$(1)/results/asap7/$(1)/base,$(call flow_results,$(1)))/$(ABSTRACT_SOURCE).odb
-abstract_view = $(call stage,taimen,abstract_$(1)_$(2)) --result $(abstract_dir)/$(1)_$(2).lib \
+abstract_limit_dir = $(abstract_dir)/limit
+abstract_view = $(call stage,taimen,abstract_$(3)$(1)_$(2)) --result $(4)/$(1)_$(2).lib \
 	--inputs $(call partition_database,$(1)) \
 	$(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(basename $(call partition_database,$(1))).spef) \
 	scripts/write_top_views.tcl constraints/taimen/partition_view.sdc constraints/$(1)/ports.sdc \
 	--tool 'openroad -version' \
-	-- $(call orfs,$(1)) NUM_CORES=$(TOP_CORES) WORK_HOME=$(abstract_dir)/work \
+	-- $(call orfs,$(1)) NUM_CORES=$(TOP_CORES) WORK_HOME=$(4)/work \
 	SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
 	RUN_SCRIPT=$(CURDIR)/scripts/write_top_views.tcl RUN_LOG_NAME_STEM=abstract_$(2) \
-	ABSTRACT_CORNER=$(2) ABSTRACT_DATABASE=$(call partition_database,$(1)) ABSTRACT_DIR=$(abstract_dir)
+	ABSTRACT_CORNER=$(2) ABSTRACT_DATABASE=$(call partition_database,$(1)) ABSTRACT_DIR=$(4) \
+	$(if $(3),VIEW_INPUT_LIMIT=1)
 
 abstracts: $(addprefix abstract-,$(PARTITIONS))
 
 $(addprefix abstract-,$(PARTITIONS)): abstract-%: timed-gates-liberty $(if $(PARTITION_WORK),,$(if $(filter 6_final,$(ABSTRACT_SOURCE)),final-%,place-%))
-	$(call abstract_view,$*,slow)
-	$(call abstract_view,$*,fast)
-	$(call abstract_view,$*,typical)
+	$(call abstract_view,$*,slow,,$(abstract_dir))
+	$(call abstract_view,$*,fast,,$(abstract_dir))
+	$(call abstract_view,$*,typical,,$(abstract_dir))
+	$(call abstract_view,$*,slow,limit_,$(abstract_limit_dir))
+	$(call abstract_view,$*,fast,limit_,$(abstract_limit_dir))
+	$(call abstract_view,$*,typical,limit_,$(abstract_limit_dir))
 	test -s $(abstract_dir)/$*.lef
+	test -s $(abstract_limit_dir)/$*.lef
 
 # Top through global placement
 synth-taimen: abstracts timed-gates-liberty
@@ -113,30 +127,64 @@ eco-taimen: route-taimen
 	$(call stage,taimen,eco_extract) --result $(call flow_results,taimen)/5_eco.spef \
 		--after $(call flow_stamps,taimen)/route \
 		--inputs scripts/eco_extract.tcl scripts/via_resistance.tcl \
-		-- $(call top_run,scripts/eco_extract.tcl)
+		-- $(call top_run_limit,scripts/eco_extract.tcl)
 	$(call stage,taimen,eco) --result $(call flow_results,taimen)/5_route.odb \
 		--after $(call flow_stamps,taimen)/eco_extract \
-		--inputs $(TOP_INPUTS) scripts/eco_timing.tcl scripts/eco_route.tcl \
-		-- $(call top_run,scripts/eco_timing.tcl) ECO_SETUP=0
+		--inputs $(TOP_INPUTS) scripts/eco_timing.tcl scripts/eco_route.tcl '$(abstract_limit_dir)/*.l*' \
+		-- $(call top_run_limit,scripts/eco_timing.tcl) ECO_SETUP=0
 	$(call stage,taimen,eco_keep) --result $(call flow_results,taimen)/5_eco_first.odb \
 		--after $(call flow_stamps,taimen)/eco \
 		-- cp $(call flow_results,taimen)/5_route.odb $(call flow_results,taimen)/5_eco_first.odb
 	$(call stage,taimen,hold_extract) --result $(call flow_results,taimen)/5_hold.spef \
 		--after $(call flow_stamps,taimen)/eco_keep \
 		--inputs flow/taimen/hold_extract.tcl scripts/via_resistance.tcl \
-		-- $(call top_run,flow/taimen/hold_extract.tcl)
+		-- $(call top_run_limit,flow/taimen/hold_extract.tcl)
 	$(call stage,taimen,eco_hold) --result $(call flow_results,taimen)/5_route.odb \
 		--after $(call flow_stamps,taimen)/hold_extract \
 		--inputs $(TOP_INPUTS) flow/taimen/eco_hold.tcl scripts/eco_route.tcl \
-		-- $(call top_run,flow/taimen/eco_hold.tcl)
+		-- $(call top_run_limit,flow/taimen/eco_hold.tcl)
+
+# Threshold-voltage round: the partitions' clock chains onto the top's mean at
+# SS and FF together, timed flat with every partition copy on the extracted
+# wires of the second round's result, and the setup that this costs repaired
+# the same way (scripts/levels_swaps.py). Each swap keeps the cell's outline
+# and pins, so nothing is routed again. It reads a copy of the second round's
+# result, so that it can be rerun on its own.
+levels_partition = $(if $(PARTITION_WORK),$(PARTITION_WORK)/$(1)/results/asap7/$(1)/base,$(call flow_results,$(1)))/6_final
+LEVELS_SWAPS_WORK = $(call flow_work,taimen)/levels_swaps
+levels_swaps_copies = $(foreach slice,0 1 2 3,--partition u_slice$(slice)=$(call levels_partition,stripe_slice).v,$(call levels_partition,stripe_slice).spef) \
+	--partition u_limiter=$(call levels_partition,limiter).v,$(call levels_partition,limiter).spef
+
+levels-taimen: eco-taimen timed-gates-liberty
+	$(call stage,taimen,levels_keep) --result $(call flow_results,taimen)/5_eco_hold.odb \
+		--after $(call flow_stamps,taimen)/eco_hold \
+		-- cp $(call flow_results,taimen)/5_route.odb $(call flow_results,taimen)/5_eco_hold.odb
+	$(call stage,taimen,levels_extract) --result $(call flow_results,taimen)/5_levels.spef \
+		--after $(call flow_stamps,taimen)/levels_keep \
+		--inputs flow/taimen/levels_extract.tcl scripts/via_resistance.tcl \
+		-- $(call top_run_limit,flow/taimen/levels_extract.tcl)
+	$(call stage,taimen,levels_swaps) --result $(call flow_results,taimen)/5_levels_swaps.txt \
+		--after $(call flow_stamps,taimen)/levels_extract \
+		--inputs scripts/levels_swaps.py scripts/levels_swaps.tcl scripts/flat_timing.py scripts/flat_timing.tcl \
+		scripts/clock_levels.tcl 'constraints/taimen/*.sdc' \
+		$(foreach partition,$(PARTITIONS),$(call levels_partition,$(partition)).v $(call levels_partition,$(partition)).spef) \
+		-- $(PYTHON) scripts/levels_swaps.py --work $(LEVELS_SWAPS_WORK) \
+		--top-netlist $(call flow_results,taimen)/5_levels.v --top-spef $(call flow_results,taimen)/5_levels.spef \
+		$(levels_swaps_copies) --liberty-slow $(LEVELS_SLOW_LIBS) --liberty-fast $(LEVELS_FAST_LIBS) \
+		--chains $(call flow_results,taimen)/5_levels_chains.txt --swaps $(call flow_results,taimen)/5_levels_swaps.txt \
+		--summary $(call flow_work,taimen)/reports/asap7/taimen/base/5_levels_swaps.rpt
+	$(call stage,taimen,levels_apply) --result $(call flow_results,taimen)/5_route.odb \
+		--after $(call flow_stamps,taimen)/levels_swaps \
+		--inputs flow/taimen/levels_apply.tcl \
+		-- $(call top_run_limit,flow/taimen/levels_apply.tcl)
 
 # Fill, the final report, GDS, then timing with the parasitics read at each corner
-final-taimen: eco-taimen
+final-taimen: levels-taimen
 	$(call stage,taimen,final) --result $(call flow_results,taimen)/6_final.gds \
-		--after $(call flow_stamps,taimen)/eco_hold \
+		--after $(call flow_stamps,taimen)/levels_apply \
 		--inputs $(TOP_INPUTS) scripts/report_top_final.tcl scripts/via_resistance.tcl \
-		-- $(top_orfs) do-finish do-gds
-	$(call top_run,scripts/report_top_final.tcl)
+		-- $(top_orfs_limit) do-finish do-gds
+	$(call top_run_limit,scripts/report_top_final.tcl)
 
 clean-flow-taimen:
 	rm -rf $(call flow_work,taimen)
