@@ -147,7 +147,7 @@ foreach net [$block getNets] {
   }
 }
 if {$split_ties} {
-  utl::info FLW 994 "Partition inputs given a tie cell of their own: $split_ties"
+  utl::info FLW 931 "Partition inputs given a tie cell of their own: $split_ties"
   puts $report "partition inputs given a tie cell of their own: $split_ties"
 }
 if {$slew_violations} {

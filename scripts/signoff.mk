@@ -26,7 +26,11 @@ signoff-builds: $(addprefix final-,$(PARTITIONS)) final-taimen
 
 signoff-runs: $(addprefix signoff-,$(PARTITIONS)) signoff-taimen
 
-signoff-taimen: final-taimen
+# The top's run comes after the partitions' own: its levels check reads their
+# runs, and a partition's run empties its folder when it starts. In r28 the
+# top's run started beside the slice's and failed levels (no run of its own
+# has judged this GDS) while the slice's run was still going.
+signoff-taimen: final-taimen | $(addprefix signoff-,$(PARTITIONS))
 	signoff run signoff/taimen.toml --out $(call signoff_out,taimen) -j $(SIGNOFF_LEVEL_CORES) --record
 
 # Own checks on the final layouts: scan shift, SLVT share, collars, the reset
