@@ -22,7 +22,12 @@ sign-off timing: hold                           +3.7 ps (+3.7)      +7.8 ps (+4.
 sign-off clocks check (port skew included)      PASS                PASS
 ==============================================  ==================  ==================
 
-The slice gives 3.0 ps of setup for the budget edge; nothing else moved. The round touches no clock net, so the port registers keep the tree's arrivals, and the port skew that stopped r25 passes. Only the timing group of sign-off ran on these databases; their whole sign-off runs are to come with the next run of ``make signoff``.
+The slice gives 3.0 ps of setup for the budget edge; nothing else moved. The round touches no clock net, so the port registers keep the tree's arrivals, and the port skew that stopped r25 passes. The whole sign-off runs of the two databases from the flow's own round (scratch, 2 threads each) passed::
+
+    SIGNOFF PASS stripe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS limiter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``record`` passing against runs/signoff.csv (r22's figures).
 
 Top
 ---

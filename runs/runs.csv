@@ -26,5 +26,6 @@ r24,2026-12-26,11b3964 and b107740 (scratch),taimen,second ECO round with the br
 r25,2026-12-26,b107740 d54422d 9020ee8,all levels,make signoff from fresh clones; stopped: slice ECO DRT-1231 (fixed by a restart in the ECO round); slice port skew 49.2 ps over 44.4 (clocks check); top global placement diverged (GPL-0305) on views with the 150 ps input limit,16.8 (slice; flow),,8.3 (slice FF; flow),,0,,,19600 (slice),runs/r25_closing_runs_stopped.rst
 r26,2026-12-26,9020ee8 with a change (scratch),taimen,second clock attempt: a repeater on each partition's clock wire and the tuned chains; flat check: top port registers within 20.2 ps; u_slice3 +45.2 ps and limiter +33.6 ps at SS (FAIL); flat setup -12.2 ps at SS (cfg_data into u_slice0),15.9 (round estimate),,10.6 (FF; round estimate),,,,,,runs/r26_partition_clock_repeaters.rst
 r27,2026-12-26,3fcab6e,all levels,make signoff from a fresh clone (empty build and HOME); every level built in 3 h 9 min byte for byte as the databases signed off in r22 and r23; both partitions SIGNOFF PASS (28 passed each); the top's sign-off run and the own checks did not end in this session,,,,,,,,,runs/r27_make_signoff_closing.rst
+r28,2026-12-26,fbd57f6,all levels,"make signoff from a fresh clone (empty build and HOME) in one go, 4 h 18 min; partitions byte for byte as r22 and SIGNOFF PASS (28 passed each); top SIGNOFF FAIL on levels alone (its run started beside the slice's; levels passed when run after it); top GRT database not byte-equal to r21 though the netlist and sign-off figures equal r23's; own checks PASS but clock levels (44.2 ps) and input edges (-6.1/-2.1 ps)",3.8,0,3.7,0,0,1134.6 (top),238.68 x 477.36 (die),,runs/r28_make_signoff_clean.rst
 r29,2026-12-26,fbd57f6 and 7db3049 (scratch),taimen,third clock attempt: threshold-voltage swaps of the partitions' clock chains on r26's routed and extracted layout measured flat (12 swaps) and 4 SLVT swaps on the setup path they broke; clock levels PASS (worst 26.5 ps; r23 44.2); flat timing PASS; whole sign-off 28 passed and FAIL on electrical (tied mbist_cmd inputs over the 150 ps limit; two D pins 334 ps) and record; the same round as flow stage levels-taimen reproduced it,24.8,0,10.3,0,0,,238.68 x 477.36 (die),,runs/r29_clock_chain_vt_swaps.rst
 r30,2026-12-26,fbd57f6 and 7db3049 (scratch),all levels,second input edge attempt: partitions' ECO round with the 150 ps edge on input setup (check-input-edges +29.5 ps slice and +4.4 ps limiter; sign-off timing group PASS); the top's sign-off with limit views on r23 FAIL on 20 pins (11 tied mbist_cmd); tie cells at partition pins and repair against limit views in an extra top ECO round,16.7 (slice); 39.6 (limiter),,3.7 (slice); 7.8 (limiter),,,,,,runs/r30_input_edges_eco.rst
