@@ -299,7 +299,7 @@ Port budgets of the partitions
 
 Every partition port is driven or captured by a register of the top, and every budget counts from the mean clock arrival at the partition's registers, as the partition is signed off. For an input, Max is the time after that arrival by which the top must deliver the bit at the pin at SS, and Min the earliest time after it at which the bit may change at FF. For an output, Max is the part of the period that the partition leaves to the top's wire and capturing register, setup included, and the top's path from the pin must not be shorter than Min. The shares of the period are 25% for ports whose register in the top stands beside the pin, 45% for ports served from the west strip or across the die, and 60% for the scan chains. Their derivation is in the specification, section Port budgets of the partitions. The period is 888.9 ps in func and mbist and 10,000 ps in shift.
 
-Sign-off requires a driving cell on both edges of every input, and a driving cell overrides an input transition. The partitions are therefore signed off with a ``BUFx2_ASAP7_75t_R`` on every input and 10 fF on every output. The edge that the top may deliver is a budget of its own. Each partition's ``ports.sdc`` sets ``input_transition_budget`` to 150 ps, and the top must keep every edge into a partition under it at every corner. The partitions' hand-off views carry it as each data input's ``max_transition``, so that a chip's own sign-off checks it, and ``make check-input-edges`` times each partition with that edge at SS; the partitions do not meet it yet (see Open items). The top's own views of the partitions carry no slew limit, because with one the top's timing-driven global placement diverged (r25). In r23 the top puts a buffer halfway along every wire into a partition that was slower than 150 ps at SS (228 inputs). The slowest edge that remains was not reported in that run.
+Sign-off requires a driving cell on both edges of every input, and a driving cell overrides an input transition. The partitions are therefore signed off with a ``BUFx2_ASAP7_75t_R`` on every input and 10 fF on every output. The edge that the top may deliver is a budget of its own. Each partition's ``ports.sdc`` sets ``input_transition_budget`` to 150 ps, and the top must keep every edge into a partition under it at every corner. The partitions' hand-off views carry it as each data input's ``max_transition``, so that a chip's own sign-off checks it, and ``make check-input-edges`` times each partition with that edge at SS; the partitions do not meet it yet (see Open items). In r23 the top put a buffer halfway along every wire into a partition that was slower than 150 ps at SS (228 inputs), and its views carried no limit; read with views that carry the limit, r23's layout has 20 partition pins over 150 ps at SS, up to 362 ps on ``mbist_cmd`` inputs that one tie cell drove across the west strip (r30). The flow now reads views without the limit up to routing, since with it the top's timing-driven global placement diverged (r21, r25), and views with it from the first ECO round on and in the top's sign-off, which therefore checks every edge; that round also gives each tied partition input a tie cell of its own. A chip that instantiates a partition elsewhere should do the same.
 
 In every table the clock is ``clk`` and the reference its mean arrival at the partition's registers. Drive means the ``BUFx2_ASAP7_75t_R`` of sign-off with the 150 ps edge budget.
 
@@ -686,4 +686,4 @@ The kit's macros (``fakeram_256x128``, ``fakeram_256x64``, ``fakeregfile_32x46``
 Open items
 ----------
 
-Two checks stand in ``signoff/pending``. The first is the partitions' inputs at their 150 ps input transition budget (``input_edges``, run by ``make check-input-edges``): on the layouts of r12 and r13 the slice misses setup by 6.1 ps (``mbist_active`` into a collar) and the limiter by 2.1 ps (``scan_in`` into a scan input) with that edge (r24). Until it closes, the top must deliver a faster edge to those inputs. The second is the clock arrival across the levels (``clock_levels``, run by ``make check-clock-levels``). It requires the port registers of every level to lie within 30 ps of the mean arrival at the top's registers (specification, section Clock tree of the top). In r23 the port registers of ``u_slice0`` lie up to +44.2 ps from that mean at FF, and 30 output registers of the top's south strip up to -43.1 ps at SS. Sign-off's own limit on the port registers (44.4 ps) passes at the top, and flat timing passes in every mode and corner (setup +3.8 ps at SS, hold +2.6 ps at FF, r23). The clock figures of this page will be replaced by those of the run that closes this item.
+Two checks stand in ``signoff/pending``. The first is the partitions' inputs at their 150 ps input transition budget (``input_edges``, run by ``make check-input-edges``): on the layouts of r12 and r13 the slice misses setup by 6.1 ps (``mbist_active`` into a collar) and the limiter by 2.1 ps (``scan_in`` into a scan input) with that edge (r24, r28). The partitions' ECO round of the present flow times that edge and gives +29.5 ps and +4.4 ps (r30, in scratch); until a clean run builds it, the top must deliver a faster edge to those inputs. The second is the clock arrival across the levels (``clock_levels``, run by ``make check-clock-levels``). It requires the port registers of every level to lie within 30 ps of the mean arrival at the top's registers (specification, section Clock tree of the top). In r23 the port registers of ``u_slice0`` lie up to +44.2 ps from that mean at FF, and 30 output registers of the top's south strip up to -43.1 ps at SS. Sign-off's own limit on the port registers (44.4 ps) passes at the top, and flat timing passes in every mode and corner (setup +3.8 ps at SS, hold +2.6 ps at FF, r23). The present flow adds a threshold-voltage round on the partitions' clock chains that reached 26.5 ps on a scratch layout (r29). The clock figures of this page will be replaced by those of the run that closes this item.
