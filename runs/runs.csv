@@ -29,3 +29,4 @@ r27,2026-12-26,3fcab6e,all levels,make signoff from a fresh clone (empty build a
 r28,2026-12-26,fbd57f6,all levels,"make signoff from a fresh clone (empty build and HOME) in one go, 4 h 18 min; partitions byte for byte as r22 and SIGNOFF PASS (28 passed each); top SIGNOFF FAIL on levels alone (its run started beside the slice's; levels passed when run after it); top GRT database not byte-equal to r21 though the netlist and sign-off figures equal r23's; own checks PASS but clock levels (44.2 ps) and input edges (-6.1/-2.1 ps)",3.8,0,3.7,0,0,1134.6 (top),238.68 x 477.36 (die),,runs/r28_make_signoff_clean.rst
 r29,2026-12-26,fbd57f6 and 7db3049 (scratch),taimen,third clock attempt: threshold-voltage swaps of the partitions' clock chains on r26's routed and extracted layout measured flat (12 swaps) and 4 SLVT swaps on the setup path they broke; clock levels PASS (worst 26.5 ps; r23 44.2); flat timing PASS; whole sign-off 28 passed and FAIL on electrical (tied mbist_cmd inputs over the 150 ps limit; two D pins 334 ps) and record; the same round as flow stage levels-taimen reproduced it,24.8,0,10.3,0,0,,238.68 x 477.36 (die),,runs/r29_clock_chain_vt_swaps.rst
 r30,2026-12-26,fbd57f6 and 7db3049 (scratch),all levels,second input edge attempt: partitions' ECO round with the 150 ps edge on input setup (check-input-edges +29.5 ps slice and +4.4 ps limiter; sign-off timing group PASS); the top's sign-off with limit views on r23 FAIL on 20 pins (11 tied mbist_cmd); tie cells at partition pins and repair against limit views in an extra top ECO round,16.7 (slice); 39.6 (limiter),,3.7 (slice); 7.8 (limiter),,,,,,runs/r30_input_edges_eco.rst
+r31,2026-12-26,7db3049 (scratch),taimen,"the present flow from synthesis on the partitions of r30 (6 threads): placement converged on views without the limit; first ECO round with the limit views: 25 tie cells, 487 buffers, 105 routing markers; second round: no marker, 2 slow partition inputs; threshold-voltage round: partitions within 29.8 ps, stopped on flat setup -3.5 ps (pixel input) and hold -0.5 ps (FF), present before the round (-8.1/-1.1 ps)",-3.5 (flat),,-0.5 (flat FF),,0,,238.68 x 477.36 (die),,runs/r31_top_new_flow_scratch.rst

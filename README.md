@@ -16,6 +16,8 @@ The flow at this commit carries the fixes for both, each tried whole in scratch,
 - a threshold-voltage round after the top's second ECO round (`levels-taimen`), with the partition clock repeaters of r26 and the branch tuning of r24 back in the top's flow: on r26's layout it put every level within 26.5 ps of the mean at SS and FF, with flat timing passing, and the top's whole sign-off run on that layout passed every timing check (runs/r29_clock_chain_vt_swaps.rst);
 - the partitions' ECO round timing their inputs' setup at the 150 ps edge (input edge check +29.5 ps slice, +4.4 ps limiter; whole sign-off runs of both partitions PASS), and the top reading views that carry the limit from its first ECO round on and in sign-off, with a tie cell of its own at each partition input that a constant drives (the top's sign-off on r23's layout with such views had failed at 20 pins, up to 362 ps; after the change electrical, slack and clocks passed) (runs/r30_input_edges_eco.rst).
 
+A scratch build of the whole top of this flow on the partitions of the new ECO round (r31, runs/r31_top_new_flow_scratch.rst) ran through both ECO rounds with no routing marker left and put every partition within 29.8 ps of the mean in the threshold-voltage round, then stopped there on flat timing: setup -3.5 ps at SS at a pixel input register and hold -0.5 ps at FF, misses that the second round's own measure did not show (-8.1 and -1.1 ps before the round). They have to be closed before a clean run of this flow can pass.
+
 The design counts as signed off once one run of `make signoff` from a clean checkout gives SIGNOFF PASS at every level and both checks pass.
 
 The figures below come from r28 at commit fbd57f6 for what r28 measured, which equal those of r22 (partitions) and r23 (top) that it reproduced; the partitions' own from r12 and r13 at commit 34bc30c.
@@ -48,7 +50,7 @@ Routed cell counts are 19,500 per slice, 24,254 for the limiter and 8,439 for th
 
 ![Routed top: the west strip, four slices and the limiter as bands](runs/pictures/taimen_routed.png)
 
-Closed: every level routed to GDS and in SIGNOFF PASS (r22, r23), the top's IR drop and its routing short (r17, r19), the top's hold at its pixel inputs (r21), flat timing in three modes (r23, r28), the own checks inside `make signoff`, the testbench's runs under 40 s (r22), the locked die-area goals, the SLVT share checked at the top as well, hand-off views that read without the sign-off helper and are read back by `make handoff`, the integration notes (`doc/integration.rst`) and routed pictures that show cells and routing. Open: the two own checks above, with three attempts at the clock arrival (r24, r26, r29; the third is in the flow) and two at the input edges (r25, r30; the second is in the flow), and a run of `make signoff` from a clean checkout of this flow in which every level passes: r28 came within one check of it on the old flow. Release 1.0 waits for that run.
+Closed: every level routed to GDS and in SIGNOFF PASS (r22, r23), the top's IR drop and its routing short (r17, r19), the top's hold at its pixel inputs (r21), flat timing in three modes (r23, r28), the own checks inside `make signoff`, the testbench's runs under 40 s (r22), the locked die-area goals, the SLVT share checked at the top as well, hand-off views that read without the sign-off helper and are read back by `make handoff`, the integration notes (`doc/integration.rst`) and routed pictures that show cells and routing. Open: the two own checks above, with three attempts at the clock arrival (r24, r26, r29; the third is in the flow) and two at the input edges (r25, r30; the second is in the flow); the flat misses of the new flow's top (r31); and a run of `make signoff` from a clean checkout of this flow in which every level passes: r28 came within one check of it on the old flow. Release 1.0 waits for that run.
 
 ## Release 1.0
 
@@ -69,7 +71,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 
     make ci
 
-`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit 98b17d7, with an empty HOME, passed in 19 min 55 s on 15 cores, beside two top builds. The eleven testbench runs take 32.3 s together on a loaded machine (45.3 s in r19), under the 40 s that the statement of work allows (runs/r22_testbench_time.rst). It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
+`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit 6929be7, with an empty HOME, passed in 17 min 7 s on 15 cores, beside a top build. The eleven testbench runs take 32.3 s together on a loaded machine (45.3 s in r19), under the 40 s that the statement of work allows (runs/r22_testbench_time.rst). It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
 
 ## Layout of the repository
 
