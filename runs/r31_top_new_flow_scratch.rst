@@ -19,6 +19,17 @@ Stages
 
 (11 pixel input registers under zero at SS, 2 hold endpoints at FF). The second round's own measure, against the partitions' views, had both positive (+14.1 ps and +10.3 ps).
 
+After the stop
+--------------
+
+To see the rest, the round's 21 swaps were applied by hand (``flow/taimen/levels_apply.tcl``) and the final stage ran (fill, final report, GDS). On that final layout:
+
+- ``make check-clock-levels``: every partition's port registers within 29.8 ps of the mean at SS and FF (the limiter -20.6 to +29.8 at SS, -29.6 to +22.0 at FF), the top's own port registers within 26.2 ps; FAIL on 73 registers of ``u_gain_relay`` (``middle_data[*]``), which face the partitions' pins and are clocked up to 105.8 ps after the mean at SS (80.6 ps at FF). Their leaves got chains of up to seven buffers in the second round (``leaf clkbuf_leaf_58_clk_regs (19 port registers): 7 out, 0 BUFx2 L near and 7 BUFx2 SL ahead``), measured there on new nets without parasitics, the fault that r26 found at the partitions' pins.
+- ``make check-flat-timing``: setup -3.5 ps at SS (11 pixel input registers), hold -0.5 ps at FF (``u_gain_relay/middle_data[66]`` on its scan input).
+- The top's sign-off run without the RTL-level checks (bench, coverage, mutants; DRC had not ended at the time of this record): ``slack`` fails on the same setup and hold, and ``clocks`` on one clock pin, ``u_gain_relay/limiter_gain_data[119]/CLK``, at 185.9 ps of slew against 60 ps; ``electrical`` (the 150 ps limit at every partition pin included), ``lvs``, ``ir``, ``equiv``, ``gatesim``, ``routing``, ``sdc``, ``constrained`` and the rest that ran passed.
+
+So the next steps are in the second round's leaf tuning of the top's registers at the partitions' pins (measure it on extracted wires, or let the threshold-voltage round take those leaves as well), one clock pin's slew, and the pixel inputs' setup and the gain relay's hold that the second round's own measure misses.
+
 What it decides
 ---------------
 

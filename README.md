@@ -16,7 +16,7 @@ The flow at this commit carries the fixes for both, each tried whole in scratch,
 - a threshold-voltage round after the top's second ECO round (`levels-taimen`), with the partition clock repeaters of r26 and the branch tuning of r24 back in the top's flow: on r26's layout it put every level within 26.5 ps of the mean at SS and FF, with flat timing passing, and the top's whole sign-off run on that layout passed slack, clocks and 26 other checks and failed electrical, on tied partition inputs over the limit and two D pins at 334 ps that came from r26's layout, and record (runs/r29_clock_chain_vt_swaps.rst);
 - the partitions' ECO round timing their inputs' setup at the 150 ps edge (input edge check +29.5 ps slice, +4.4 ps limiter; whole sign-off runs of both partitions PASS), and the top reading views that carry the limit from its first ECO round on and in sign-off, with a tie cell of its own at each partition input that a constant drives (the top's sign-off on r23's layout with such views had failed at 20 pins, up to 362 ps; after the change electrical, slack and clocks passed) (runs/r30_input_edges_eco.rst).
 
-A scratch build of the whole top of this flow on the partitions of the new ECO round (r31, runs/r31_top_new_flow_scratch.rst) ran through both ECO rounds with no routing marker left and put every partition within 29.8 ps of the mean in the threshold-voltage round, then stopped there on flat timing: setup -3.5 ps at SS at a pixel input register and hold -0.5 ps at FF, misses that the second round's own measure did not show (-8.1 and -1.1 ps before the round). They have to be closed before a clean run of this flow can pass.
+A scratch build of the whole top of this flow on the partitions of the new ECO round (r31, runs/r31_top_new_flow_scratch.rst) ran through both ECO rounds with no routing marker left and put every partition within 29.8 ps of the mean in the threshold-voltage round, then stopped there on flat timing: setup -3.5 ps at SS at a pixel input register and hold -0.5 ps at FF, misses that the second round's own measure did not show (-8.1 and -1.1 ps before the round). With the swaps applied by hand and the final stage run, the top's sign-off failed slack on those misses and clocks on one clock pin's slew (185.9 ps), and the clock check across the levels failed on 73 gain relay registers at the partitions' pins, up to 105.8 ps late, whose leaves the second round had tuned on unextracted nets; electrical, with the 150 ps limit at every partition pin, LVS and IR drop passed. These have to be closed before a clean run of this flow can pass.
 
 The design counts as signed off once one run of `make signoff` from a clean checkout gives SIGNOFF PASS at every level and both checks pass.
 
