@@ -2,22 +2,31 @@
 #
 # `make signoff` takes every level from the checkout to GDS, the top on views
 # of the routed partitions, then runs the sign-off command at each level and
-# the project's own checks, in three phases. The builds go on past a failing
-# level (make -k), and the runs and checks start only once every level is
-# built, since the checks read the final databases and the sign-off runs'
-# reports. The checks run whatever the sign-off verdicts were, so that one run
-# shows every miss; it still ends in an error if any of them failed.
+# the project's own checks. Each partition's sign-off run starts as soon as
+# the partition is built, beside the top's build, which waits for the
+# partitions' databases anyway; the top's run starts once the top is built
+# and both partitions' runs have ended, since its levels check reads them
+# and a partition's run empties its folder when it starts (in r28 the top's
+# run started beside the slice's and failed levels). The builds go on past a
+# failing level (make -k). The own checks start only once every level is
+# built, since they read the final databases and the sign-off runs'
+# reports, and they run whatever the verdicts were, so that one run shows
+# every miss; it still ends in an error if any of them failed.
 
 SIGNOFF_LEVEL_CORES = 4
 SIGNOFF_VARS = ABSTRACT_SOURCE=6_final SCAN_STAGE=6_final SLVT_STAGE=6_final
 signoff_out = build/signoff/$(1)-full
+signoff_top_run = signoff run signoff/taimen.toml --out $(call signoff_out,taimen) -j $(SIGNOFF_LEVEL_CORES) --record
 
-.PHONY: signoff signoff-builds signoff-runs signoff-taimen signoff-checks handoff
+.PHONY: signoff signoff-builds signoff-runs signoff-taimen signoff-top-run signoff-checks handoff
 
 signoff:
-	$(MAKE) -k $(SIGNOFF_VARS) signoff-builds || { echo "signoff: a level did not build; no sign-off run started"; exit 1; }
 	status=0; \
-	$(MAKE) -k $(SIGNOFF_VARS) signoff-runs || status=1; \
+	$(MAKE) -k $(SIGNOFF_VARS) signoff-builds $(addprefix signoff-,$(PARTITIONS)) || status=1; \
+	for level in $(LEVELS); do \
+		test -f $(call flow_stamps,$$level)/final || { echo "signoff: $$level did not build; the top's sign-off run and the own checks were not started"; exit 1; }; \
+	done; \
+	$(MAKE) -k $(SIGNOFF_VARS) signoff-top-run || status=1; \
 	$(MAKE) -k $(SIGNOFF_VARS) signoff-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; fi; \
 	exit $$status
@@ -26,12 +35,12 @@ signoff-builds: $(addprefix final-,$(PARTITIONS)) final-taimen
 
 signoff-runs: $(addprefix signoff-,$(PARTITIONS)) signoff-taimen
 
-# The top's run comes after the partitions' own: its levels check reads their
-# runs, and a partition's run empties its folder when it starts. In r28 the
-# top's run started beside the slice's and failed levels (no run of its own
-# has judged this GDS) while the slice's run was still going.
 signoff-taimen: final-taimen | $(addprefix signoff-,$(PARTITIONS))
-	signoff run signoff/taimen.toml --out $(call signoff_out,taimen) -j $(SIGNOFF_LEVEL_CORES) --record
+	$(signoff_top_run)
+
+# The top's run alone, for `make signoff` once the partitions' runs have ended
+signoff-top-run:
+	$(signoff_top_run)
 
 # Own checks on the final layouts: scan shift, SLVT share, collars, the reset
 # run and the MBIST map, utilization at the floorplan, channels between the

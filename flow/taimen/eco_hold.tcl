@@ -300,7 +300,45 @@ foreach name $partitions {
   partition_tune $name
 }
 
+# A leaf is a buffer whose net reaches register clock pins only, besides the
+# tree builder's dummy loads (inverters whose output drives nothing). A
+# repeater of the tree that also feeds leaves is a branch: in r31 one
+# (wire3978) fed six leaves and one register, and tuning it for that
+# register moved the 73 registers behind the six leaves by up to 105.8 ps.
+proc output_net {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    return "NULL"
+  }
+  return [$output getNet]
+}
+
+proc drives_registers_only {inst} {
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    if {[$master isBlock] || ([$master isSequential] && [[$iterm getMTerm] getName] ne "CLK")} {
+      return 0
+    }
+    if {![$master isSequential]} {
+      set load_net [output_net $load]
+      if {$load_net ne "NULL" && [llength [$load_net getITerms]] > 1} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set leaf_registers {}
+set branch_fed 0
 foreach register [dict keys $port_registers] {
   set inst [$block findInst $register]
   if {$inst eq "NULL"} {
@@ -314,14 +352,34 @@ foreach register [dict keys $port_registers] {
   if {![string match BUF* [[$leaf getMaster] getName]]} {
     continue
   }
+  if {![drives_registers_only $leaf]} {
+    incr branch_fed
+    continue
+  }
   set feed_driver [[[$leaf findITerm A] getNet] getFirstOutput]
   if {$feed ne "" && $feed_driver ne "NULL" && [[$feed_driver getInst] getName] eq $feed} {
     continue
   }
   dict set leaf_registers [$leaf getName] $register 1
 }
+# Only a leaf with a delay chain of its own is tuned. Its chain is rebuilt
+# from the chain's farthest buffer on, so the wire into the leaf keeps its
+# extracted parasitics. A leaf without a chain would get a first buffer on
+# that wire, whose parasitics this session then loses (the net's pins
+# change): in r31, five leaves at the end of a 129 um wire were measured
+# some 60 ps early that way and given chains that left them 80 to 105 ps late
+# once routed. Such leaves stay as they came, and the clock check across
+# the levels judges them on the routed and extracted layout.
 set changed_branches 0
+set unchained 0
 dict for {leaf registers} $leaf_registers {
+  if {![llength [chain_masters $leaf A [list ${leaf}_*delay*]]]} {
+    incr unchained
+    set line [format "leaf %s (%d port registers): no delay chain, kept as it came, %s ps from the mean" $leaf \
+      [dict size $registers] [register_window $registers]]
+    puts $report $line
+    continue
+  }
   lassign [tune_branch $leaf A [list register_window $registers] [list ${leaf}_*delay*] \
     {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL} {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL} \
     ${leaf}_tune_delay 12] moves windows score
@@ -333,7 +391,7 @@ dict for {leaf registers} $leaf_registers {
     puts $report $line
   }
 }
-utl::info FLW 958 "Port register leaves: [dict size $leaf_registers], $changed_branches changed"
+utl::info FLW 958 "Port register leaves: [dict size $leaf_registers], $changed_branches changed, $unchained without a delay chain kept; port registers on a branch net: $branch_fed"
 
 # The leaves moved the mean, and the pixel inputs' setup at SS rests on the
 # north strip's offset from it, so the strip and the partitions are set again
@@ -391,11 +449,46 @@ puts $report $line
 # The estimates before routing put the north strip later at FF than it came
 # out, so its inputs can carry hold buffers that they no longer need and
 # miss setup at SS. From the register back, a hold buffer comes out while
-# the path has less than 10 ps of setup slack and keeps the hold margin
-# without it. Sign-off picks its reference register one corner at a time
-# and read setup there 7 ps below this session's figure in r23. The setup
-# repair below would size these buffers up instead, until the strip has no
-# room for them, since its own buffer removal crashed at the top (r21).
+# the path has less than 15 ps of setup slack as sign-off reads it and keeps
+# the hold margin without it. The setup repair below would size these
+# buffers up instead, until the strip has no room for them, since its own
+# buffer removal crashed at the top (r21).
+#
+# Sign-off times each corner in a run of its own, and its port budgets then
+# count from the register nearest the mean at that corner alone, while this
+# session, with both corners, counts from the register nearest the mean at
+# both (at_mean_arrival). The two references' arrivals differ, and every
+# port path's slack moves by that difference: sign-off read the pixel
+# inputs' setup 7 ps below this session's figure in r23, and 22.9 ps below
+# it in r31, where no buffer came out. The shifts are taken from the
+# session's own arrivals, with sign-off's choice of register.
+proc reference_shift {clock corner} {
+  set chosen [array names ::clock_arrival::chosen $clock,*]
+  if {[llength $chosen] != 1} {
+    utl::error FLW 939 "The session's port reference of $clock is not known ([llength $chosen] registers)"
+  }
+  set session $::clock_arrival::chosen([lindex $chosen 0])
+  lassign [::clock_arrival::measure $clock] name pins means
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} {
+      continue
+    }
+    set time [dict get $rising $name $corner]
+    lappend ranked [list [expr {abs($time - [dict get $means $corner])}] [sta::get_full_name $pin] $time]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label time
+  set own [dict get [::clock_arrival::at_vertex [lindex [$session vertices] 0] rise 1] $name $corner]
+  set shift [expr {($time - $own) * 1e12}]
+  set line [format "port reference of %s at %s: sign-off's %s, %+.1f ps from this session's %s" \
+    $name $corner $label $shift [sta::get_full_name $session]]
+  utl::info FLW 938 $line
+  puts $::report $line
+  return $shift
+}
+set setup_shift [reference_shift clk slow]
+set hold_shift [reference_shift clk fast]
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 set surplus 0
 foreach cell [get_cells u_pixel_path/input_*] {
@@ -404,7 +497,7 @@ foreach cell [get_cells u_pixel_path/input_*] {
     continue
   }
   set register [[sta::sta_to_db_inst $cell] getName]
-  while {[get_property $data_pin slack_max] < 10} {
+  while {[get_property $data_pin slack_max] - $setup_shift < 15} {
     set net [[sta::sta_to_db_pin $data_pin] getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || ![string match hold* [[$driver getInst] getName]]} {
@@ -413,7 +506,7 @@ foreach cell [get_cells u_pixel_path/input_*] {
     set buffer [$driver getInst]
     set undo [list [$buffer getName] [[$buffer getMaster] getName] {*}[$buffer getLocation]]
     remove_delay $register D $buffer
-    if {[get_property $data_pin slack_min] < $margin} {
+    if {[get_property $data_pin slack_min] + $hold_shift < $margin} {
       lassign $undo name master x y
       insert_buffer -buffer_cell $master -load_pins $data_pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name $name -net_name ${name}_net
@@ -440,6 +533,89 @@ if {[worst_slack -max -corner slow] < 0} {
 # before locked. The locks come after the repair, which buffers no net of a
 # locked cell.
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+
+# Registers on a branch net
+#
+# The tree builder can leave a register on a net that also feeds leaf
+# buffers: in r31 one register at the far end of a 129 um net from a repeater
+# (wire3978) saw 185.9 ps of clock slew at SS against sign-off's 60 ps. Such a
+# register moves to the nearest leaf fed from the same net, whose registers
+# sit near it and see a leaf buffer's edge. Its clock then comes a leaf
+# buffer later, about 20 ps, so it moves only where every path through it
+# has 40 ps of slack at least; otherwise it stays and is named. This comes
+# after the measures above, since the branch net loses its extracted
+# parasitics in this session once its pins change.
+proc leaves_behind {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    for {set depth 0} {$depth < 16} {incr depth} {
+      if {[drives_registers_only $inst]} {
+        lappend leaves $inst
+        break
+      }
+      set next [output_net $inst]
+      if {$next eq "NULL"} {
+        break
+      }
+      set loads [lmap other [$next getITerms] {expr {[$other isOutputSignal] ? [continue] : $other}}]
+      if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+    }
+  }
+  return $leaves
+}
+set moved_sinks 0
+set kept_sinks {}
+foreach cell [all_registers -edge_triggered -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+      || [drives_registers_only [$driver getInst]]} {
+    continue
+  }
+  set box [$clock getBBox]
+  set nearest ""
+  foreach leaf [leaves_behind $net] {
+    set leaf_box [[$leaf findITerm Y] getBBox]
+    set distance [expr {abs([$leaf_box xMin] - [$box xMin]) + abs([$leaf_box yMin] - [$box yMin])}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $leaf]
+    }
+  }
+  set name [$inst getName]
+  set slacks [lmap pin [get_pins -of_objects $cell] {
+    expr {[get_property $pin direction] eq "output" || [get_property $pin lib_pin_name] in {D SI SE} ?
+      min([get_property $pin slack_max], [get_property $pin slack_min]) : [continue]}
+  }]
+  if {$nearest eq "" || ![llength $slacks] || [tcl::mathfunc::min {*}$slacks] < 40} {
+    lappend kept_sinks $name
+    utl::warn FLW 937 "Register $name on the branch net [$net getName] stays there (leaf found: [expr {$nearest ne {}}], least slack through it [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : {none}}] ps)"
+    continue
+  }
+  set leaf [lindex $nearest 1]
+  $clock disconnect
+  $clock connect [[$leaf findITerm Y] getNet]
+  incr moved_sinks
+  set line [format "register %s moved from the branch net %s to leaf %s, %.1f um away" $name [$net getName] \
+    [$leaf getName] [expr {[lindex $nearest 0] / 1000.0}]]
+  utl::info FLW 936 $line
+  puts $report $line
+}
+set line "registers on a branch net moved to a leaf: $moved_sinks, kept: [llength $kept_sinks]"
+utl::info FLW 935 $line
+puts $report $line
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
