@@ -362,23 +362,51 @@ foreach register [dict keys $port_registers] {
   }
   dict set leaf_registers [$leaf getName] $register 1
 }
-# Only a leaf with a delay chain of its own is tuned. Its chain is rebuilt
-# from the chain's farthest buffer on, so the wire into the leaf keeps its
-# extracted parasitics. A leaf without a chain would get a first buffer on
-# that wire, whose parasitics this session then loses (the net's pins
-# change): in r31, five leaves at the end of a 129 um wire were measured
-# some 60 ps early that way and given chains that left them 80 to 105 ps late
-# once routed. Such leaves stay as they came, and the clock check across
-# the levels judges them on the routed and extracted layout.
+# Arrival of the clock's rising edge at a database pin, at each corner (ps)
+proc pin_arrivals {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 0]
+  if {[dict size $times] != 1} {
+    return {}
+  }
+  dict map {corner seconds} [lindex $times 1] {expr {$seconds * 1e12}}
+}
+
+# Delay of the wire from a pin's driver to the pin, worst over the corners (ps)
+proc wire_delay_to {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 1e9
+  }
+  set from [pin_arrivals $driver]
+  set to [pin_arrivals $iterm]
+  if {![dict size $from] || ![dict size $to]} {
+    return 1e9
+  }
+  tcl::mathfunc::max {*}[lmap corner [dict keys $to] {expr {abs([dict get $to $corner] - [dict get $from $corner])}}]
+}
+
+# A leaf is tuned from the farthest buffer of its delay chain on, so the wire
+# into the leaf keeps its extracted parasitics. A leaf without a chain gets a
+# first buffer on that wire, whose parasitics this session then loses (the
+# net's pins change): in r31, five leaves at the end of a 129 um wire were
+# measured some 60 ps early that way and given chains that left them 80 to
+# 105 ps late once routed. So a leaf without a chain is tuned only where the
+# wire into it adds at most 4 ps, which bounds that error; otherwise it
+# stays as it came, and the clock check across the levels judges it on the
+# routed and extracted layout.
 set changed_branches 0
 set unchained 0
 dict for {leaf registers} $leaf_registers {
   if {![llength [chain_masters $leaf A [list ${leaf}_*delay*]]]} {
-    incr unchained
-    set line [format "leaf %s (%d port registers): no delay chain, kept as it came, %s ps from the mean" $leaf \
-      [dict size $registers] [register_window $registers]]
-    puts $report $line
-    continue
+    set wire [wire_delay_to [[$block findInst $leaf] findITerm A]]
+    if {$wire > 4.0} {
+      incr unchained
+      set line [format "leaf %s (%d port registers): no delay chain and %.1f ps of wire ahead, kept as it came, %s ps from the mean" \
+        $leaf [dict size $registers] $wire [register_window $registers]]
+      puts $report $line
+      continue
+    }
   }
   lassign [tune_branch $leaf A [list register_window $registers] [list ${leaf}_*delay*] \
     {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL} {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL} \
@@ -392,6 +420,159 @@ dict for {leaf registers} $leaf_registers {
   }
 }
 utl::info FLW 958 "Port register leaves: [dict size $leaf_registers], $changed_branches changed, $unchained without a delay chain kept; port registers on a branch net: $branch_fed"
+
+# Late subtrees
+#
+# A leaf that is late at both corners cannot be helped at its own pin, since
+# its chain keeps its farthest buffer. In r32 the leaves behind a 129 um wire
+# from a repeater of the tree stayed up to 41.5 ps late at FF, a wire whose
+# delay hardly shrinks from SS to FF. The nearest delay buffer above such a
+# leaf that drives one pin alone comes out when that brings every port
+# register behind it nearer the mean, predicted from the buffer's own delay
+# at each corner, and when the wire into the buffer adds at most 4 ps, so
+# that the wire whose pins change loses little of its delay in this session.
+proc clock_loads {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}
+}
+
+proc port_registers_behind {inst} {
+  upvar #0 port_registers port_registers
+  set found {}
+  set queue [list [output_net $inst]]
+  set visited 0
+  while {[llength $queue] && [incr visited] < 5000} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [clock_loads $net] {
+      set load [$iterm getInst]
+      if {[[$load getMaster] isSequential]} {
+        if {[dict exists $port_registers [$load getName]]} {
+          dict set found [$load getName] 1
+        }
+      } elseif {![[$load getMaster] isBlock]} {
+        lappend queue [output_net $load]
+      }
+    }
+  }
+  return $found
+}
+
+proc upstream_delay_buffer {leaf} {
+  set pin [$leaf findITerm A]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set buffer [$driver getInst]
+    set name [$buffer getName]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [string match delaybuf_* $name]
+        || [string match north_strip_* $name]} {
+      return ""
+    }
+    if {[string match *_delay_* $name] && [llength [clock_loads [output_net $buffer]]] == 1} {
+      return $buffer
+    }
+    set pin [$buffer findITerm A]
+    if {$pin eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The threshold voltage of a buffer that brings the given registers nearest
+# the mean; the cell keeps its outline and pins, so every wire keeps its
+# parasitics and the measure is exact. Returns the old and new cell and the
+# scores before and after.
+proc best_threshold_voltage {buffer registers} {
+  set master [[$buffer getMaster] getName]
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} stem
+  set first [window_score [register_window $registers]]
+  set best [list $first $master]
+  foreach vt {SL L R} {
+    set candidate ${stem}_ASAP7_75t_$vt
+    if {$candidate eq $master} {
+      continue
+    }
+    replace_cell [get_cells [$buffer getName]] $candidate
+    set score [window_score [register_window $registers]]
+    if {$score < [lindex $best 0] - 0.5} {
+      set best [list $score $candidate]
+    }
+  }
+  replace_cell [get_cells [$buffer getName]] [lindex $best 1]
+  return [list $master [lindex $best 1] $first [lindex $best 0]]
+}
+
+set upstream_removed 0
+set upstream_swapped 0
+set leaves_swapped 0
+dict for {leaf registers} $leaf_registers {
+  # First the leaf buffer itself, which clocks only these registers. In r35
+  # the late leaves behind the 129 um wire stayed up to 30.7 ps late at FF.
+  set windows [register_window $registers]
+  if {[dict size $windows] && [window_score $windows] > 25
+      && [tcl::mathfunc::min {*}[concat {*}[dict values $windows]]] >= 0} {
+    lassign [best_threshold_voltage [$block findInst $leaf] $registers] old new before after
+    if {$new ne $old} {
+      incr leaves_swapped
+      set line [format "leaf %s late by %s ps: from %s to %s, %.1f to %.1f ps" $leaf $windows $old $new $before $after]
+      utl::info FLW 929 $line
+      puts $report $line
+    }
+  }
+  for {set step 0} {$step < 3} {incr step} {
+    set windows [register_window $registers]
+    if {![dict size $windows] || [window_score $windows] <= 25
+        || [tcl::mathfunc::min {*}[concat {*}[dict values $windows]]] < 0} {
+      break
+    }
+    set buffer [upstream_delay_buffer [$block findInst $leaf]]
+    if {$buffer eq ""} {
+      break
+    }
+    set behind [port_registers_behind $buffer]
+    set now [register_window $behind]
+    set wire [wire_delay_to [$buffer findITerm A]]
+    set predicted_score none
+    if {$wire <= 4.0} {
+      set in [pin_arrivals [$buffer findITerm A]]
+      set out [pin_arrivals [lindex [clock_loads [output_net $buffer]] 0]]
+      set predicted [dict map {corner window} $now {
+        lmap value $window {expr {$value - ([dict get $out $corner] - [dict get $in $corner])}}
+      }]
+      set predicted_score [format %.1f [window_score $predicted]]
+      if {[window_score $predicted] < [window_score $now]} {
+        set load [lindex [clock_loads [output_net $buffer]] 0]
+        set line [format "leaf %s late by %s ps: %s out, %d port registers behind it from %.1f to %.1f ps (predicted)" \
+          $leaf $windows [$buffer getName] [dict size $behind] [window_score $now] [window_score $predicted]]
+        remove_branch_delay [[$load getInst] getName] [[$load getMTerm] getName] $buffer
+        incr upstream_removed
+        utl::info FLW 934 $line
+        puts $report $line
+        continue
+      }
+    }
+    # Where it can't come out, the buffer may take another threshold voltage:
+    # the cell keeps its outline and pins, so every wire keeps its parasitics
+    # and the measure is exact. In r34 the leaves behind the 129 um wire stayed
+    # up to 32.3 ps late at FF under a buffer whose removal was predicted to
+    # bring the registers behind it no nearer the mean.
+    lassign [best_threshold_voltage $buffer $behind] old new before after
+    if {$new ne $old} {
+      incr upstream_swapped
+      set line [format "leaf %s late by %s ps: %s from %s to %s (%.1f ps of wire ahead, taken out: %s ps), %d port registers behind it from %.1f to %.1f ps" \
+        $leaf $windows [$buffer getName] $old $new $wire $predicted_score [dict size $behind] $before $after]
+      utl::info FLW 932 $line
+      puts $report $line
+    }
+    break
+  }
+}
+utl::info FLW 933 "Late leaves given another threshold voltage: $leaves_swapped; delay buffers above them: $upstream_removed taken out, $upstream_swapped given another threshold voltage"
 
 # The leaves moved the mean, and the pixel inputs' setup at SS rests on the
 # north strip's offset from it, so the strip and the partitions are set again
@@ -594,21 +775,46 @@ foreach cell [all_registers -edge_triggered -cells] {
     }
   }
   set name [$inst getName]
-  set slacks [lmap pin [get_pins -of_objects $cell] {
-    expr {[get_property $pin direction] eq "output" || [get_property $pin lib_pin_name] in {D SI SE} ?
-      min([get_property $pin slack_max], [get_property $pin slack_min]) : [continue]}
-  }]
-  if {$nearest eq "" || ![llength $slacks] || [tcl::mathfunc::min {*}$slacks] < 40} {
+  if {$nearest eq ""} {
     lappend kept_sinks $name
-    utl::warn FLW 937 "Register $name on the branch net [$net getName] stays there (leaf found: [expr {$nearest ne {}}], least slack through it [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : {none}}] ps)"
+    utl::warn FLW 937 "Register $name on the branch net [$net getName] stays there: no leaf behind that net"
     continue
   }
+  # The move shifts the register's clock by the leaf's output arrival less
+  # its own, at each corner: a later clock takes that much setup from the
+  # paths out of it and hold from the paths into it, an earlier one the
+  # reverse. A register left on the branch net fails sign-off's clock slew
+  # for certain (185.9 ps in r31), so it moves whatever this session
+  # predicts, which overstates the shift: the branch net, rid of its farthest
+  # load, comes out faster once routed again. The prediction is logged, and
+  # the threshold-voltage round's flat timing judges the paths. In r36 a
+  # fixed 40 ps of slack kept the register there at 37.1 ps; in r32 and r35
+  # it moved at 40 ps or more and sign-off's slack passed.
   set leaf [lindex $nearest 1]
+  set leaf_arrivals [pin_arrivals [$leaf findITerm Y]]
+  set own_arrivals [pin_arrivals $clock]
+  set shifts [lmap corner [dict keys $own_arrivals] {
+    expr {[dict get $leaf_arrivals $corner] - [dict get $own_arrivals $corner]}}]
+  set shift [tcl::mathfunc::max {*}$shifts]
+  set later [expr {max(0.0, $shift)}]
+  set earlier [expr {max(0.0, -[tcl::mathfunc::min {*}$shifts])}]
+  set least 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] eq "output"} {
+      set least [expr {min($least, [get_property $pin slack_max] - $later, [get_property $pin slack_min] - $earlier)}]
+    } elseif {[get_property $pin lib_pin_name] in {D SI SE}} {
+      set least [expr {min($least, [get_property $pin slack_min] - $later, [get_property $pin slack_max] - $earlier)}]
+    }
+  }
+  if {$least < 10} {
+    utl::warn FLW 937 [format "Register %s moves off the branch net %s although this session predicts %.1f ps left on its paths (%+.1f ps); flat timing judges them" \
+      $name [$net getName] $least $shift]
+  }
   $clock disconnect
   $clock connect [[$leaf findITerm Y] getNet]
   incr moved_sinks
-  set line [format "register %s moved from the branch net %s to leaf %s, %.1f um away" $name [$net getName] \
-    [$leaf getName] [expr {[lindex $nearest 0] / 1000.0}]]
+  set line [format "register %s moved from the branch net %s to leaf %s, %.1f um away, %+.1f ps later, %.1f ps left on its paths" \
+    $name [$net getName] [$leaf getName] [expr {[lindex $nearest 0] / 1000.0}] $shift $least]
   utl::info FLW 936 $line
   puts $report $line
 }
