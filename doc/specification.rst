@@ -303,7 +303,7 @@ Clock tree of the top
 
 The core clock enters on the west edge at the limiter's height. The tree builder drives the partitions' clock pins and the top's registers from there, and the flow then moves each branch onto the mean arrival at the top's registers, which is what every port budget counts from. A leaf of the top's registers that comes early gets delay buffers ahead of it.
 
-The clock arrival at every port register of every level must lie within 30 ps of that mean at SS and at FF alike. A partition's port registers come after its clock pin by a latency that its views give as a window (earliest and latest, at each corner, written beside the timing view when the view is made), and the windows are wide: about 40 ps in the slice and 51 ps in the limiter. A branch of the top's tree drifts from the mean between the corners when its mix of wire and buffers differs from the average branch, since wire delay hardly changes between FF and SS while a buffer's delay grows by a factor that depends on its threshold voltage (SLVT least, RVT most). So the tree stage gives each partition clock pin more than 40 um from its driver an RVT repeater halfway along its wire, which turns most of that wire into buffer delay, and the second ECO round rebuilds the delay chain ahead of each partition's clock pin, and of each leaf of the top's port registers whose window lies more than 12 ps from the mean, from a mix of LVT, RVT and SLVT buffers, on the windows at both corners. A chain is rebuilt from its farthest buffer on, so that the wire into the branch keeps its extracted parasitics in that round; a leaf without a chain of its own stays as it came, since a first buffer on its wire would take that wire's parasitics out of the round's measure, and a buffer of the tree that feeds other buffers is a branch, not a leaf. A register that the tree builder left on a branch net, beside leaf buffers, moves to the nearest of those leaves at the end of that round, where every path through it has 40 ps of slack or more. The chains that round builds lie on new nets, which have no parasitics until they are routed, so a threshold-voltage round follows on the routed and extracted layout: the top and every partition copy are timed flat, each buffer of a partition's chain is tried at each other threshold voltage, whose cells keep the outline and pins, and the combination that brings the partition's window nearest the mean at both corners is kept; the setup that it costs is repaired by moving the top's cells on the worst path to SLVT. The best that a partition can reach is half its window, about 20 ps for a slice and 26 ps for the limiter.
+The clock arrival at every port register of every level must lie within 30 ps of that mean at SS and at FF alike. A partition's port registers come after its clock pin by a latency that its views give as a window (earliest and latest, at each corner, written beside the timing view when the view is made), and the windows are wide: about 40 ps in the slice and 51 ps in the limiter. A branch of the top's tree drifts from the mean between the corners when its mix of wire and buffers differs from the average branch, since wire delay hardly changes between FF and SS while a buffer's delay grows by a factor that depends on its threshold voltage (SLVT least, RVT most). So the tree stage gives each partition clock pin more than 40 um from its driver an RVT repeater halfway along its wire, which turns most of that wire into buffer delay, and the second ECO round rebuilds the delay chain ahead of each partition's clock pin, and of each leaf of the top's port registers whose window lies more than 12 ps from the mean, from a mix of LVT, RVT and SLVT buffers, on the windows at both corners. A chain is rebuilt from its farthest buffer on, so that the wire into the branch keeps its extracted parasitics in that round; a leaf without a chain of its own gets a first buffer only where the wire into it adds at most 4 ps, since that buffer takes the wire's parasitics out of the round's measure, and a buffer of the tree that feeds other buffers is a branch, not a leaf. A leaf that is late at both corners cannot be helped at its own pin: its buffer, and then the nearest delay buffer above it, take another threshold voltage (same outline and pins, so every wire keeps its parasitics), or that delay buffer comes out where the prediction from its own delay brings every port register behind it nearer the mean. A register that the tree builder left on a branch net, beside leaf buffers, moves to the nearest of those leaves at the end of that round, since it would see a slow clock edge at the end of a long wire; the threshold-voltage round's flat timing judges its paths. The chains that round builds lie on new nets, which have no parasitics until they are routed, so a threshold-voltage round follows on the routed and extracted layout: the top and every partition copy are timed flat, each buffer of a partition's chain is tried at each other threshold voltage, whose cells keep the outline and pins, and the combination that brings the partition's window nearest the mean at both corners is kept; the setup that it costs is repaired by moving the top's cells on the worst path to SLVT. The best that a partition can reach is half its window, about 20 ps for a slice and 26 ps for the limiter.
 
 The north strip's pixel input registers need more than balance at one corner. Their window is narrow: the 578 ps input budget leaves them about 20 ps of setup slack at SS, while hold at FF needs their clock no later than the mean. Wire delay hardly changes between the corners and a buffer's delay about doubles from FF to SS, so a branch with more wire than the average one is late at FF where it is on time at SS. On the tree builder's own tree the strip hung on about 300 um of wire from the middle of the die and clocked 43 ps after the mean at FF. The strip therefore has a branch of its own from the tree's first split: RVT repeaters in the channels between the partitions, a feed buffer in the strip, and RVT delay buffers at its head, whose number is set so that the strip is as near the mean at SS as at FF. Input registers that the tree builder hung on a leaf outside the strip are moved to the strip's nearest leaf. The tree stage can only estimate the branch's long M7 hops, so the second ECO round sets the number of delay buffers again on the extracted wires, at the branch's first repeater in the middle of the die, where there is room for them. The routed strip clocks about 9 ps after the mean at SS and 11 ps before it at FF, which suits both the setup and the hold of its inputs. Hold buffers that the routed strip no longer needs come out in that round, from the register back, while the input's setup slack at SS is under 15 ps and its hold keeps the round's margin without them. Both slacks are read as sign-off reads them: sign-off times each corner in a run of its own and counts the port budgets from the register nearest the mean at that corner alone, while the round, with both corners in one session, counts from the register nearest the mean at both, so the round adds the difference of the two registers' arrivals at SS to setup and at FF to hold.
 

@@ -30,3 +30,9 @@ r28,2026-12-26,fbd57f6,all levels,"make signoff from a fresh clone (empty build 
 r29,2026-12-26,fbd57f6 and 7db3049 (scratch),taimen,third clock attempt: threshold-voltage swaps of the partitions' clock chains on r26's routed and extracted layout measured flat (12 swaps) and 4 SLVT swaps on the setup path they broke; clock levels PASS (worst 26.5 ps; r23 44.2); flat timing PASS; whole sign-off 28 passed and FAIL on electrical (tied mbist_cmd inputs over the 150 ps limit; two D pins 334 ps) and record; the same round as flow stage levels-taimen reproduced it,24.8,0,10.3,0,0,,238.68 x 477.36 (die),,runs/r29_clock_chain_vt_swaps.rst
 r30,2026-12-26,fbd57f6 and 7db3049 (scratch),all levels,second input edge attempt: partitions' ECO round with the 150 ps edge on input setup (check-input-edges +29.5 ps slice and +4.4 ps limiter; sign-off timing group PASS); the top's sign-off with limit views on r23 FAIL on 20 pins (11 tied mbist_cmd); tie cells at partition pins and repair against limit views in an extra top ECO round,16.7 (slice); 39.6 (limiter),,3.7 (slice); 7.8 (limiter),,,,,,runs/r30_input_edges_eco.rst
 r31,2026-12-26,7db3049 (scratch),taimen,"the present flow from synthesis on the partitions of r30 (6 threads): placement converged on views without the limit; first ECO round with the limit views: 25 tie cells, 487 buffers, 105 routing markers; second round: no marker, 2 slow partition inputs; threshold-voltage round: partitions within 29.8 ps, stopped on flat setup -3.5 ps (pixel input) and hold -0.5 ps (FF), present before the round (-8.1/-1.1 ps)",-3.5 (flat),,-0.5 (flat FF),,0,,238.68 x 477.36 (die),,runs/r31_top_new_flow_scratch.rst
+r32,2026-12-26,6bb7dae (scratch),taimen,"second ECO round again on r31's first round: true leaves with a chain only, the register off the 129 um branch net, pixel-input hold buffers read with sign-off's port reference (17 out); flat timing PASS; clock levels FAIL (top's registers at partition pins -48.1 ps SS, +41.5 ps FF); whole top sign-off every layout check PASS, record FAIL (figures of r23)",15.1,0,9.6,,0,1203.0 (top),238.68 x 477.36 (die),9243,runs/r32_second_round_leaves.rst
+r33,2026-12-26,65144fe with this session's second round (scratch),taimen,"the top from synthesis on 8 threads, stopped in its second round: every database through the first ECO round equal to r31's (6 threads) byte for byte; first round 64 min",,,,,,,,,runs/r33_top_rebuild_determinism.rst
+r34,2026-12-26,8fa7dec before its threshold-voltage steps (scratch),taimen,"clock levels attempt 4, step 1: leaves without a chain tuned where their wire adds at most 4 ps, a delay buffer out above a late subtree; flat PASS (+14.6/+3.7 ps); clock levels FAIL, worst +32.3 ps (FF, gain relay behind the 129 um net)",14.6 (flat),0,3.7 (flat),,0,1203.9 (top),,9256,runs/r34_leaves_without_chains.rst
+r35,2026-12-26,8fa7dec before its leaf step (scratch),taimen,"step 2: another threshold voltage for the buffer above the late subtree; flat PASS (+14.9/+3.7 ps); clock levels FAIL, worst +30.7 ps (FF); whole top sign-off every layout check PASS, record FAIL (figures of r23)",15.0,0,9.9,,0,1203.9 (top),,9255,runs/r35_late_subtree_threshold_voltage.rst
+r36,2026-12-26,8fa7dec before its forced register move (scratch),taimen,step 3: the late leaves' own buffers at SLVT (about 6 ps each at FF); two runs stopped in the round's routing because the register stayed on the branch net (40 ps rule: 37.1 ps; shift rule: -5.9 ps predicted),,,,,,,,,runs/r36_late_leaves_register_kept.rst
+r37,2026-12-26,8fa7dec (scratch),taimen,"second round of 8fa7dec on r31's first round: clock levels PASS (every level within 28.7 ps), flat timing PASS (+15.7/+3.7 ps), SLVT 29.8%; whole top sign-off every layout check PASS, record FAIL (figures of r23)",15.7,0,9.9,,0,1203.9 (top),238.68 x 477.36 (die),9253,runs/r37_clock_levels_pass.rst
