@@ -45,6 +45,8 @@ The top's whole sign-off run (4 threads, without ``--record``; DRC 43 min and mu
 
 Every check of the layout passes, the clock slew of the moved register included; ``record`` compares with r23's figures in ``runs/signoff.csv``, which the recording run of ``make signoff`` writes instead. Sign-off setup +15.7 ps at SS and hold +9.9 ps at FF (r23: +3.8 and +3.7 ps).
 
+A fresh clone of commit 7f793e2 (this run's flow, the records and the empty pending list) then rebuilt both partitions from synthesis with ``make -j 2 final-stripe_slice final-limiter`` on 4 threads each, from 23:21; it was stopped at 00:07 for the session's end, with the slice past its route and the limiter still routing. The slice's routed database equals r28's and the one under this run's partitions byte for byte (``5_3_fillcell.odb`` f14456d5...).
+
 What it decides
 ---------------
 
