@@ -3,12 +3,12 @@ Taimen-SRL integration
 
 Taimen-SRL goes to the chip as one hard block, ``taimen``. It contains four copies of the ``stripe_slice`` partition (``u_slice0`` to ``u_slice3``, stripe 0 being the picture's left stripe) and one ``limiter`` (``u_limiter``), placed as bands from north to south. The top's own logic sits in a strip along the west edge, next to the APB and test pins, and in two thin strips at the north and south edges that hold the pixel input and output registers. The block runs on the core clock ``clk`` at 1.125 GHz and the APB clock ``pclk`` at 100 MHz, which are asynchronous. It has MBIST of all 50 macros over APB and full scan in 104 chains. The function is described in the specification, and the ports, registers and bus encodings in the interface description.
 
-``make handoff`` writes the views of every level under ``build/handoff/LEVEL``: the GDS, netlist and SPEF of the routed layout, the LEF abstract, Liberty views at the slow, fast and typical corners, and the SDC of each mode, with their checksums in ``build/handoff/SHA256SUMS``. Every level ends in SIGNOFF PASS. The partitions were signed off in r22 on the layouts of r12 and r13, and the top in r23 on views of those partitions. Flat timing across the levels passes in every mode and corner (r23). One of the project's own checks is still open (see Open items).
+``make handoff`` writes the views of every level under ``build/handoff/LEVEL``: the GDS, netlist and SPEF of the routed layout, the LEF abstract, Liberty views at the slow, fast and typical corners, and the SDC of each mode, with their checksums in ``build/handoff/SHA256SUMS``. Every level ends in SIGNOFF PASS. All three levels were built from a clean checkout in r38 and each passed its sign-off run there, the top on views of that run's partitions. Flat timing across the levels passes in every mode and corner (setup +21.0 ps at SS, hold +2.1 ps at FF), and so do the project's own checks except the clock arrival across the levels (r38, see Open items).
 
 Outline, pins and layers
 ------------------------
 
-Figures are read from the routed databases of r12 (slice), r13 (limiter) and r23 (top).
+Figures are read from the routed databases of r38.
 
 .. list-table::
    :header-rows: 1
@@ -72,34 +72,34 @@ The IR figures assume a flip-chip bump array of 16 um pads in which each rail's 
 Static IR drop is shared as 2.0% for the top and 1.0% for each partition, 3% per rail in all (specification, section Power). The drops below are estimates, because the macro powers are the targets' estimates (see Estimates).
 
 ======  =================  ======================================  ====================
-Rail    Top alone (r23)    Worst partition copy, both levels       Limit over the levels
+Rail    Top alone (r38)    Worst partition copy, both levels       Limit over the levels
 ======  =================  ======================================  ====================
-VDD     0.82%              ``u_slice0``, 0.28% + 0.63% = 0.91%     3%
-VSS     0.76%              ``u_slice3``, 0.33% + 0.64% = 0.97%     3%
+VDD     1.11%              ``u_slice0``, 0.28% + 0.63% = 0.91%     3%
+VSS     1.22%              ``u_slice3``, 0.33% + 0.64% = 0.97%     3%
 ======  =================  ======================================  ====================
 
-In this table the first term is the top's drop at the partition's pins (r23) and the second the partition's own drop (r12).
+In this table the first term is the top's drop at the partition's pins and the second the partition's own drop, both from r38.
 
 Clocks
 ------
 
 ``clk`` enters on the west edge in M4 at y = 238.7 um, the middle of the limiter's band, so that the tree reaches the north and south ends alike. ``pclk`` enters at y = 366.3 um, beside ``u_slice1``, where the register file and the clock crossing sit. The tree drives the partitions' clock pins and the top's registers. Each partition's pin is then clocked ahead of the mean arrival at the top's registers by the insertion delay that the partition's view gives, so that the partition's registers come near that mean. The north strip of pixel input registers has a branch of its own (specification, section Clock tree of the top).
 
-Every port budget of the top counts from the mean clock arrival at its registers, not from the clock pin. A chip register that drives or captures a port of ``taimen`` should therefore be balanced against that mean. In r23 it lies 575.9 ps after the ``clk`` pin at SS and 364.5 ps at FF, and 171.9 ps and 101.4 ps after the ``pclk`` pin.
+Every port budget of the top counts from the mean clock arrival at its registers, not from the clock pin. A chip register that drives or captures a port of ``taimen`` should therefore be balanced against that mean. In r38 it lies 585.1 ps after the ``clk`` pin at SS and 371.9 ps at FF, and 136.6 ps and 80.9 ps after the ``pclk`` pin.
 
-The first table is the top's final report of r23. Pin is the clock arrival at the partition's clock pin, and offset is where the partition's registers then lie against the top's mean, with the insertion delay of its view (206.1 ps at SS and 148.1 ps at FF for a slice, 216.3 ps and 152.2 ps for the limiter).
+The first table is the top's final report of r38. Pin is the clock arrival at the partition's clock pin, and offset is where the partition's port registers then lie on average against the top's mean, with the clock latency of those registers that its view gives (214.0 ps at SS and 149.0 ps at FF for a slice, 218.8 ps and 143.6 ps for the limiter).
 
 =============  ==============  ==========  ==============  ==========
 Partition      Pin, SS (ps)    Offset, SS  Pin, FF (ps)    Offset, FF
 =============  ==============  ==========  ==============  ==========
-``u_slice0``   374.4           +4.7        242.8           +26.4
-``u_slice1``   364.5           -5.2        228.3           +11.9
-``u_limiter``  359.8           +0.3        216.4           +4.0
-``u_slice2``   368.9           -0.9        230.6           +14.2
-``u_slice3``   350.2           -19.5       227.6           +11.1
+``u_slice0``   360.8           -10.4       235.6           +12.7
+``u_slice1``   370.1           -1.1        225.5           +2.6
+``u_limiter``  361.9           -4.3        222.2           -6.2
+``u_slice2``   370.8           -0.3        221.5           -1.4
+``u_slice3``   365.8           -5.4        229.1           +6.2
 =============  ==============  ==========  ==============  ==========
 
-The second table comes from the check of the clock arrival across the levels in r23, which times the flat design with the partitions' extracted layouts. It gives the mean and the range of the arrival at the registers of each level, and how far that level's port registers lie from the top's mean.
+The second table comes from the check of the clock arrival across the levels in r38, which times the flat design with the partitions' extracted layouts. It gives the mean and the range of the arrival at the registers of each level, and how far that level's port registers lie from the top's mean.
 
 .. list-table::
    :header-rows: 1
@@ -113,48 +113,48 @@ The second table comes from the check of the clock arrival across the levels in 
      - FF, port registers (ps)
    * - top, ``clk``
      - 985
-     - 575.9 (495.3 to 649.3)
-     - -43.1 to +15.1
-     - 364.5 (324.0 to 415.2)
-     - -16.4 to +21.8
+     - 585.1 (528.0 to 644.7)
+     - -17.9 to +8.5
+     - 371.9 (326.6 to 440.2)
+     - -21.0 to +17.7
    * - ``u_slice0``
      - 2,658
-     - 582.6 (525.0 to 656.0)
-     - -6.0 to +34.0
-     - 385.8 (342.8 to 440.2)
-     - +9.8 to +44.2
+     - 568.8 (511.4 to 642.2)
+     - -29.0 to +10.9
+     - 378.5 (335.5 to 433.0)
+     - -4.8 to +29.5
    * - ``u_slice1``
      - 2,658
-     - 572.6 (515.5 to 645.6)
-     - -16.0 to +24.0
-     - 371.3 (329.0 to 425.0)
-     - -4.7 to +29.7
+     - 579.5 (521.3 to 653.7)
+     - -18.3 to +21.6
+     - 368.2 (325.7 to 422.2)
+     - -15.2 to +19.2
    * - ``u_limiter``
      - 2,911
-     - 571.8 (517.0 to 652.9)
-     - -18.2 to +32.8
-     - 356.4 (317.8 to 421.7)
-     - -23.2 to +28.8
+     - 573.5 (518.1 to 654.9)
+     - -25.6 to +24.8
+     - 363.0 (323.8 to 428.6)
+     - -24.0 to +27.6
    * - ``u_slice2``
      - 2,658
-     - 577.1 (519.9 to 650.2)
-     - -11.5 to +28.5
-     - 373.7 (331.4 to 427.3)
-     - -2.3 to +32.1
+     - 578.8 (520.9 to 652.8)
+     - -18.9 to +21.0
+     - 364.4 (322.1 to 418.1)
+     - -19.0 to +15.4
    * - ``u_slice3``
      - 2,658
-     - 558.3 (502.2 to 630.3)
-     - -30.3 to +9.7
-     - 370.6 (328.5 to 424.0)
-     - -5.4 to +28.9
+     - 575.1 (517.3 to 649.0)
+     - -22.6 to +17.3
+     - 371.8 (329.1 to 426.0)
+     - -11.6 to +22.8
    * - top, ``pclk``
      - 239
-     - 171.9 (154.1 to 193.9)
-     - -5.7 to +8.4
-     - 101.4 (89.0 to 117.7)
-     - -5.4 to +8.0
+     - 136.6 (123.5 to 150.3)
+     - -3.0 to +2.7
+     - 80.9 (72.0 to 90.0)
+     - -3.3 to +2.6
 
-The worst clock pin slew of the top over the corners is 70.6 ps, at ``u_slice2/clk`` (r23). These figures are those of r23 and will change with the run that closes the clock arrival (see Open items).
+The worst clock pin slew of the top over the corners is 86.0 ps, at ``u_slice1/clk`` (r38). The port registers of every level lie within 29.5 ps of the top's mean, but one of the top's registers at the pins of ``u_slice1`` lies +40.4 ps from it at FF, against the 30 ps that the specification allows (see Open items).
 
 Resets
 ------
@@ -277,29 +277,29 @@ Hand-off SDC
 
 The sign-off SDC find the reference of every port delay on the layout itself. ``ports.sdc`` sources the sign-off command's helper script, which picks the register whose clock arrival is nearest the mean at each corner and passes it as ``-reference_pin``. The hand-off SDC hold the same clocks, uncertainty, derates, case analysis and exceptions, but give every port delay as a plain number against ``-clock``. An input's delay is its budget plus the reference register's clock arrival, and an output's its budget minus that arrival. The -max delays take the late arrival at SS and the -min delays the early arrival at FF, exactly as -reference_pin does for setup at SS and hold at FF, and a comment above each group names the reference pin and the arrival. At other corners the numbers are an approximation. They read without the helper script, so any timer can use them.
 
-The reference pins are those that sign-off chose, and the arrivals are the late one at SS and the early one at FF, on-chip variation included, as the hand-off SDC of ``make handoff`` give them (built from the databases of r22 and r23). In the partitions they include the ``BUFx2_ASAP7_75t_R`` that the partition's SDC puts on its ``clk`` port.
+The reference pins are those that sign-off chose, and the arrivals are the late one at SS and the early one at FF, on-chip variation included, as the hand-off SDC of ``make handoff`` give them (built from the databases of r38). In the partitions they include the ``BUFx2_ASAP7_75t_R`` that the partition's SDC puts on its ``clk`` port.
 
-================  ======  ===================================================  ============  ==================
-Level             Corner  Reference pin                                        Arrival (ps)  Run
-================  ======  ===================================================  ============  ==================
-``stripe_slice``  SS      ``u_accumulate/final_sums[156]$_DFFE_PP_/CLK``       304.1 late    r22, layout of r12
-``stripe_slice``  FF      ``u_accumulate/u_delay_s6/data_out[0]$_DFF_P_/CLK``  157.9 early   r22, layout of r12
-``limiter``       SS      ``data_pipe[0][456]$_DFF_P_/CLK``                    298.4 late    r22, layout of r13
-``limiter``       FF      ``pix_out_data[80]$_DFF_P_/CLK``                     153.1 early   r22, layout of r13
-top, ``clk``      SS      ``u_gain_relay/middle_data[38]$_DFF_P_/CLK``         616.5 late    r23
-top, ``clk``      FF      ``u_pixel_path/pix_out_data[0]$_DFF_P_/CLK``         339.0 early   r23
-top, ``pclk``     SS      ``u_config_source/payload_data[6]$_DFFE_PP_/CLK``    184.5 late    r23
-top, ``pclk``     FF      ``u_status_sync/result_copy[30]$_SDFFE_PN0P_/CLK``   93.9 early    r23
-================  ======  ===================================================  ============  ==================
+================  ======  =========================================================  ============  ===
+Level             Corner  Reference pin                                              Arrival (ps)  Run
+================  ======  =========================================================  ============  ===
+``stripe_slice``  SS      ``u_update/writeback_address[4]$_DFFE_PP_/CLK``            303.8 late    r38
+``stripe_slice``  FF      ``u_settings/frame_edge_threshold[6]$_SDFFE_PN1P_/CLK``    158.2 early   r38
+``limiter``       SS      ``data_pipe[0][215]$_DFF_P_/CLK``                          301.5 late    r38
+``limiter``       FF      ``u_row_store/lane[2].part[1].lane_data[18]$_DFF_P_/CLK``  154.6 early   r38
+top, ``clk``      SS      ``u_mbist_controller/mbist_cmd[10]$_SDFF_PN0_/CLK``        627.0 late    r38
+top, ``clk``      FF      ``u_gain_relay/middle_data[28]$_DFF_P_/CLK``               346.3 early   r38
+top, ``pclk``     SS      ``u_apb_regs/g_setting[13].value[1]$_SDFFE_PN0P_/CLK``     147.2 late    r38
+top, ``pclk``     FF      ``u_config_source/reload_step[3]$_SDFFE_PN0P_/CLK``        74.9 early    r38
+================  ======  =========================================================  ============  ===
 
-For example, the slice's ``pix_data`` inputs in func carry ``-max`` 526.4 ps (222.2 ps of budget and 304.1 ps of late reference arrival) and ``-min`` 157.9 ps against ``clk``.
+For example, the slice's ``pix_data`` inputs in func carry ``-max`` 526.0 ps (222.2 ps of budget and 303.8 ps of late reference arrival) and ``-min`` 158.2 ps against ``clk``.
 
 Port budgets of the partitions
 ------------------------------
 
 Every partition port is driven or captured by a register of the top, and every budget counts from the mean clock arrival at the partition's registers, as the partition is signed off. For an input, Max is the time after that arrival by which the top must deliver the bit at the pin at SS, and Min the earliest time after it at which the bit may change at FF. For an output, Max is the part of the period that the partition leaves to the top's wire and capturing register, setup included, and the top's path from the pin must not be shorter than Min. The shares of the period are 25% for ports whose register in the top stands beside the pin, 45% for ports served from the west strip or across the die, and 60% for the scan chains. Their derivation is in the specification, section Port budgets of the partitions. The period is 888.9 ps in func and mbist and 10,000 ps in shift.
 
-Sign-off requires a driving cell on both edges of every input, and a driving cell overrides an input transition. The partitions are therefore signed off with a ``BUFx2_ASAP7_75t_R`` on every input and 10 fF on every output. The edge that the top may deliver is a budget of its own. Each partition's ``ports.sdc`` sets ``input_transition_budget`` to 150 ps, and the top must keep every edge into a partition under it at every corner. The partitions' hand-off views carry it as each data input's ``max_transition``, so that a chip's own sign-off checks it, and ``make check-input-edges`` times each partition with that edge at SS; the partitions do not meet it yet (see Open items). In r23 the top put a buffer halfway along every wire into a partition that was slower than 150 ps at SS (228 inputs), and its views carried no limit; read with views that carry the limit, r23's layout has 20 partition pins over 150 ps at SS, up to 362 ps on ``mbist_cmd`` inputs that one tie cell drove across the west strip (r30). The flow now reads views without the limit up to routing, since with it the top's timing-driven global placement diverged (r21, r25), and views with it from the first ECO round on and in the top's sign-off, which therefore checks every edge; that round also gives each tied partition input a tie cell of its own. A chip that instantiates a partition elsewhere should do the same.
+Sign-off requires a driving cell on both edges of every input, and a driving cell overrides an input transition. The partitions are therefore signed off with a ``BUFx2_ASAP7_75t_R`` on every input and 10 fF on every output. The edge that the top may deliver is a budget of its own. Each partition's ``ports.sdc`` sets ``input_transition_budget`` to 150 ps, and the top must keep every edge into a partition under it at every corner. The partitions' hand-off views carry it as each data input's ``max_transition``, so that a chip's own sign-off checks it, and ``make check-input-edges`` times each partition with that edge at SS. In r38 both partitions meet it, with a worst setup slack of +29.9 ps in the slice and +4.4 ps in the limiter. In r23 the top put a buffer halfway along every wire into a partition that was slower than 150 ps at SS (228 inputs), and its views carried no limit; read with views that carry the limit, r23's layout has 20 partition pins over 150 ps at SS, up to 362 ps on ``mbist_cmd`` inputs that one tie cell drove across the west strip (r30). The flow now reads views without the limit up to routing, since with it the top's timing-driven global placement diverged (r21, r25), and views with it from the first ECO round on and in the top's sign-off, which therefore checks every edge; that round also gives each tied partition input a tie cell of its own. A chip that instantiates a partition elsewhere should do the same.
 
 In every table the clock is ``clk`` and the reference its mean arrival at the partition's registers. Drive means the ``BUFx2_ASAP7_75t_R`` of sign-off with the 150 ps edge budget.
 
@@ -642,7 +642,7 @@ A run over APB goes as follows:
 
 1. Check that ``STATUS`` (0x004) reads bit 0 set (core out of reset). ``MBIST_CONTROL`` is backed by the core domain, so a write to it during a core reset completes with ``apb_slverr``.
 2. Write 1 to bit 0 of ``MBIST_CONTROL`` (0x008). From this write on, ``STATUS`` bit 2 (running) reads 1 and bit 3 (done) reads 0, so a poll cannot see the previous run's done. A start written while a run is going on is ignored.
-3. Poll ``STATUS`` until bit 3 (done) is set. The testbench measures 2,666 ``clk`` cycles from the start write to done (r23).
+3. Poll ``STATUS`` until bit 3 (done) is set. The testbench measures 2,666 ``clk`` cycles from the start write to done (r38).
 4. ``STATUS`` bit 4 is set if any macro failed. ``MBIST_RESULT_LOW`` (0x010) holds status bits 31:0 and ``MBIST_RESULT_HIGH`` (0x014) status bits 49:32 in its bits 17:0. A set bit names the failing macro.
 
 The results read 0 after either reset until the next run ends. The status bits map to the macros as below, and the MBIST status map lists every instance with its register and bit. The names ``u_bank<b>``, ``u_line0`` and so on are collars, and the macro inside each is ``u_macro``.
@@ -663,7 +663,7 @@ Status bits     Register, bits               Macros
 Scan
 ----
 
-Full scan uses muxed scan flip-flops in 104 chains of at most 250 flip-flops, each inside one partition and on one clock. In the shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. The scan flip-flop used (SDFH) has only an inverted output, so each scan input takes the inverted output of the flip-flop before it and every chain inverts at every stage. Macros and the reset synchronisers are not on chains, and no chain ends on a synchroniser's first stage. The order of each chain is listed in ``scan_chains.txt`` among the results of its level's flow. The counts below are those of the routed layouts of r12, r13 and r23.
+Full scan uses muxed scan flip-flops in 104 chains of at most 250 flip-flops, each inside one partition and on one clock. In the shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. The scan flip-flop used (SDFH) has only an inverted output, so each scan input takes the inverted output of the flip-flop before it and every chain inverts at every stage. Macros and the reset synchronisers are not on chains, and no chain ends on a synchroniser's first stage. The order of each chain is listed in ``scan_chains.txt`` among the results of its level's flow. The counts below are those of the routed layouts of r38.
 
 =================  ======  ================================  ===========================  ===========  ===========
 Owner              Chains  Top ports                         Partition ports              Flip-flops   Shift clock
@@ -681,9 +681,15 @@ The chains of the partitions run straight through the top to its pins. At the to
 Estimates
 ---------
 
-The kit's macros (``fakeram_256x128``, ``fakeram_256x64``, ``fakeregfile_32x46`` and ``fakeram7_64x256``) come with one typical timing view only. Sign-off times them at SS and FF from that view, derated by 10% early and late, so every figure that rests on a macro's timing is an estimate. These are the paths that start at a macro's read data or end at its inputs, such as the MBIST compare and the inputs of the state banks. The slice's worst hold slack, +3.7 ps in shift at FF, ends at the input of ``u_bank0``'s macro (r22, layout of r12). The macro powers are the targets' estimates (3 mW a state bank, 2 mW a line or row buffer, 0.6 mW an accumulator), so the power figures (81.7 mW a slice and 20.8 mW for the limiter in r12 and r13, 354.2 mW at the top in r23) and every IR-drop figure above are estimates as well.
+The kit's macros (``fakeram_256x128``, ``fakeram_256x64``, ``fakeregfile_32x46`` and ``fakeram7_64x256``) come with one typical timing view only. Sign-off times them at SS and FF from that view, derated by 10% early and late, so every figure that rests on a macro's timing is an estimate. These are the paths that start at a macro's read data or end at its inputs, such as the MBIST compare and the inputs of the state banks. The slice's worst hold slack, +5.4 ps in func and shift at FF, ends at the input of ``u_bank6``'s macro (r38). The macro powers are the targets' estimates (3 mW a state bank, 2 mW a line or row buffer, 0.6 mW an accumulator), so the power figures (81.7 mW a slice, 20.8 mW for the limiter and 354.5 mW at the top, all in r38) and every IR-drop figure above are estimates as well.
 
 Open items
 ----------
 
-Two checks stand in ``signoff/pending``. The first is the partitions' inputs at their 150 ps input transition budget (``input_edges``, run by ``make check-input-edges``): on the layouts of r12 and r13 the slice misses setup by 6.1 ps (``mbist_active`` into a collar) and the limiter by 2.1 ps (``scan_in`` into a scan input) with that edge (r24, r28). The partitions' ECO round of the present flow times that edge and gives +29.5 ps and +4.4 ps (r30, in scratch); until a clean run builds it, the top must deliver a faster edge to those inputs. The second is the clock arrival across the levels (``clock_levels``, run by ``make check-clock-levels``). It requires the port registers of every level to lie within 30 ps of the mean arrival at the top's registers (specification, section Clock tree of the top). In r23 the port registers of ``u_slice0`` lie up to +44.2 ps from that mean at FF, and 30 output registers of the top's south strip up to -43.1 ps at SS. Sign-off's own limit on the port registers (44.4 ps) passes at the top, and flat timing passes in every mode and corner (setup +3.8 ps at SS, hold +2.6 ps at FF, r23). The present flow adds a threshold-voltage round on the partitions' clock chains that reached 26.5 ps on a scratch layout (r29). The clock figures of this page will be replaced by those of the run that closes this item.
+In r38 one of the project's own checks fails, the clock arrival across the levels (``clock_levels``, run by ``make check-clock-levels``), and it stands in ``signoff/pending``. It requires every port register of every level, the top's registers at the partitions' pins included, to lie within 30 ps of the mean arrival at the top's registers (specification, section Clock tree of the top). In r38 the port registers of every level lie within 29.5 ps of that mean, but one register of the top at the pins of ``u_slice1`` (``u_pixel_path/slice_data[31]``) lies +40.4 ps from it at FF in func and mbist (+8.7 ps at SS). That register stands about 74 um of wire from its leaf buffer, whose other twelve registers sit beside it, and the delay of that wire barely shrinks at FF. Flat timing with every partition copy passes in every mode and corner (r38), so the miss costs no slack in this design. Sign-off's own limit on the port registers (44.4 ps) passes at the top. The same flow reached 28.7 ps on the scratch layout of r37. Every other check of the run passes, flat timing and the partitions' inputs at their 150 ps edge included.
+
+The other limits of the figures are noted where they are given:
+
+- Every figure that rests on a macro's timing or power is an estimate, because the kit's macros have a typical timing view only and their powers are the targets' (see Estimates).
+- The IR drops hold for the bump array given under Power. A chip whose bumps lie elsewhere must analyse the drop again.
+- The port delays of the hand-off SDC are exact at SS and FF only and approximate at the other corners.

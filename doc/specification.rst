@@ -13,12 +13,12 @@ Levels
 ============  ================  ============================  ================  ==================  =======
 Level         Module            Instances                     Cells (estimate)  Cells (measured)    Macros
 ============  ================  ============================  ================  ==================  =======
-top           ``taimen``        1                             10,000 own        8,439 own (r23)     0
-stripe slice  ``stripe_slice``  ``u_slice0`` .. ``u_slice3``  24,000 each       19,500 each (r12)   12 each
-limiter       ``limiter``       ``u_limiter``                 18,000            24,254 (r13)        2
+top           ``taimen``        1                             10,000 own        8,733 own (r38)     0
+stripe slice  ``stripe_slice``  ``u_slice0`` .. ``u_slice3``  24,000 each       19,594 each (r38)   12 each
+limiter       ``limiter``       ``u_limiter``                 18,000            24,266 (r38)        2
 ============  ================  ============================  ================  ==================  =======
 
-The estimates are the plan's. The measured counts are those of the routed layouts of the runs named, and they are the planned sizes from here on. ``UPDATE_ENGINES`` was to set the slice nearest 24,000 cells, but even at its upper bound of 4, the largest slice that the design allows, the slice has 19,500 cells, so it stays at 4 and no logic is added to reach a size. The design has 110,693 cells in all, against the estimate of 124,000.
+The estimates are the plan's. The measured counts are those of the routed layouts of the runs named, and they are the planned sizes from here on. ``UPDATE_ENGINES`` was to set the slice nearest 24,000 cells, but even at its upper bound of 4, the largest slice that the design allows, the slice has 19,594 cells, so it stays at 4 and no logic is added to reach a size. The design has 111,375 cells in all, against the estimate of 124,000.
 
 Stripe 0 is the picture's left stripe. The slice and the limiter are hardened partitions. The top holds the pixel input and output registers, the stripe distribution, the gain relay, the APB register file, the configuration bus, the MBIST controller and the reset synchronisers.
 
@@ -76,7 +76,7 @@ For the centre pixel at column x of line y-1, the window takes lines y-2, y-1 an
     Gy = (Bl + 2 Bc + Br) - (Tl + 2 Tc + Tr)
     edge = (|Gx| + |Gy|) > EDGE_THRESHOLD
 
-The sum |Gx| + |Gy| is at most 2,040 and fits 11 bits.
+The sum ``|Gx| + |Gy|`` is at most 2,040 and fits 11 bits.
 
 The statistics of frame line 0 are made while input line 1 arrives, and those of the last line 32R-1 while line 0 of the next frame arrives. The statistics path therefore has its own frame boundary, one input line after the input's: the window centred on column x of line y-1 is complete when input pixel x+1 of line y arrives, so the boundary falls at the second pixel of input line 1.
 

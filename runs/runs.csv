@@ -36,3 +36,5 @@ r34,2026-12-26,8fa7dec before its threshold-voltage steps (scratch),taimen,"cloc
 r35,2026-12-26,8fa7dec before its leaf step (scratch),taimen,"step 2: another threshold voltage for the buffer above the late subtree; flat PASS (+14.9/+3.7 ps); clock levels FAIL, worst +30.7 ps (FF); whole top sign-off every layout check PASS, record FAIL (figures of r23)",15.0,0,9.9,,0,1203.9 (top),,9255,runs/r35_late_subtree_threshold_voltage.rst
 r36,2026-12-26,8fa7dec before its forced register move (scratch),taimen,step 3: the late leaves' own buffers at SLVT (about 6 ps each at FF); two runs stopped in the round's routing because the register stayed on the branch net (40 ps rule: 37.1 ps; shift rule: -5.9 ps predicted),,,,,,,,,runs/r36_late_leaves_register_kept.rst
 r37,2026-12-26,8fa7dec (scratch),taimen,"second round of 8fa7dec on r31's first round: clock levels PASS (every level within 28.7 ps), flat timing PASS (+15.7/+3.7 ps), SLVT 29.8%; whole top sign-off every layout check PASS, record FAIL (figures of r23)",15.7,0,9.9,,0,1203.9 (top),238.68 x 477.36 (die),9253,runs/r37_clock_levels_pass.rst
+r38,2026-12-27,689dad0,all levels,"closing run: make -j 3 signoff from a fresh clone (empty build and HOME) in one go, 4 h 18 min; SIGNOFF PASS at stripe_slice, limiter and taimen; own checks PASS but clock levels (one top register at u_slice1's pins +40.4 ps at FF, 74 um of wire from its leaf); input edges +29.9/+4.4 ps; flat +21.0/+2.1 ps; the slice's ECO round split 92 tied macro inputs, so the top is a new layout of the flow",26.8 (top); 16.3 (slice); 39.6 (limiter),0,5.3 (top); 5.4 (slice); 7.8 (limiter),0,0,1160.3 (top),238.68 x 477.36 (die),8733 (top); 19594 (slice); 24266 (limiter),runs/r38_make_signoff_closing.rst
+r39,2026-12-27,689dad0,all levels,"signoff run --release on r38's databases: SIGNOFF PASS at stripe_slice (29 passed), limiter (29) and taimen (30, record against r38's figures); make handoff after make signoff in the same clone (empty HOME): every view built and read back, 18 of 18 slacks as in sign-off, 9 min; CI rehearsal of 689dad0 passed in 15 min 23 s",26.8 (top),0,5.3 (top),,0,,,,runs/r39_release_runs_and_handoff.rst
