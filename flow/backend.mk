@@ -69,3 +69,8 @@ $(addprefix signoff-,$(PARTITIONS)): signoff-%: final-%
 .PHONY: test-check-scan
 test-check-scan: place-stripe_slice
 	$(call orfs_run,stripe_slice,scripts/check_scan_bad.tcl)
+
+# The leaf wire report must stop on a register moved out of reach of its leaf
+.PHONY: test-leaf-wires
+test-leaf-wires: cts-stripe_slice
+	$(call backend_run,stripe_slice,scripts/leaf_wires_bad.tcl)

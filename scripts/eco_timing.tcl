@@ -59,6 +59,11 @@ proc report_slack {label} {
 }
 
 set before [report_slack before]
+# Registers over the leaf wire rule (flow/common/leaf_wires.tcl) need the
+# round even where timing is met
+source $::env(COMMON_DIR)/leaf_wires.tcl
+report_leaf_wires eco_before $::env(REPORTS_DIR)/5_eco_leaf_wires_before.rpt 1 0
+set far_registers [llength [lmap row [leaf_wire_rows] {expr {[lindex $row 0] > [leaf_wire_limit] ? 1 : [continue]}}]]
 set worst_hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
 set worst_setup [worst_slack -max -corner slow]
 set slew_violations [sta::max_slew_violation_count]
@@ -84,10 +89,13 @@ if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
   close $drc
 }
 puts $report "nets with routing markers: [dict size $marked_nets]"
-if {$worst_hold >= $threshold && $worst_setup >= $setup_trigger && $slew_violations == 0 && [dict size $marked_nets] == 0} {
+puts $report "registers over the leaf wire rule: $far_registers"
+if {$worst_hold >= $threshold && $worst_setup >= $setup_trigger && $slew_violations == 0 && [dict size $marked_nets] == 0
+    && $far_registers == 0} {
   utl::info FLW 991 "Hold is at least $threshold ps at both corners, setup and slew are met; no ECO"
   puts $report "no ECO: hold at least $threshold ps at both corners, setup and slew met"
   close $report
+  report_leaf_wires eco $::env(REPORTS_DIR)/5_eco_leaf_wires.rpt 1
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
@@ -115,8 +123,13 @@ global_route -start_incremental
 # A partition input that a constant drives gets a tie cell of its own beside
 # its pin. The synthesised tie cells each drove one input of every partition
 # across the west strip, with edges of up to 362 ps at the slice's pins in
-# sign-off, against the partitions' 150 ps budget (r30). A level without
-# partitions has none.
+# sign-off, against the partitions' 150 ps budget (r30). The step takes the
+# hardened partitions' inputs alone, which the level names in
+# PARTITION_MASTERS (the top); a level without it has none. An SRAM macro's
+# tied inputs keep their tie cells: no edge budget applies to them beyond
+# their own Liberty limit, which sign-off checks, and in r38 the step gave
+# the slice's 92 tied write-mask inputs a tie cell each for no gain.
+set partition_masters [expr {[info exists ::env(PARTITION_MASTERS)] ? $::env(PARTITION_MASTERS) : {}}]
 set split_ties 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -130,7 +143,7 @@ foreach net [$block getNets] {
   set tie_port [[$driver getMTerm] getName]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]} {
+    if {[[$inst getMaster] getName] ni $partition_masters || ![$iterm isInputSignal]} {
       continue
     }
     set box [$iterm getBBox]
@@ -159,6 +172,12 @@ if {$worst_setup < $setup_trigger && (![info exists ::env(ECO_SETUP)] || $::env(
 }
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 detailed_placement
+# Registers that legalisation took out of reach of their leaf move onto one
+# within reach; a leaf of their own needs legal places in turn
+lassign [keep_registers_near_leaves eco $report] leaf_moves leaf_added
+if {$leaf_added} {
+  detailed_placement
+}
 check_placement -verbose
 
 # Nets whose pins changed, or whose cells were added, resized or moved, lose
@@ -219,4 +238,5 @@ global_connect
 check_placement -verbose
 
 close $report
+report_leaf_wires eco $::env(REPORTS_DIR)/5_eco_leaf_wires.rpt 1
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -44,8 +44,10 @@ signoff-top-run:
 
 # Own checks on the final layouts: scan shift, SLVT share, collars, the reset
 # run and the MBIST map, utilization at the floorplan, channels between the
-# partitions, and the checks across the levels
-signoff-checks: checks $(addprefix check-floorplan-,$(PARTITIONS)) check-floorplan-taimen check-levels check-input-edges
+# partitions, the checks across the levels, and the leaf wire report on a
+# register moved out of reach (the slice's tree database)
+signoff-checks: checks $(addprefix check-floorplan-,$(PARTITIONS)) check-floorplan-taimen check-levels check-input-edges \
+	test-leaf-wires
 
 # Hand-off views of every level
 #

@@ -52,3 +52,9 @@ export SETUP_SLACK_MARGIN = 0
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/check_placed_stage.tcl
+
+# Clock tree: the longest wire from a leaf driver to a register's clock pin,
+# in um along x and y (specification, section Clock tree of the top, leaf
+# wires). The tree stage and each ECO round keep every register within it
+# and stop on one over it (flow/common/leaf_wires.tcl).
+export LEAF_WIRE_LIMIT = 40

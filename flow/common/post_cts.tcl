@@ -3,6 +3,13 @@
 global macro_clock_pins
 set block [ord::get_db_block]
 
+# Registers over the leaf wire rule onto a leaf within reach, before anything
+# below measures the tree
+source $::env(COMMON_DIR)/leaf_wires.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+keep_registers_near_leaves tree ""
+
 # Leaf nets of the register tree: reached from the root through buffers alone,
 # so that no macro is ever put behind a clock gate
 set leaves_of [dict create]
@@ -220,3 +227,4 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_port_registers $::env(REPORTS_DIR)/4_port_registers_repaired.rpt
+report_leaf_wires tree $::env(REPORTS_DIR)/4_leaf_wires.rpt 1

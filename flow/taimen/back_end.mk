@@ -16,3 +16,7 @@ export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/detail_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
+
+# The hardened partitions, whose tied inputs the ECO round gives a tie cell
+# each beside the pin (scripts/eco_timing.tcl); the SRAM macros keep theirs
+export PARTITION_MASTERS = $(PARTITION_NAMES)

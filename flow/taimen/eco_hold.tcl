@@ -40,6 +40,8 @@ proc report_state {label} {
   }
 }
 report_state before
+source $::env(COMMON_DIR)/leaf_wires.tcl
+report_leaf_wires eco_hold_before $::env(REPORTS_DIR)/5_eco_hold_leaf_wires_before.rpt 1 0
 
 set block [ord::get_db_block]
 
@@ -822,6 +824,20 @@ set line "registers on a branch net moved to a leaf: $moved_sinks, kept: [llengt
 utl::info FLW 935 $line
 puts $report $line
 
+# Registers over the leaf wire rule
+#
+# A register far from its own leaf buffer clocks late at FF, since its wire's
+# delay hardly shrinks there while the buffers' does: in r38 the register
+# u_pixel_path/slice_data[31] stood 74 um from its leaf and clocked +40.4 ps
+# from the mean at FF. Such a register moves onto the leaf within reach whose
+# registers clock nearest its old leaf's others, or gets a leaf of its own
+# (flow/common/leaf_wires.tcl). Like the move above, this comes after the
+# measures, since the changed nets lose their parasitics in this session.
+lassign [keep_registers_near_leaves eco_hold $report] leaf_moves leaf_added
+set line "registers over the leaf wire rule moved to a leaf within reach: $leaf_moves, given a leaf of their own: $leaf_added"
+utl::info FLW 948 $line
+puts $report $line
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -903,4 +919,5 @@ global_connect
 check_placement -verbose
 
 close $report
+report_leaf_wires eco_hold $::env(REPORTS_DIR)/5_eco_hold_leaf_wires.rpt 1
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

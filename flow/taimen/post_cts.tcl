@@ -4,6 +4,12 @@ source $::env(COMMON_DIR)/port_registers.tcl
 source $::env(TOP_DIR)/partition_clocks.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Registers over the leaf wire rule onto a leaf within reach, before the
+# steps below balance the leaves
+source $::env(COMMON_DIR)/leaf_wires.tcl
+keep_registers_near_leaves tree ""
+estimate_parasitics -placement
 report_port_registers $::env(REPORTS_DIR)/4_port_registers_built.rpt
 report_partition_clocks $::env(REPORTS_DIR)/4_partition_clocks_built.rpt
 
@@ -459,3 +465,4 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_port_registers $::env(REPORTS_DIR)/4_port_registers_repaired.rpt
+report_leaf_wires tree $::env(REPORTS_DIR)/4_leaf_wires.rpt 1
