@@ -177,6 +177,10 @@ detailed_placement
 lassign [keep_registers_near_leaves eco $report] leaf_moves leaf_added
 if {$leaf_added} {
   detailed_placement
+  lassign [keep_registers_near_leaves eco_placed $report] leaf_moves leaf_added
+  if {$leaf_added} {
+    detailed_placement
+  }
 }
 check_placement -verbose
 

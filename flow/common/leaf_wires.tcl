@@ -235,10 +235,57 @@ proc leaf_wires::leaves {} {
       }
     }
     if {$leaf} {
-      lappend leaves [list $driver $net $registers [root $net] {}]
+      lappend leaves [list $driver $net $registers [root $net] {} {}]
     }
   }
   return $leaves
+}
+
+# Where a leaf's copy goes: its output pin on the way from the old leaf's
+# output to the register's clock pin, at the given distance from the
+# register, or nearer the register where that point lies in a macro (with
+# 2 um around it) or outside the core. Returns the point (database units).
+proc leaf_wires::place_copy {buffer driver clock inside} {
+  variable dbu
+  set block [ord::get_db_block]
+  lassign [centre $driver] leaf_x leaf_y
+  lassign [centre $clock] pin_x pin_y
+  set total [distance $driver $clock]
+  set core [$block getCoreArea]
+  set halo [expr {round(2.0 * $dbu)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set x $pin_x
+  set y $pin_y
+  for {set left [expr {min($inside, $total)}]} {$left >= 0.0} {set left [expr {$left - 1.0}]} {
+    set share [expr {$total > 0 ? ($total - $left) / $total : 1.0}]
+    set try_x [expr {round($leaf_x + ($pin_x - $leaf_x) * $share)}]
+    set try_y [expr {round($leaf_y + ($pin_y - $leaf_y) * $share)}]
+    set clear [expr {$try_x >= [$core xMin] && $try_x <= [$core xMax] && $try_y >= [$core yMin] && $try_y <= [$core yMax]}]
+    foreach box $macros {
+      lassign $box x0 y0 x1 y1
+      if {$try_x >= $x0 && $try_x <= $x1 && $try_y >= $y0 && $try_y <= $y1} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set x $try_x
+      set y $try_y
+      break
+    }
+  }
+  # The output pin, not the cell's corner, on the point
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lassign [centre [$buffer findITerm Y]] out_x out_y
+  $buffer setLocation [expr {2 * $x - $out_x}] [expr {2 * $y - $out_y}]
+  return [list $x $y]
 }
 
 # Each register over the rule moves onto the leaf within reach of it, under
@@ -246,11 +293,11 @@ proc leaf_wires::leaves {} {
 # average arrival lies nearest that of the registers it leaves (its own if
 # it stands alone), at the worse corner, as long as that is within 5 ps;
 # without timing, onto the nearest such leaf. Where no leaf fits it gets a
-# leaf of its own: a copy
-# of its driver, at the register, fed from the driver's input net, which the
-# registers after it may join. The
-# caller legalises the new cells and, on a routed level, routes the changed
-# nets again. Returns the registers moved and the leaves added.
+# leaf of its own: a copy of its driver on the way from the driver to the
+# register, 15 um inside the rule from the register, fed from the driver's
+# input net, which the registers after it may join. The caller legalises
+# the new cells and, on a routed level, routes the changed nets again.
+# Returns the registers moved and the leaves added.
 proc keep_registers_near_leaves {label report {timed 1}} {
   set block [ord::get_db_block]
   set limit [leaf_wire_limit]
@@ -281,12 +328,14 @@ proc keep_registers_near_leaves {label report {timed 1}} {
     }
     set best {}
     foreach leaf $leaves {
-      lassign $leaf driver leaf_net registers root copy_of
+      lassign $leaf driver leaf_net registers root copy_of copy_name
       if {$root ne $key || [$leaf_net getName] eq [$net getName]} {
         continue
       }
       set reach [leaf_wires::distance $driver $clock]
-      if {$reach > $limit} {
+      # A copy made in this call is not legalised yet: 5 um of the rule are
+      # kept for its legalisation
+      if {$reach > ($copy_name eq "" ? $limit : $limit - 5.0)} {
         continue
       }
       set score $reach
@@ -343,12 +392,18 @@ proc keep_registers_near_leaves {label report {timed 1}} {
       [$buffer findITerm Y] connect $leaf_net
       $clock disconnect
       $clock connect $leaf_net
-      lassign [leaf_wires::centre $clock] x y
-      $buffer setLocation $x $y
+      # The copy stands on the way from the old leaf to the register, 15 um
+      # inside the rule from the register where that point is clear of the
+      # macros, else further on towards the register, so that the feed net
+      # grows by as little wire as the rule allows: a copy at the register
+      # itself, at the limiter's west edge, lengthened a 90 um feed net and
+      # made the next leaf on it 11 ps later at the tree stage. Its output
+      # pin goes to that point; legalisation moves it by a few um.
+      lassign [leaf_wires::place_copy $buffer $driver $clock [expr {$limit - 15.0}]] x y
       $buffer setPlacementStatus PLACED
       incr added
       # Registers further down the list may join it
-      lappend leaves [list [$buffer findITerm Y] $leaf_net [list $clock] $key $driver_name]
+      lappend leaves [list [$buffer findITerm Y] $leaf_net [list $clock] $key $driver_name $leaf_name]
       set line [format "%s: register %s, %.1f um from %s, given a leaf of its own, %s (%s), fed from %s" $label $name \
         $distance $driver_name $leaf_name [[$old getMaster] getName] [[[$old findITerm A] getNet] getName]]
     }

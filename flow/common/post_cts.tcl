@@ -224,6 +224,11 @@ report_port_registers $::env(REPORTS_DIR)/4_port_registers.rpt
 set ::env(HOLD_SLACK_MARGIN) 10
 repair_timing_helper
 detailed_placement
+# Registers that legalisation took out of reach of a new leaf
+lassign [keep_registers_near_leaves tree_placed ""] leaf_moves leaf_added
+if {$leaf_added} {
+  detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_port_registers $::env(REPORTS_DIR)/4_port_registers_repaired.rpt

@@ -859,6 +859,13 @@ if {[catch {detailed_placement} message]} {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# Registers that legalisation took out of reach of a new leaf
+if {$leaf_added} {
+  lassign [keep_registers_near_leaves eco_hold_placed $report] leaf_moves leaf_added
+  if {$leaf_added} {
+    detailed_placement
+  }
+}
 check_placement -verbose
 report_state repaired
 

@@ -462,6 +462,11 @@ estimate_parasitics -placement
 source $::env(TOP_DIR)/hold_buffers.tcl
 repair_timing_helper
 detailed_placement
+# Registers that legalisation took out of reach of a new leaf
+lassign [keep_registers_near_leaves tree_placed ""] leaf_moves leaf_added
+if {$leaf_added} {
+  detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_port_registers $::env(REPORTS_DIR)/4_port_registers_repaired.rpt
