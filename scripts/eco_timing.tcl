@@ -64,6 +64,11 @@ set before [report_slack before]
 source $::env(COMMON_DIR)/leaf_wires.tcl
 report_leaf_wires eco_before $::env(REPORTS_DIR)/5_eco_leaf_wires_before.rpt 1 0
 set far_registers [llength [lmap row [leaf_wire_rows] {expr {[lindex $row 0] > [leaf_wire_limit] ? 1 : [continue]}}]]
+set slow_clocks [slow_clock_pins $::env(CLOCK_PIN_SLEW_LIMIT)]
+if {[llength $slow_clocks]} {
+  utl::info FLW 907 [format "%d registers see a clock edge over %s ps on the extracted wires, worst %.1f ps (%s)" \
+    [llength $slow_clocks] $::env(CLOCK_PIN_SLEW_LIMIT) {*}[lindex $slow_clocks 0]]
+}
 set worst_hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
 set worst_setup [worst_slack -max -corner slow]
 set slew_violations [sta::max_slew_violation_count]
@@ -90,8 +95,9 @@ if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
 }
 puts $report "nets with routing markers: [dict size $marked_nets]"
 puts $report "registers over the leaf wire rule: $far_registers"
+puts $report "registers with a clock edge over $::env(CLOCK_PIN_SLEW_LIMIT) ps: [llength $slow_clocks]"
 if {$worst_hold >= $threshold && $worst_setup >= $setup_trigger && $slew_violations == 0 && [dict size $marked_nets] == 0
-    && $far_registers == 0} {
+    && $far_registers == 0 && [llength $slow_clocks] == 0} {
   utl::info FLW 991 "Hold is at least $threshold ps at both corners, setup and slew are met; no ECO"
   puts $report "no ECO: hold at least $threshold ps at both corners, setup and slew met"
   close $report
@@ -171,16 +177,44 @@ if {$worst_setup < $setup_trigger && (![info exists ::env(ECO_SETUP)] || $::env(
   repair_timing -setup -setup_margin $setup_margin -verbose
 }
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
-detailed_placement
-# Registers that legalisation took out of reach of their leaf move onto one
-# within reach; a leaf of their own needs legal places in turn
-lassign [keep_registers_near_leaves eco $report] leaf_moves leaf_added
-if {$leaf_added} {
-  detailed_placement
-  lassign [keep_registers_near_leaves eco_placed $report] leaf_moves leaf_added
-  if {$leaf_added} {
+# Registers over the leaf wire rule, or with a clock edge over
+# CLOCK_PIN_SLEW_LIMIT on the extracted wires, onto a leaf within reach or a
+# leaf of their own (flow/common/leaf_wires.tcl)
+lassign [keep_registers_near_leaves eco $report 1 $::env(CLOCK_PIN_SLEW_LIMIT)] leaf_moves leaf_added
+
+# Legal places for the new and resized cells, with every other cell locked,
+# as in the top's second round. Unlocked, the limiter's round moved 595
+# cells and routed 944 nets again, among them the leaf net of
+# clkbuf_leaf_3_clk_regs, whose new route clocked u_settings/first_seen[2]
+# 72 ps after the register that feeds it at FF (hold -24.1 ps, a87fbe5).
+# Where the locked cells leave no room, the rest may move as well.
+proc legalise_new_cells {} {
+  upvar #0 cells cells
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[catch {detailed_placement} message]} {
+    utl::warn FLW 908 "Detailed placement with the old cells locked failed ($message); placing again with them free"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
     detailed_placement
   }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalise_new_cells
+# A new leaf that legalisation took out of reach of its registers
+lassign [keep_registers_near_leaves eco_placed $report] moves_placed added_placed
+if {$added_placed} {
+  legalise_new_cells
 }
 check_placement -verbose
 

@@ -58,3 +58,7 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/check_placed_stage.tcl
 # wires). The tree stage and each ECO round keep every register within it
 # and stop on one over it (flow/common/leaf_wires.tcl).
 export LEAF_WIRE_LIMIT = 40
+# Sign-off limits the edge at every register's clock pin to 60 ps at TT. Each
+# ECO round clocks a register whose edge on its extracted wires is slower
+# than this at SS from a copy of its leaf beside it (flow/common/leaf_wires.tcl).
+export CLOCK_PIN_SLEW_LIMIT = 50

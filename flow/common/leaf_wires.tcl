@@ -241,6 +241,24 @@ proc leaf_wires::leaves {} {
   return $leaves
 }
 
+# The slowest edge at a register's clock pin over the loaded corners (ps)
+proc leaf_wires::clock_slew {register} {
+  sta::worst_slack_cmd max
+  get_property [get_pins "$register/CLK"] slew_max
+}
+
+# Registers whose clock edge is slower than the limit: {ps register}
+proc slow_clock_pins {limit} {
+  set rows {}
+  foreach row [leaf_wire_rows] {
+    set slew [leaf_wires::clock_slew [lindex $row 1]]
+    if {$slew > $limit} {
+      lappend rows [list $slew [lindex $row 1]]
+    }
+  }
+  lsort -real -decreasing -index 0 $rows
+}
+
 # Where a leaf's copy goes: its output pin on the way from the old leaf's
 # output to the register's clock pin, at the given distance from the
 # register, or nearer the register where that point lies in a macro (with
@@ -298,12 +316,27 @@ proc leaf_wires::place_copy {buffer driver clock inside} {
 # input net, which the registers after it may join. The caller legalises
 # the new cells and, on a routed level, routes the changed nets again.
 # Returns the registers moved and the leaves added.
-proc keep_registers_near_leaves {label report {timed 1}} {
+proc keep_registers_near_leaves {label report {timed 1} {slew_limit 0}} {
   set block [ord::get_db_block]
   set limit [leaf_wire_limit]
-  set far [lmap row [leaf_wire_rows] {expr {[lindex $row 0] > $limit ? $row : [continue]}}]
+  set far {}
+  set slow [dict create]
+  foreach row [leaf_wire_rows] {
+    if {[lindex $row 0] > $limit} {
+      lappend far $row
+    } elseif {$slew_limit > 0} {
+      set slew [leaf_wires::clock_slew [lindex $row 1]]
+      if {$slew > $slew_limit} {
+        lappend far $row
+        dict set slow [lindex $row 1] $slew
+      }
+    }
+  }
   if {![llength $far]} {
     set line "Leaf wires at $label: every register within $limit um of its leaf driver; nothing moved"
+    if {$slew_limit > 0} {
+      set line "Leaf wires at $label: every register within $limit um of its leaf driver and its clock edge within $slew_limit ps; nothing moved"
+    }
     utl::info FLW 927 $line
     if {$report ne ""} {
       puts $report $line
@@ -327,8 +360,17 @@ proc keep_registers_near_leaves {label report {timed 1}} {
       set target [leaf_wires::average [lmap iterm $siblings {leaf_wires::arrivals $iterm}]]
     }
     set best {}
+    # A register whose clock edge is slow on the extracted wires, within
+    # reach of its leaf, is clocked from a copy of its leaf beside it, or
+    # from one made for the registers beside it: its own leaf's wire took a
+    # detour (in the slice, 19 fF of wire to four registers 20 um away from
+    # their leaf, 103 ps of edge at SS against sign-off's 60 ps)
+    set slow_edge [dict exists $slow $name]
     foreach leaf $leaves {
       lassign $leaf driver leaf_net registers root copy_of copy_name
+      if {$slow_edge && ($copy_of ne $driver_name || [leaf_wires::distance $driver $clock] > 10.0)} {
+        continue
+      }
       if {$root ne $key || [$leaf_net getName] eq [$net getName]} {
         continue
       }
@@ -399,13 +441,14 @@ proc keep_registers_near_leaves {label report {timed 1}} {
       # itself, at the limiter's west edge, lengthened a 90 um feed net and
       # made the next leaf on it 11 ps later at the tree stage. Its output
       # pin goes to that point; legalisation moves it by a few um.
-      lassign [leaf_wires::place_copy $buffer $driver $clock [expr {$limit - 15.0}]] x y
+      lassign [leaf_wires::place_copy $buffer $driver $clock [expr {$slow_edge ? 5.0 : $limit - 15.0}]] x y
       $buffer setPlacementStatus PLACED
       incr added
       # Registers further down the list may join it
       lappend leaves [list [$buffer findITerm Y] $leaf_net [list $clock] $key $driver_name $leaf_name]
-      set line [format "%s: register %s, %.1f um from %s, given a leaf of its own, %s (%s), fed from %s" $label $name \
-        $distance $driver_name $leaf_name [[$old getMaster] getName] [[[$old findITerm A] getNet] getName]]
+      set why [expr {$slow_edge ? [format "with a %.1f ps clock edge" [dict get $slow $name]] : "over the rule"}]
+      set line [format "%s: register %s, %.1f um from %s (%s), given a leaf of its own, %s (%s), fed from %s" $label $name \
+        $distance $driver_name $why $leaf_name [[$old getMaster] getName] [[[$old findITerm A] getNet] getName]]
     }
     utl::info FLW 927 $line
     if {$report ne ""} {

@@ -824,16 +824,18 @@ set line "registers on a branch net moved to a leaf: $moved_sinks, kept: [llengt
 utl::info FLW 935 $line
 puts $report $line
 
-# Registers over the leaf wire rule
+# Registers over the leaf wire rule, and registers with a slow clock edge
 #
 # A register far from its own leaf buffer clocks late at FF, since its wire's
 # delay hardly shrinks there while the buffers' does: in r38 the register
 # u_pixel_path/slice_data[31] stood 74 um from its leaf and clocked +40.4 ps
 # from the mean at FF. Such a register moves onto the leaf within reach whose
-# registers clock nearest its old leaf's others, or gets a leaf of its own
+# registers clock nearest its old leaf's others, or gets a leaf of its own; a
+# register whose clock edge on the extracted wires is slower than
+# CLOCK_PIN_SLEW_LIMIT at SS gets a leaf of its own beside it
 # (flow/common/leaf_wires.tcl). Like the move above, this comes after the
 # measures, since the changed nets lose their parasitics in this session.
-lassign [keep_registers_near_leaves eco_hold $report] leaf_moves leaf_added
+lassign [keep_registers_near_leaves eco_hold $report 1 $::env(CLOCK_PIN_SLEW_LIMIT)] leaf_moves leaf_added
 set line "registers over the leaf wire rule moved to a leaf within reach: $leaf_moves, given a leaf of their own: $leaf_added"
 utl::info FLW 948 $line
 puts $report $line
