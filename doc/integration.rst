@@ -688,6 +688,8 @@ Open items
 
 In r38 one of the project's own checks fails, the clock arrival across the levels (``clock_levels``, run by ``make check-clock-levels``), and it stands in ``signoff/pending``. It requires every port register of every level, the top's registers at the partitions' pins included, to lie within 30 ps of the mean arrival at the top's registers (specification, section Clock tree of the top). In r38 the port registers of every level lie within 29.5 ps of that mean, but one register of the top at the pins of ``u_slice1`` (``u_pixel_path/slice_data[31]``) lies +40.4 ps from it at FF in func and mbist (+8.7 ps at SS). That register stands about 74 um of wire from its leaf buffer, whose other twelve registers sit beside it, and the delay of that wire barely shrinks at FF. Flat timing with every partition copy passes in every mode and corner (r38), so the miss costs no slack in this design. Sign-off's own limit on the port registers (44.4 ps) passes at the top. The same flow reached 28.7 ps on the scratch layout of r37. Every other check of the run passes, flat timing and the partitions' inputs at their 150 ps edge included.
 
+These notes describe release 1.0 (commit 689dad0, r38). The flow after it keeps every register within 40 um of its leaf driver from the tree stage on and clocks a register with a slow clock edge from a copy of its leaf in each ECO round (specification, section Clock tree of the top); a clean run of that flow (r41, commit a87fbe5) failed sign-off at both partitions on leaf wires that the router took on detours, which the ECO round now answers (r42), and no clean run of the current flow has ended yet. Until one has, the figures here are r38's.
+
 The other limits of the figures are noted where they are given:
 
 - Every figure that rests on a macro's timing or power is an estimate, because the kit's macros have a typical timing view only and their powers are the targets' (see Estimates).

@@ -307,7 +307,7 @@ The clock arrival at every port register of every level must lie within 30 ps of
 
 The north strip's pixel input registers need more than balance at one corner. Their window is narrow: the 578 ps input budget leaves them about 20 ps of setup slack at SS, while hold at FF needs their clock no later than the mean. Wire delay hardly changes between the corners and a buffer's delay about doubles from FF to SS, so a branch with more wire than the average one is late at FF where it is on time at SS. On the tree builder's own tree the strip hung on about 300 um of wire from the middle of the die and clocked 43 ps after the mean at FF. The strip therefore has a branch of its own from the tree's first split: RVT repeaters in the channels between the partitions, a feed buffer in the strip, and RVT delay buffers at its head, whose number is set so that the strip is as near the mean at SS as at FF. Input registers that the tree builder hung on a leaf outside the strip are moved to the strip's nearest leaf. The tree stage can only estimate the branch's long M7 hops, so the second ECO round sets the number of delay buffers again on the extracted wires, at the branch's first repeater in the middle of the die, where there is room for them. The routed strip clocks about 9 ps after the mean at SS and 11 ps before it at FF, which suits both the setup and the hold of its inputs. Hold buffers that the routed strip no longer needs come out in that round, from the register back, while the input's setup slack at SS is under 15 ps and its hold keeps the round's margin without them. Both slacks are read as sign-off reads them: sign-off times each corner in a run of its own and counts the port budgets from the register nearest the mean at that corner alone, while the round, with both corners in one session, counts from the register nearest the mean at both, so the round adds the difference of the two registers' arrivals at SS to setup and at FF to hold.
 
-Leaf wires, at every level: the clock pin of every register (flip-flop or latch; a clock gate is a branch of the tree) lies within 40 um of the output pin of the cell that drives its clock net, measured between the two pins' centres along x and y. The tree is balanced on the average arrival of each leaf's registers, so a register's own wire beyond its neighbours' is an offset that no balance sees, and that wire's delay is the same at SS and FF, since the kit has one set of interconnect rules, while the buffers' delay grows by about 1.5 to 2 times from FF to SS. A branch of length L to one clock pin (0.43 to 0.58 fF for the kit's flip-flops, C_pin = 0.5 fF here) adds the Elmore delay r·L·(c·L/2 + C_pin) to that register alone. On M2, the most resistive layer that a partition's leaf wires take (46 ohm/um and 0.18 fF/um as the flow estimates it), that is 7.7 ps at 40 um and 25 ps at 74 um; on M4, the lowest clock layer of the top (20 ohm/um, 0.19 fF/um), 3.5 ps at 40 um. The leaf buffer's drive adds R_leaf·c·L for the wire's load to every register of the leaf alike, where the balance takes it: the tree builder's leaves are BUFx12 to BUFx24, whose output resistance is 0.23 to 0.66 kohm at SS and about half that at FF, so at 40 um that is 1.7 to 4.8 ps at SS. So 40 um holds a register's own wire to at most about 8 ps at both corners, a quarter of the 30 ps, and leaves the rest to the leaf's balance (the second ECO round leaves the top's port leaves within 12 ps of the mean) and to the gap between the flow's extraction and sign-off's. The tree stage moves every register over the rule onto a leaf within reach whose registers clock within 5 ps of the ones it leaves, or gives it a leaf of its own, a copy of its leaf buffer beside it on the same feed, before the tree is balanced and repaired; each ECO round does the same for a register that legalisation takes out of reach. The tree stage and each ECO round write the worst register-to-leaf wire of the level with its register, and stop on a register over the rule.
+Leaf wires, at every level: the clock pin of every register (flip-flop or latch; a clock gate is a branch of the tree) lies within 40 um of the output pin of the cell that drives its clock net, measured between the two pins' centres along x and y. The tree is balanced on the average arrival of each leaf's registers, so a register's own wire beyond its neighbours' is an offset that no balance sees, and that wire's delay is the same at SS and FF, since the kit has one set of interconnect rules, while the buffers' delay grows by about 1.5 to 2 times from FF to SS. A branch of length L to one clock pin (0.43 to 0.58 fF for the kit's flip-flops, C_pin = 0.5 fF here) adds the Elmore delay r·L·(c·L/2 + C_pin) to that register alone. On M2, the most resistive layer that a partition's leaf wires take (46 ohm/um and 0.18 fF/um as the flow estimates it), that is 7.7 ps at 40 um and 25 ps at 74 um; on M4, the lowest clock layer of the top (20 ohm/um, 0.19 fF/um), 3.5 ps at 40 um. The leaf buffer's drive adds R_leaf·c·L for the wire's load to every register of the leaf alike, where the balance takes it: the tree builder's leaves are BUFx12 to BUFx24, whose output resistance is 0.23 to 0.66 kohm at SS and about half that at FF, so at 40 um that is 1.7 to 4.8 ps at SS. So 40 um holds a register's own wire to at most about 8 ps at both corners, a quarter of the 30 ps, and leaves the rest to the leaf's balance (the second ECO round leaves the top's port leaves within 12 ps of the mean) and to the gap between the flow's extraction and sign-off's. The tree stage moves every register over the rule onto a leaf within reach whose registers clock within 5 ps of the ones it leaves, or gives it a leaf of its own, a copy of its leaf buffer beside it on the same feed, before the tree is balanced and repaired; each ECO round does the same for a register that legalisation takes out of reach. The tree stage and each ECO round write the worst register-to-leaf wire of the level with its register, and stop on a register over the rule. A leaf wire within the rule can still take a long detour in routing (in r41, 19 fF of wire to four slice registers 26 um from their leaf, a 99.7 ps clock edge at TT against sign-off's 60 ps), so each ECO round also reads every register's clock edge on the extracted wires and clocks a register whose edge is slower than 50 ps at SS from a copy of its leaf 5 um from it, and it places its new and resized cells with every other cell locked, so that clock wires are routed again only where the round changed them.
 
 Buffers that the top's timing repair inserts are SLVT. A hold buffer on a pixel input must add delay at FF and take as little as possible of the setup slack at SS, and the SLVT buffer's delay grows about a fifth less from FF to SS than the RVT buffer's.
 

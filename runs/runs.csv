@@ -38,3 +38,6 @@ r36,2026-12-26,8fa7dec before its forced register move (scratch),taimen,step 3: 
 r37,2026-12-26,8fa7dec (scratch),taimen,"second round of 8fa7dec on r31's first round: clock levels PASS (every level within 28.7 ps), flat timing PASS (+15.7/+3.7 ps), SLVT 29.8%; whole top sign-off every layout check PASS, record FAIL (figures of r23)",15.7,0,9.9,,0,1203.9 (top),238.68 x 477.36 (die),9253,runs/r37_clock_levels_pass.rst
 r38,2026-12-27,689dad0,all levels,"closing run: make -j 3 signoff from a fresh clone (empty build and HOME) in one go, 4 h 18 min; SIGNOFF PASS at stripe_slice, limiter and taimen; own checks PASS but clock levels (one top register at u_slice1's pins +40.4 ps at FF, 74 um of wire from its leaf); input edges +29.9/+4.4 ps; flat +21.0/+2.1 ps; the slice's ECO round split 92 tied macro inputs, so the top is a new layout of the flow",26.8 (top); 16.3 (slice); 39.6 (limiter),0,5.3 (top); 5.4 (slice); 7.8 (limiter),0,0,1160.3 (top),238.68 x 477.36 (die),8733 (top); 19594 (slice); 24266 (limiter),runs/r38_make_signoff_closing.rst
 r39,2026-12-27,689dad0,all levels,"signoff run --release on r38's databases: SIGNOFF PASS at stripe_slice (29 passed), limiter (29) and taimen (30, record against r38's figures); make handoff after make signoff in the same clone (empty HOME): every view built and read back, 18 of 18 slacks as in sign-off, 9 min; CI rehearsal of 689dad0 passed in 15 min 23 s",26.8 (top),0,5.3 (top),,0,,,,runs/r39_release_runs_and_handoff.rst
+r40,2026-12-27,1c914c4 rebuilt; 379477c and a87fbe5 (scratch),all levels,"where r38's late register went far from its leaf: the tree builder hung u_pixel_path/slice_data[31] 73.7 um from clkbuf_leaf_32_clk_regs (17.1 ps of wire at SS, 16.2 ps at FF on the routed top), and nothing moved it after; the leaf wire rule of 40 um from the kit's RC and the measured wire delays of the partitions; the tree stage's fix in scratch (slice 5 and limiter 49 registers over, none after); make test-leaf-wires stops on a register moved 70.3 um out",,,,,,,,,runs/r40_leaf_wire_rule.rst
+r41,2026-12-27,a87fbe5,all levels,"make -j 3 signoff from a fresh clone (empty build and HOME), stopped at 16:07 in the top's detailed route: every level within the leaf wire rule after the tree stage; SIGNOFF FAIL stripe_slice (clock pin slew 99.7 ps at TT on four registers of a leaf wire routed three times as long) and limiter (hold -25.7 ps at FF, clock pin slew 158.8 ps, port skew 56.5 ps, data pin slew; its ECO round moved 595 cells with every cell free)",21.0 (slice); 43.3 (limiter),0,1.1 (slice); -25.7 (limiter),,,,,,runs/r41_make_signoff_leaf_wires.rst
+r42,2026-12-27,2dc15d6 (scratch),stripe_slice; limiter,"ECO round with slow clock edges (over 50 ps at SS) given a leaf copy beside them and the old cells locked, on r41's routed partitions: slice worst clock edge 36.7 ps (102.8 before), limiter 46.1 ps (158.8 ps at TT in r41's sign-off); with the partitions' SDC on a new extraction setup +16.6/+20.2 ps at SS and hold +4.7/+5.1 ps at FF; limiter port registers within 41.9 ps of its mean in the flow's measure",16.6 (slice); 20.2 (limiter),0,4.7 (slice); 4.8 (limiter),,,,,,runs/r42_eco_slow_clock_edges.rst

@@ -6,9 +6,18 @@ Taimen-SRL is the static-region detector and limiter of an 8K OLED display proce
 
 ## Status
 
-**Not signed off, on one own check.** The closing run r38 is a run of `make signoff` from a clean clone of commit 689dad0, in one go, with an empty build folder and HOME (runs/r38_make_signoff_closing.rst, 4 h 18 min). In it `stripe_slice`, `limiter` and `taimen` all end in SIGNOFF PASS, and `signoff run --release` passes at every level on the same databases (r39). Every own check passes but one: the clock arrival across the levels (`make check-clock-levels`) finds one register of the top, `u_pixel_path/slice_data[31]` at `u_slice1`'s pins, 40.4 ps from the top's mean at FF against the specification's 30 ps. That register stands about 74 um of wire from its leaf buffer, whose other twelve registers sit beside it, and the wire's delay barely shrinks at FF. Every other register of every level lies within 29.5 ps, sign-off's own port skew passes and flat timing passes in every mode. The row `clock_levels` of `signoff/pending` gives the figure, the cause and the four attempts (r24, r26, r29, r32 to r37). The input edges into the partitions close in r38.
+**Not signed off, on one own check; release 1.0.1 in progress.** Release 1.0 stands as it was: commit 689dad0, whose clean run of `make signoff` (r38, 4 h 18 min, empty build folder and HOME) ends in SIGNOFF PASS at `stripe_slice`, `limiter` and `taimen`, with `signoff run --release` passing at every level on the same databases (r39). Every own check passes in r38 but one: the clock arrival across the levels (`make check-clock-levels`) finds one register of the top, `u_pixel_path/slice_data[31]` at `u_slice1`'s pins, 40.4 ps from the top's mean at FF against the specification's 30 ps. The row `clock_levels` of `signoff/pending` gives the figure, the cause and the attempts.
 
-Figures below come from r38 unless another run is named; runs/runs.csv lists every run with its commit, and runs/signoff.csv holds r38's recorded sign-off figures.
+Release 1.0.1 is to close that row at its cause, and is not finished:
+
+- r40 (runs/r40_leaf_wire_rule.rst): a rebuild of r38's commit shows that the tree builder itself hung that register 73.7 um from its leaf buffer (17.1 ps of wire at SS and 16.2 ps at FF once routed), and that no later step moved it. The specification's clock section now states a rule for every level, derived from the kit's wire resistance and capacitance and the leaf buffers' drive: every register's clock pin within 40 um of its leaf driver (about 8 ps of wire at most, at both corners). The tree stage of every level moves a register over the rule onto a leaf within reach, or gives it a copy of its leaf; each ECO round does the same and reports; each stops on a register over the rule, and `make test-leaf-wires` shows the report stopping on a register moved out of reach.
+- r41 (runs/r41_make_signoff_leaf_wires.rst): the clean run of that flow (commit a87fbe5) kept every level within the rule, but both partitions failed sign-off on leaf wires that the router took on long detours: the slice's clock pin slew (99.7 ps at TT against 60 ps) and the limiter's hold (-25.7 ps at FF), clock pin slew and port skew (56.5 ps against 44.4 ps). It was stopped in the top's detailed route.
+- r42 (runs/r42_eco_slow_clock_edges.rst): each ECO round now gives a register whose clock edge on the extracted wires is slower than 50 ps at SS a copy of its leaf beside it, and places its new cells with the old ones locked (commit 2dc15d6). On r41's routed partitions, in scratch, the worst clock edges fell to 36.7 ps (slice) and 46.1 ps (limiter), and hold is +4.7 ps and +5.1 ps at FF.
+- r43: the clean run of commit 2dc15d6 (`make -j 3 signoff`, fresh clone, empty build folder and HOME) started at 16:08 and had reached R43_STAGE when this landing stopped it. It resumes from its saved stages at the same commit; its verdicts, the release runs and `make handoff` on its databases are still to come, and so are the README's release 1.0.1 section and the clock table of `doc/integration.rst` with the top's registers at each partition's pins.
+
+The flow at the head of `main` has therefore not yet passed a clean run: `make signoff` there is r43's flow, and release 1.0 stays buildable from commit 689dad0.
+
+Figures below are release 1.0's and come from r38 unless another run is named; runs/runs.csv lists every run with its commit, and runs/signoff.csv holds r38's recorded sign-off figures.
 
 The RTL is frozen at commit 439e4f9. Since then one change has gone into `rtl/`, at commit 81602d2: the collars' idle-window assertions, which only the testbench sees, read shift registers instead of `$past` (runs/r22_testbench_time.rst). From here an RTL change needs a reason from a report, a review or a failing test, named in its commit. Each level's die area at the freeze is a goal of the locked limits.
 
@@ -38,7 +47,7 @@ Routed cell counts are 19,594 per slice, 24,266 for the limiter and 8,733 for th
 
 ![Routed top of r38: the west strip, four slices and the limiter as bands](runs/pictures/taimen_routed.png)
 
-Closed: one run of `make signoff` from a clean checkout with every level in SIGNOFF PASS (r38), `signoff run --release` passing at every level (r39), the partitions' input edges (r38, after r25 and r30), flat timing in three modes (r38), the top's IR drop and its routing short (r17, r19), the top's hold at its pixel inputs (r21), the own checks inside `make signoff`, the testbench's runs under 40 s (r22), the locked die-area goals, the SLVT share checked at the top as well, hand-off views built from r38's databases and read back by `make handoff` (r39), the integration notes (`doc/integration.rst`) and routed pictures that show cells and routing. Open: the clock arrival across the levels, missed by one register in r38 (row `clock_levels`), so the design is not signed off on the project's own terms and release 1.0 stands with that row open.
+Closed: one run of `make signoff` from a clean checkout with every level in SIGNOFF PASS (r38), `signoff run --release` passing at every level (r39), the partitions' input edges (r38, after r25 and r30), flat timing in three modes (r38), the top's IR drop and its routing short (r17, r19), the top's hold at its pixel inputs (r21), the own checks inside `make signoff`, the testbench's runs under 40 s (r22), the locked die-area goals, the SLVT share checked at the top as well, hand-off views built from r38's databases and read back by `make handoff` (r39), the integration notes (`doc/integration.rst`) and routed pictures that show cells and routing. Open: the clock arrival across the levels, missed by one register in r38 (row `clock_levels`), so the design is not signed off on the project's own terms and release 1.0 stands with that row open; and release 1.0.1, whose flow change (the leaf wire rule, r40 to r42) awaits the end of its clean run r43, its release runs, `make handoff` and the top's registers at the partitions' pins in the clock table of `doc/integration.rst`.
 
 ## Release 1.0
 
@@ -86,6 +95,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 | `make handoff` | after `make signoff`: for every level, GDS, LEF, Liberty at SS, TT and FF, the netlist, the sign-off runs' SS and FF SPEF and an SDC for each mode that reads without the sign-off command's helper, in `build/handoff`; every view is then read back in OpenROAD and each mode timed against sign-off's slacks (`make test-handoff` breaks one view at a time) |
 | `make checks`, `make test-checks` | the project's own checks, and each shown failing on a bad input |
 | `make check-levels`, `make test-check-levels` | flat timing, clock arrival and IR drop across the levels |
+| `make test-leaf-wires` | the leaf wire report on the slice's tree database: passes as built, then must stop on a register moved 20 um beyond the rule |
 | `make check-input-edges`, `make test-check-input-edges` | each partition timed at SS in every mode with its data inputs' 150 ps input transition budget |
 | `make pictures` | layout pictures of each level for runs/ |
 | `make cases` | regenerate the reference cases from the model |
