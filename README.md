@@ -13,7 +13,8 @@ Release 1.0.1 is to close that row at its cause, and is not finished:
 - r40 (runs/r40_leaf_wire_rule.rst): a rebuild of r38's commit shows that the tree builder itself hung that register 73.7 um from its leaf buffer (17.1 ps of wire at SS and 16.2 ps at FF once routed), and that no later step moved it. The specification's clock section now states a rule for every level, derived from the kit's wire resistance and capacitance and the leaf buffers' drive: every register's clock pin within 40 um of its leaf driver (about 8 ps of wire at most, at both corners). The tree stage of every level moves a register over the rule onto a leaf within reach, or gives it a copy of its leaf; each ECO round does the same and reports; each stops on a register over the rule, and `make test-leaf-wires` shows the report stopping on a register moved out of reach.
 - r41 (runs/r41_make_signoff_leaf_wires.rst): the clean run of that flow (commit a87fbe5) kept every level within the rule, but both partitions failed sign-off on leaf wires that the router took on long detours: the slice's clock pin slew (99.7 ps at TT against 60 ps) and the limiter's hold (-25.7 ps at FF), clock pin slew and port skew (56.5 ps against 44.4 ps). It was stopped in the top's detailed route.
 - r42 (runs/r42_eco_slow_clock_edges.rst): each ECO round now gives a register whose clock edge on the extracted wires is slower than 50 ps at SS a copy of its leaf beside it, and places its new cells with the old ones locked (commit 2dc15d6). On r41's routed partitions, in scratch, the worst clock edges fell to 36.7 ps (slice) and 46.1 ps (limiter), and hold is +4.7 ps and +5.1 ps at FF.
-- r43: the clean run of commit 2dc15d6 (`make -j 3 signoff`, fresh clone, empty build folder and HOME) started at 16:08 and had reached R43_STAGE when this landing stopped it. It resumes from its saved stages at the same commit; its verdicts, the release runs and `make handoff` on its databases are still to come, and so are the README's release 1.0.1 section and the clock table of `doc/integration.rst` with the top's registers at each partition's pins.
+- r43 (runs/r43_make_signoff_closing_candidate.rst): the clean run of commit 2dc15d6 (`make -j 3 signoff`, fresh clone, empty build folder and HOME), started at 16:08. Both partitions end in SIGNOFF PASS (28 checks each): the slice with setup +21.0 ps and hold +4.7 ps, the limiter with setup +42.4 ps and hold +4.1 ps (3.7 ps less than r38) and its port skew at 44.3 ps of 44.4 ps; every register of both within 39.7 um of its leaf. The top was in its detailed route (global route done at 17:43 without overflow) when this landing stopped the run. It resumes from its saved stages at the same commit; the top's verdict, the clock check, the release runs and `make handoff` on its databases are still to come, and so are the README's release 1.0.1 section and the clock table of `doc/integration.rst` with the top's registers at each partition's pins.
+- r44 (runs/r44_eco_rounds_on_r38_layout.rst): the new ECO rounds on r38's own layout, in scratch, gave `slice_data[31]` a copy of its leaf, since no leaf lies within 40 um of it; the clock check then failed on the registers that it left, +42.0 ps at FF, because the copy's wire went onto the long net that feeds their leaf. A copy fed from the old leaf's net moves the drift up a level at the top; the step that takes the feed from the clock net nearest the register is not written, and r43's top carries the same kind of copy.
 
 The flow at the head of `main` has therefore not yet passed a clean run: `make signoff` there is r43's flow, and release 1.0 stays buildable from commit 689dad0.
 
@@ -67,7 +68,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 
     make ci
 
-`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit 689dad0, with an empty HOME, passed in 15 min 23 s on 15 cores, beside the partition builds of r38 (r39). The eleven testbench runs take 32.3 s together on a loaded machine (45.3 s in r19), under the 40 s that the statement of work allows (runs/r22_testbench_time.rst). It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
+`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit fb86138 (the flow of r43), with an empty HOME, passed in 13 min 42 s on 15 cores, beside r43's build (for commit 689dad0: 15 min 23 s, r39). The eleven testbench runs take 32.3 s together on a loaded machine (45.3 s in r19), under the 40 s that the statement of work allows (runs/r22_testbench_time.rst). It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
 
 ## Layout of the repository
 
