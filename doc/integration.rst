@@ -3,12 +3,12 @@ Taimen-SRL integration
 
 Taimen-SRL goes to the chip as one hard block, ``taimen``. It contains four copies of the ``stripe_slice`` partition (``u_slice0`` to ``u_slice3``, stripe 0 being the picture's left stripe) and one ``limiter`` (``u_limiter``), placed as bands from north to south. The top's own logic sits in a strip along the west edge, next to the APB and test pins, and in two thin strips at the north and south edges that hold the pixel input and output registers. The block runs on the core clock ``clk`` at 1.125 GHz and the APB clock ``pclk`` at 100 MHz, which are asynchronous. It has MBIST of all 50 macros over APB and full scan in 104 chains. The function is described in the specification, and the ports, registers and bus encodings in the interface description.
 
-``make handoff`` writes the views of every level under ``build/handoff/LEVEL``: the GDS, netlist and SPEF of the routed layout, the LEF abstract, Liberty views at the slow, fast and typical corners, and the SDC of each mode, with their checksums in ``build/handoff/SHA256SUMS``. Every level ends in SIGNOFF PASS. All three levels were built from a clean checkout in r38 and each passed its sign-off run there, the top on views of that run's partitions. Flat timing across the levels passes in every mode and corner (setup +21.0 ps at SS, hold +2.1 ps at FF), and so do the project's own checks except the clock arrival across the levels (r38, see Open items).
+``make handoff`` writes the views of every level under ``build/handoff/LEVEL``: the GDS, netlist and SPEF of the routed layout, the LEF abstract, Liberty views at the slow, fast and typical corners, and the SDC of each mode, with their checksums in ``build/handoff/SHA256SUMS``. Every level ends in SIGNOFF PASS. All three levels were built from a clean checkout in r43 (release 1.0.1) and each passed its sign-off run there, the top on views of that run's partitions. Flat timing across the levels passes in every mode and corner (setup +21.0 ps at SS, hold +2.1 ps at FF), and so do the project's own checks except the clock arrival across the levels (r43, see Open items).
 
 Outline, pins and layers
 ------------------------
 
-Figures are read from the routed databases of r38.
+Figures are read from the routed databases of r43.
 
 .. list-table::
    :header-rows: 1
@@ -72,34 +72,34 @@ The IR figures assume a flip-chip bump array of 16 um pads in which each rail's 
 Static IR drop is shared as 2.0% for the top and 1.0% for each partition, 3% per rail in all (specification, section Power). The drops below are estimates, because the macro powers are the targets' estimates (see Estimates).
 
 ======  =================  ======================================  ====================
-Rail    Top alone (r38)    Worst partition copy, both levels       Limit over the levels
+Rail    Top alone (r43)    Worst partition copy, both levels       Limit over the levels
 ======  =================  ======================================  ====================
-VDD     1.11%              ``u_slice0``, 0.28% + 0.63% = 0.91%     3%
-VSS     1.22%              ``u_slice3``, 0.33% + 0.64% = 0.97%     3%
+VDD     0.74%              ``u_slice0``, 0.28% + 0.63% = 0.91%     3%
+VSS     1.33%              ``u_slice3``, 0.33% + 0.64% = 0.97%     3%
 ======  =================  ======================================  ====================
 
-In this table the first term is the top's drop at the partition's pins and the second the partition's own drop, both from r38.
+In this table the first term is the top's drop at the partition's pins and the second the partition's own drop, both from r43.
 
 Clocks
 ------
 
 ``clk`` enters on the west edge in M4 at y = 238.7 um, the middle of the limiter's band, so that the tree reaches the north and south ends alike. ``pclk`` enters at y = 366.3 um, beside ``u_slice1``, where the register file and the clock crossing sit. The tree drives the partitions' clock pins and the top's registers. Each partition's pin is then clocked ahead of the mean arrival at the top's registers by the insertion delay that the partition's view gives, so that the partition's registers come near that mean. The north strip of pixel input registers has a branch of its own (specification, section Clock tree of the top).
 
-Every port budget of the top counts from the mean clock arrival at its registers, not from the clock pin. A chip register that drives or captures a port of ``taimen`` should therefore be balanced against that mean. In r38 it lies 585.1 ps after the ``clk`` pin at SS and 371.9 ps at FF, and 136.6 ps and 80.9 ps after the ``pclk`` pin.
+Every port budget of the top counts from the mean clock arrival at its registers, not from the clock pin. A chip register that drives or captures a port of ``taimen`` should therefore be balanced against that mean. In r43 it lies 570.2 ps after the ``clk`` pin at SS and 362.8 ps at FF, and 140.9 ps and 82.9 ps after the ``pclk`` pin.
 
-The first table is the top's final report of r38. Pin is the clock arrival at the partition's clock pin, and offset is where the partition's port registers then lie on average against the top's mean, with the clock latency of those registers that its view gives (214.0 ps at SS and 149.0 ps at FF for a slice, 218.8 ps and 143.6 ps for the limiter).
+The first table is the top's final report of r43. Pin is the clock arrival at the partition's clock pin, and offset is where the partition's port registers then lie on average against the top's mean, with the clock latency of those registers that its view gives (208.2 ps at SS and 142.9 ps at FF for a slice, 245.6 ps and 167.8 ps for the limiter).
 
 =============  ==============  ==========  ==============  ==========
 Partition      Pin, SS (ps)    Offset, SS  Pin, FF (ps)    Offset, FF
 =============  ==============  ==========  ==============  ==========
-``u_slice0``   360.8           -10.4       235.6           +12.7
-``u_slice1``   370.1           -1.1        225.5           +2.6
-``u_limiter``  361.9           -4.3        222.2           -6.2
-``u_slice2``   370.8           -0.3        221.5           -1.4
-``u_slice3``   365.8           -5.4        229.1           +6.2
+``u_slice0``   349.2           -12.7       225.7           +5.8
+``u_slice1``   355.3           -6.6        217.4           -2.6
+``u_limiter``  322.5           -2.0        186.2           -8.9
+``u_slice2``   354.8           -7.1        213.8           -6.1
+``u_slice3``   349.9           -12.1       220.1           +0.1
 =============  ==============  ==========  ==============  ==========
 
-The second table comes from the check of the clock arrival across the levels in r38, which times the flat design with the partitions' extracted layouts. It gives the mean and the range of the arrival at the registers of each level, and how far that level's port registers lie from the top's mean.
+The second table comes from the check of the clock arrival across the levels in r43, which times the flat design with the partitions' extracted layouts. It gives the mean and the range of the arrival at the registers of each level, and how far that level's port registers lie from the top's mean.
 
 .. list-table::
    :header-rows: 1
@@ -113,48 +113,91 @@ The second table comes from the check of the clock arrival across the levels in 
      - FF, port registers (ps)
    * - top, ``clk``
      - 985
-     - 585.1 (528.0 to 644.7)
-     - -17.9 to +8.5
-     - 371.9 (326.6 to 440.2)
-     - -21.0 to +17.7
+     - 570.2 (494.5 to 633.6)
+     - -38.5 to +17.3
+     - 362.8 (321.9 to 435.5)
+     - -16.9 to +7.3
    * - ``u_slice0``
      - 2,658
-     - 568.8 (511.4 to 642.2)
-     - -29.0 to +10.9
-     - 378.5 (335.5 to 433.0)
-     - -4.8 to +29.5
+     - 555.3 (497.1 to 638.5)
+     - -35.1 to +23.2
+     - 365.1 (322.7 to 430.0)
+     - -16.1 to +37.1
    * - ``u_slice1``
      - 2,658
-     - 579.5 (521.3 to 653.7)
-     - -18.3 to +21.6
-     - 368.2 (325.7 to 422.2)
-     - -15.2 to +19.2
+     - 561.5 (502.3 to 645.6)
+     - -28.9 to +29.4
+     - 356.8 (314.7 to 421.4)
+     - -24.4 to +28.8
    * - ``u_limiter``
      - 2,911
-     - 573.5 (518.1 to 654.9)
-     - -25.6 to +24.8
-     - 363.0 (323.8 to 428.6)
-     - -24.0 to +27.6
+     - 555.6 (499.9 to 644.3)
+     - -29.3 to +29.5
+     - 348.0 (310.8 to 415.5)
+     - -27.9 to +23.5
    * - ``u_slice2``
      - 2,658
-     - 578.8 (520.9 to 652.8)
-     - -18.9 to +21.0
-     - 364.4 (322.1 to 418.1)
-     - -19.0 to +15.4
+     - 561.0 (502.6 to 644.2)
+     - -29.5 to +28.9
+     - 353.2 (311.6 to 417.3)
+     - -28.0 to +25.2
    * - ``u_slice3``
      - 2,658
-     - 575.1 (517.3 to 649.0)
-     - -22.6 to +17.3
-     - 371.8 (329.1 to 426.0)
-     - -11.6 to +22.8
+     - 558.0 (499.9 to 641.0)
+     - -32.4 to +25.9
+     - 359.4 (317.5 to 423.9)
+     - -21.7 to +31.4
    * - top, ``pclk``
      - 239
-     - 136.6 (123.5 to 150.3)
-     - -3.0 to +2.7
-     - 80.9 (72.0 to 90.0)
-     - -3.3 to +2.6
+     - 140.9 (125.9 to 157.2)
+     - -4.9 to +5.0
+     - 82.9 (72.6 to 93.8)
+     - -4.7 to +4.3
 
-The worst clock pin slew of the top over the corners is 86.0 ps, at ``u_slice1/clk`` (r38). The port registers of every level lie within 29.5 ps of the top's mean, but one of the top's registers at the pins of ``u_slice1`` lies +40.4 ps from it at FF, against the 30 ps that the specification allows (see Open items).
+The third table comes from the same check. At each partition's pins it gives the top's registers that drive or capture them, how far they lie from the top's mean, the mean of the partition's own port registers on the other side, and the widest clock difference between a register on one side and one on the other. These are the registers that the check judges at the pins, against the same 30 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 19 19 19 19
+
+   * - Partition's pins
+     - Top's registers
+     - SS, top's registers (ps)
+     - SS, partition's mean; widest pair (ps)
+     - FF, top's registers (ps)
+     - FF, partition's mean; widest pair (ps)
+   * - ``u_slice0``
+     - 118
+     - -8.3 to +22.6
+     - -14.1; 57.7
+     - -3.4 to **+44.8**
+     - +3.3; 60.9
+   * - ``u_slice1``
+     - 118
+     - -7.7 to +7.8
+     - -7.9; 37.1
+     - -4.5 to +6.2
+     - -5.0; 33.3
+   * - ``u_limiter``
+     - 428
+     - **-38.5** to +17.6
+     - -7.2; 68.1
+     - -11.6 to +16.7
+     - -13.0; 44.6
+   * - ``u_slice2``
+     - 118
+     - -6.7 to +10.0
+     - -8.4; 39.5
+     - -5.1 to +13.8
+     - -8.6; 41.8
+   * - ``u_slice3``
+     - 118
+     - -13.5 to +10.0
+     - -11.4; 42.5
+     - -4.1 to +13.8
+     - -2.4; 35.5
+
+The worst clock pin slew of the top over the corners is 79.1 ps, at ``u_limiter/clk`` (r43). Against the 30 ps that the specification allows, the check fails at the figures in bold and at the port registers of ``u_slice0`` and ``u_slice3`` (see Open items); every other register of every level lies within 29.5 ps of the top's mean. In release 1.0 (r38) every register lay within 29.5 ps but one of the top's at ``u_slice1``'s pins, +40.4 ps at FF.
 
 Resets
 ------
@@ -277,29 +320,29 @@ Hand-off SDC
 
 The sign-off SDC find the reference of every port delay on the layout itself. ``ports.sdc`` sources the sign-off command's helper script, which picks the register whose clock arrival is nearest the mean at each corner and passes it as ``-reference_pin``. The hand-off SDC hold the same clocks, uncertainty, derates, case analysis and exceptions, but give every port delay as a plain number against ``-clock``. An input's delay is its budget plus the reference register's clock arrival, and an output's its budget minus that arrival. The -max delays take the late arrival at SS and the -min delays the early arrival at FF, exactly as -reference_pin does for setup at SS and hold at FF, and a comment above each group names the reference pin and the arrival. At other corners the numbers are an approximation. They read without the helper script, so any timer can use them.
 
-The reference pins are those that sign-off chose, and the arrivals are the late one at SS and the early one at FF, on-chip variation included, as the hand-off SDC of ``make handoff`` give them (built from the databases of r38). In the partitions they include the ``BUFx2_ASAP7_75t_R`` that the partition's SDC puts on its ``clk`` port.
+The reference pins are those that sign-off chose, and the arrivals are the late one at SS and the early one at FF, on-chip variation included, as the hand-off SDC of ``make handoff`` give them (built from the databases of r43). In the partitions they include the ``BUFx2_ASAP7_75t_R`` that the partition's SDC puts on its ``clk`` port.
 
 ================  ======  =========================================================  ============  ===
 Level             Corner  Reference pin                                              Arrival (ps)  Run
 ================  ======  =========================================================  ============  ===
-``stripe_slice``  SS      ``u_update/writeback_address[4]$_DFFE_PP_/CLK``            303.8 late    r38
-``stripe_slice``  FF      ``u_settings/frame_edge_threshold[6]$_SDFFE_PN1P_/CLK``    158.2 early   r38
-``limiter``       SS      ``data_pipe[0][215]$_DFF_P_/CLK``                          301.5 late    r38
-``limiter``       FF      ``u_row_store/lane[2].part[1].lane_data[18]$_DFF_P_/CLK``  154.6 early   r38
-top, ``clk``      SS      ``u_mbist_controller/mbist_cmd[10]$_SDFF_PN0_/CLK``        627.0 late    r38
-top, ``clk``      FF      ``u_gain_relay/middle_data[28]$_DFF_P_/CLK``               346.3 early   r38
-top, ``pclk``     SS      ``u_apb_regs/g_setting[13].value[1]$_SDFFE_PN0P_/CLK``     147.2 late    r38
-top, ``pclk``     FF      ``u_config_source/reload_step[3]$_SDFFE_PN0P_/CLK``        74.9 early    r38
+``stripe_slice``  SS      ``u_window/u_luma_delay/stage[18]$_DFF_P_/CLK``            285.9 late    r43
+``stripe_slice``  FF      ``config_data[2]$_DFF_P_/CLK``                             149.7 early   r43
+``limiter``       SS      ``data_pipe[0][215]$_DFF_P_/CLK``                          319.7 late    r43
+``limiter``       FF      ``u_row_store/column[1].top_gain[6]$_DFF_P_/CLK``          171.7 early   r43
+top, ``clk``      SS      ``u_pixel_path/limiter_in_data[34]$_DFF_P_/CLK``           610.1 late    r43
+top, ``clk``      FF      ``u_gain_relay/limiter_gain_data[52]$_DFF_P_/CLK``         337.8 early   r43
+top, ``pclk``     SS      ``u_status_sync/result_copy[25]$_SDFFE_PN0P_/CLK``         151.8 late    r43
+top, ``pclk``     FF      ``u_apb_regs/g_setting[12].value[2]$_SDFFE_PN0P_/CLK``     76.7 early    r43
 ================  ======  =========================================================  ============  ===
 
-For example, the slice's ``pix_data`` inputs in func carry ``-max`` 526.0 ps (222.2 ps of budget and 303.8 ps of late reference arrival) and ``-min`` 158.2 ps against ``clk``.
+For example, the slice's ``pix_data`` inputs in func carry ``-max`` 508.2 ps (222.2 ps of budget and 285.9 ps of late reference arrival) and ``-min`` 149.7 ps against ``clk``.
 
 Port budgets of the partitions
 ------------------------------
 
 Every partition port is driven or captured by a register of the top, and every budget counts from the mean clock arrival at the partition's registers, as the partition is signed off. For an input, Max is the time after that arrival by which the top must deliver the bit at the pin at SS, and Min the earliest time after it at which the bit may change at FF. For an output, Max is the part of the period that the partition leaves to the top's wire and capturing register, setup included, and the top's path from the pin must not be shorter than Min. The shares of the period are 25% for ports whose register in the top stands beside the pin, 45% for ports served from the west strip or across the die, and 60% for the scan chains. Their derivation is in the specification, section Port budgets of the partitions. The period is 888.9 ps in func and mbist and 10,000 ps in shift.
 
-Sign-off requires a driving cell on both edges of every input, and a driving cell overrides an input transition. The partitions are therefore signed off with a ``BUFx2_ASAP7_75t_R`` on every input and 10 fF on every output. The edge that the top may deliver is a budget of its own. Each partition's ``ports.sdc`` sets ``input_transition_budget`` to 150 ps, and the top must keep every edge into a partition under it at every corner. The partitions' hand-off views carry it as each data input's ``max_transition``, so that a chip's own sign-off checks it, and ``make check-input-edges`` times each partition with that edge at SS. In r38 both partitions meet it, with a worst setup slack of +29.9 ps in the slice and +4.4 ps in the limiter. In r23 the top put a buffer halfway along every wire into a partition that was slower than 150 ps at SS (228 inputs), and its views carried no limit; read with views that carry the limit, r23's layout has 20 partition pins over 150 ps at SS, up to 362 ps on ``mbist_cmd`` inputs that one tie cell drove across the west strip (r30). The flow now reads views without the limit up to routing, since with it the top's timing-driven global placement diverged (r21, r25), and views with it from the first ECO round on and in the top's sign-off, which therefore checks every edge; that round also gives each tied partition input a tie cell of its own. A chip that instantiates a partition elsewhere should do the same.
+Sign-off requires a driving cell on both edges of every input, and a driving cell overrides an input transition. The partitions are therefore signed off with a ``BUFx2_ASAP7_75t_R`` on every input and 10 fF on every output. The edge that the top may deliver is a budget of its own. Each partition's ``ports.sdc`` sets ``input_transition_budget`` to 150 ps, and the top must keep every edge into a partition under it at every corner. The partitions' hand-off views carry it as each data input's ``max_transition``, so that a chip's own sign-off checks it, and ``make check-input-edges`` times each partition with that edge at SS. In r43 both partitions meet it, with a worst setup slack of +26.5 ps in the slice and +13.4 ps in the limiter (r38: +29.9 and +4.4 ps). In r23 the top put a buffer halfway along every wire into a partition that was slower than 150 ps at SS (228 inputs), and its views carried no limit; read with views that carry the limit, r23's layout has 20 partition pins over 150 ps at SS, up to 362 ps on ``mbist_cmd`` inputs that one tie cell drove across the west strip (r30). The flow now reads views without the limit up to routing, since with it the top's timing-driven global placement diverged (r21, r25), and views with it from the first ECO round on and in the top's sign-off, which therefore checks every edge; that round also gives each tied partition input a tie cell of its own. A chip that instantiates a partition elsewhere should do the same.
 
 In every table the clock is ``clk`` and the reference its mean arrival at the partition's registers. Drive means the ``BUFx2_ASAP7_75t_R`` of sign-off with the 150 ps edge budget.
 
@@ -642,7 +685,7 @@ A run over APB goes as follows:
 
 1. Check that ``STATUS`` (0x004) reads bit 0 set (core out of reset). ``MBIST_CONTROL`` is backed by the core domain, so a write to it during a core reset completes with ``apb_slverr``.
 2. Write 1 to bit 0 of ``MBIST_CONTROL`` (0x008). From this write on, ``STATUS`` bit 2 (running) reads 1 and bit 3 (done) reads 0, so a poll cannot see the previous run's done. A start written while a run is going on is ignored.
-3. Poll ``STATUS`` until bit 3 (done) is set. The testbench measures 2,666 ``clk`` cycles from the start write to done (r38).
+3. Poll ``STATUS`` until bit 3 (done) is set. The testbench measures 2,666 ``clk`` cycles from the start write to done (r43).
 4. ``STATUS`` bit 4 is set if any macro failed. ``MBIST_RESULT_LOW`` (0x010) holds status bits 31:0 and ``MBIST_RESULT_HIGH`` (0x014) status bits 49:32 in its bits 17:0. A set bit names the failing macro.
 
 The results read 0 after either reset until the next run ends. The status bits map to the macros as below, and the MBIST status map lists every instance with its register and bit. The names ``u_bank<b>``, ``u_line0`` and so on are collars, and the macro inside each is ``u_macro``.
@@ -663,7 +706,7 @@ Status bits     Register, bits               Macros
 Scan
 ----
 
-Full scan uses muxed scan flip-flops in 104 chains of at most 250 flip-flops, each inside one partition and on one clock. In the shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. The scan flip-flop used (SDFH) has only an inverted output, so each scan input takes the inverted output of the flip-flop before it and every chain inverts at every stage. Macros and the reset synchronisers are not on chains, and no chain ends on a synchroniser's first stage. The order of each chain is listed in ``scan_chains.txt`` among the results of its level's flow. The counts below are those of the routed layouts of r38.
+Full scan uses muxed scan flip-flops in 104 chains of at most 250 flip-flops, each inside one partition and on one clock. In the shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. The scan flip-flop used (SDFH) has only an inverted output, so each scan input takes the inverted output of the flip-flop before it and every chain inverts at every stage. Macros and the reset synchronisers are not on chains, and no chain ends on a synchroniser's first stage. The order of each chain is listed in ``scan_chains.txt`` among the results of its level's flow. The counts below are those of the routed layouts of r43 (the same as r38's).
 
 =================  ======  ================================  ===========================  ===========  ===========
 Owner              Chains  Top ports                         Partition ports              Flip-flops   Shift clock
@@ -681,14 +724,14 @@ The chains of the partitions run straight through the top to its pins. At the to
 Estimates
 ---------
 
-The kit's macros (``fakeram_256x128``, ``fakeram_256x64``, ``fakeregfile_32x46`` and ``fakeram7_64x256``) come with one typical timing view only. Sign-off times them at SS and FF from that view, derated by 10% early and late, so every figure that rests on a macro's timing is an estimate. These are the paths that start at a macro's read data or end at its inputs, such as the MBIST compare and the inputs of the state banks. The slice's worst hold slack, +5.4 ps in func and shift at FF, ends at the input of ``u_bank6``'s macro (r38). The macro powers are the targets' estimates (3 mW a state bank, 2 mW a line or row buffer, 0.6 mW an accumulator), so the power figures (81.7 mW a slice, 20.8 mW for the limiter and 354.5 mW at the top, all in r38) and every IR-drop figure above are estimates as well.
+The kit's macros (``fakeram_256x128``, ``fakeram_256x64``, ``fakeregfile_32x46`` and ``fakeram7_64x256``) come with one typical timing view only. Sign-off times them at SS and FF from that view, derated by 10% early and late, so every figure that rests on a macro's timing is an estimate. These are the paths that start at a macro's read data or end at its inputs, such as the MBIST compare and the inputs of the state banks. The slice's worst hold slack, +4.7 ps in shift at FF, ends at an address input of ``u_bank0``'s macro (r43). The macro powers are the targets' estimates (3 mW a state bank, 2 mW a line or row buffer, 0.6 mW an accumulator), so the power figures (81.8 mW a slice, 20.8 mW for the limiter and 354.6 mW at the top, all in r43) and every IR-drop figure above are estimates as well.
 
 Open items
 ----------
 
-In r38 one of the project's own checks fails, the clock arrival across the levels (``clock_levels``, run by ``make check-clock-levels``), and it stands in ``signoff/pending``. It requires every port register of every level, the top's registers at the partitions' pins included, to lie within 30 ps of the mean arrival at the top's registers (specification, section Clock tree of the top). In r38 the port registers of every level lie within 29.5 ps of that mean, but one register of the top at the pins of ``u_slice1`` (``u_pixel_path/slice_data[31]``) lies +40.4 ps from it at FF in func and mbist (+8.7 ps at SS). That register stands about 74 um of wire from its leaf buffer, whose other twelve registers sit beside it, and the delay of that wire barely shrinks at FF. Flat timing with every partition copy passes in every mode and corner (r38), so the miss costs no slack in this design. Sign-off's own limit on the port registers (44.4 ps) passes at the top. The same flow reached 28.7 ps on the scratch layout of r37. Every other check of the run passes, flat timing and the partitions' inputs at their 150 ps edge included.
+In r43, as in r38, one of the project's own checks fails, the clock arrival across the levels (``clock_levels``, run by ``make check-clock-levels``), and it stands in ``signoff/pending``. It requires every port register of every level, the top's registers at the partitions' pins included, to lie within 30 ps of the mean arrival at the top's registers (specification, section Clock tree of the top). In r43 it fails on four groups (tables above): twelve of the top's registers at ``u_slice0``'s pins, up to +44.8 ps at FF, on a leaf that the tree builder fed over two wires of 155 and 180 um from the north-east of the die, and one more register on a copy of that leaf; 31 of the top's output port registers in the south strip, down to -38.5 ps at SS; and the port registers of ``u_slice0`` (-35.1 ps at SS, +37.1 ps at FF) and ``u_slice3`` (-32.4 and +31.4 ps). Flat timing with every partition copy passes in every mode and corner (r43), so the misses cost no slack in this design. Sign-off's own limit on the port registers (44.4 ps) passes at every level (38.5 ps at the top). Every other check of the run passes, flat timing and the partitions' inputs at their 150 ps edge included.
 
-These notes describe release 1.0 (commit 689dad0, r38). The flow after it keeps every register within 40 um of its leaf driver from the tree stage on and clocks a register with a slow clock edge from a copy of its leaf in each ECO round (specification, section Clock tree of the top); a clean run of that flow (r41, commit a87fbe5) failed sign-off at both partitions on leaf wires that the router took on detours, which the ECO round now answers (r42), and no clean run of the current flow has ended yet. Until one has, the figures here are r38's.
+These notes describe release 1.0.1 (commit 2dc15d6, r43 and r45). Release 1.0 (commit 689dad0, r38 and r39) failed the same check on a single register, +40.4 ps at FF at ``u_slice1``'s pins, 74 um of wire from its leaf; release 1.0.1 keeps every register within 40 um of its leaf driver at every level (specification, section Clock tree of the top), which removed that cause, and the groups above are what the check finds next.
 
 The other limits of the figures are noted where they are given:
 

@@ -41,5 +41,6 @@ r39,2026-12-27,689dad0,all levels,"signoff run --release on r38's databases: SIG
 r40,2026-12-27,1c914c4 rebuilt; 379477c and a87fbe5 (scratch),all levels,"where r38's late register went far from its leaf: the tree builder hung u_pixel_path/slice_data[31] 73.7 um from clkbuf_leaf_32_clk_regs (17.1 ps of wire at SS, 16.2 ps at FF on the routed top), and nothing moved it after; the leaf wire rule of 40 um from the kit's RC and the measured wire delays of the partitions; the tree stage's fix in scratch (slice 5 and limiter 49 registers over, none after); make test-leaf-wires stops on a register moved 70.3 um out",,,,,,,,,runs/r40_leaf_wire_rule.rst
 r41,2026-12-27,a87fbe5,all levels,"make -j 3 signoff from a fresh clone (empty build and HOME), stopped at 16:07 in the top's detailed route: every level within the leaf wire rule after the tree stage; SIGNOFF FAIL stripe_slice (clock pin slew 99.7 ps at TT on four registers of a leaf wire routed three times as long) and limiter (hold -25.7 ps at FF, clock pin slew 158.8 ps, port skew 56.5 ps, data pin slew; its ECO round moved 595 cells with every cell free)",21.0 (slice); 43.3 (limiter),0,1.1 (slice); -25.7 (limiter),,,,,,runs/r41_make_signoff_leaf_wires.rst
 r42,2026-12-27,2dc15d6 (scratch),stripe_slice; limiter,"ECO round with slow clock edges (over 50 ps at SS) given a leaf copy beside them and the old cells locked, on r41's routed partitions: slice worst clock edge 36.7 ps (102.8 before), limiter 46.1 ps (158.8 ps at TT in r41's sign-off); with the partitions' SDC on a new extraction setup +16.6/+20.2 ps at SS and hold +4.7/+5.1 ps at FF; limiter port registers within 41.9 ps of its mean in the flow's measure",16.6 (slice); 20.2 (limiter),0,4.7 (slice); 4.8 (limiter),,,,,,runs/r42_eco_slow_clock_edges.rst
-r43,2026-12-27,2dc15d6,all levels,"make -j 3 signoff from a fresh clone (empty build and HOME), started 16:08, stopped by the landing in the top's detailed route: SIGNOFF PASS stripe_slice (28) and limiter (28); limiter hold +4.1 ps (r38 +7.8), port skew 44.3 of 44.4 ps; every partition register within 39.7 um of its leaf; the top's tree stage gave slice_data[14] (170.2 um) and one synchroniser (40.3 um) a copy; to be resumed at the same commit",21.0 (slice); 42.4 (limiter),0,4.7 (slice); 4.1 (limiter),,0,,,,runs/r43_make_signoff_closing_candidate.rst
+r43,2026-12-27,2dc15d6,all levels,"closing run of release 1.0.1: make -j 3 signoff from a fresh clone (empty build and HOME), 16:08 to 18:00, stopped by a landing in the top's detailed route, resumed at the same commit 18:13 to 20:40; SIGNOFF PASS at stripe_slice (28), limiter (28) and taimen (29); own checks PASS but clock levels (+44.8 ps at FF on 12 top registers of clkbuf_leaf_31_clk_regs at u_slice0's pins, fed over 155 and 180 um of tree wire; -38.5 ps at SS on 31 south strip output registers; u_slice0 -35.1/+37.1 ps, u_slice3 -32.4/+31.4 ps); worst leaf wire 39.7 um (partitions), 38.8 um (top); flat +21.0/+2.1 ps; top IR 1.33%; SLVT 24.7%",21.0 (slice); 42.4 (limiter); 28.8 (top),0,4.7 (slice); 4.1 (limiter); 8.6 (top),0,0,,,19611; 24426; 8555,runs/r43_make_signoff_closing_candidate.rst
 r44,2026-12-27,2dc15d6 (scratch),taimen,"the new first and second ECO rounds on r40's rebuild of r38's routed top: slice_data[31] given a copy of its leaf on net393 (no leaf within 40 um); second round setup +25.4 ps, hold +10.1 ps at FF; clock check FAIL before the threshold-voltage round: the registers left on clkbuf_leaf_32_clk_regs +42.0 ps at FF (the copy lengthened their feed, already 68 ps of wire); flat timing PASS +23.7/+0.3 ps",23.7 (flat),0,0.3 (flat),,,,,,runs/r44_eco_rounds_on_r38_layout.rst
+r45,2026-12-27,2dc15d6,all levels,"signoff run --release on r43's databases: SIGNOFF PASS at stripe_slice (29 passed), limiter (29) and taimen (30, record against r43's figures); make handoff after make signoff in the same clone (empty HOME): every view built and read back, 18 of 18 slacks as in sign-off, 9 min 13 s; routed pictures of r43",28.8 (top),0,8.6 (top),,0,,,,runs/r45_release_runs_and_handoff.rst
