@@ -51,7 +51,7 @@ What changed since 1.0, and what it gained or cost:
 
 - The leaf wire rule (specification, section Clock tree of the top): every register's clock pin within 40 um of its leaf driver, about 8 ps of wire at both corners, from the tree stage of every level on. The tree stage moves a register over the rule onto a leaf within reach, or gives it a copy of its leaf, and reports the worst register-to-leaf wire (`4_leaf_wires.rpt`); each ECO round does the same and reports before and after; each stops on a register over the rule (`make test-leaf-wires`). A register as far from its leaf as release 1.0's late one (74 um) now stops the stage; in r43 the worst wire is 39.7 um in the partitions and 38.8 um at the top (r40, r43).
 - Each ECO round clocks a register whose clock edge on the extracted wires is slower than 50 ps at SS from a copy of its leaf beside it, and places its new cells with the old ones locked (r41, r42).
-- The ECO round's tie-splitting step gives a tie cell of its own only to the inputs of the partitions that a level names (the top); the kit's macros keep their shared ties (commit 379477c). In r43 the top's round gave 25 partition inputs a tie cell of their own and the partitions' rounds gave none; the slice's 92 tied macro inputs each have a tie cell from the floorplan stage's own tie repair (RSZ-0042), as its routed layout shows (98 tie cells, none shared by two macro pins).
+- The ECO round's tie-splitting step gives a tie cell of its own only to the inputs of the partitions that a level names (the top); the kit's macros' tied inputs are left as the flow's own tie repair made them (commit 379477c). In r43 the top's round gave 25 partition inputs a tie cell of their own and the partitions' rounds gave none; the slice's 92 tied macro inputs each have a tie cell from the floorplan stage's own tie repair (RSZ-0042), as its routed layout shows (98 tie cells, none shared by two macro pins).
 - Margins against release 1.0 (r38): setup +4.7 ps slice, +2.8 ps limiter, +2.0 ps top; the top's worst hold +3.3 ps; the slice's hold -0.7 ps and the limiter's -3.7 ps (now +4.1 ps, at FF); the top's IR drop from 1.22% to 1.33% of its 2%; flat timing unchanged (+21.0 and +2.1 ps); the top's SLVT share from 25.6% to 24.7%.
 - The clock check across the levels fails in both releases. In 1.0.1 it fails on more registers and by more (table above): the rule removed release 1.0's cause, and r43 shows the next ones.
 
@@ -73,7 +73,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 
     make ci
 
-`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit fb86138 (the flow of r43), with an empty HOME, passed in 13 min 42 s on 15 cores, beside r43's build (for commit 689dad0: 15 min 23 s, r39). The eleven testbench runs take 32.3 s together on a loaded machine (45.3 s in r19), under the 40 s that the statement of work allows (runs/r22_testbench_time.rst). It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
+`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit 7159569 (the flow of r43, with release 1.0.1's records), with an empty HOME, passed in 14 min 41 s on 15 cores (for commit fb86138: 13 min 42 s; for commit 689dad0: 15 min 23 s, r39). The eleven testbench runs take 32.3 s together on a loaded machine (45.3 s in r19), under the 40 s that the statement of work allows (runs/r22_testbench_time.rst). It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
 
 ## Layout of the repository
 
