@@ -1,5 +1,5 @@
 r43: make signoff from a clean clone of commit 2dc15d6, resumed at the same commit: every level in SIGNOFF PASS, the clock check fails
-===================================================================================================================================
+======================================================================================================================================
 
 ``make -j 3 signoff`` in a fresh clone of commit 2dc15d6 (``/work/clean_run.sh``: empty build folder and HOME), started on 2026-12-27 at 16:08 on 15 cores; beside it ran r44's scratch rounds on 8 threads until 17:22. The landing of that session stopped it at about 18:00, in the top's detailed route (global route done at 17:43 without overflow). The next session resumed it at 18:13 in the same clone, at the same commit, from its saved stages, with the same command and an empty HOME: every stage whose inputs' content was unchanged was taken as it was (the partitions' builds, their views, the top through global route), and the top's detailed route ran again from its global route. The run ended at 20:40 with exit status 2, because one own check failed (below). ``--record`` wrote ``runs/signoff.csv`` from this run. Build and sign-off together took 4 h 24 min of running time (16:08 to 18:00 and 18:13 to 20:40); the partitions' sign-off runs ran twice, since make runs them again on a resume (each time SIGNOFF PASS with the same figures).
 
@@ -32,13 +32,13 @@ Sign-off runs
     PASS  levels       2 of 2 items passed, 0 s
     SIGNOFF PASS taimen: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-============  ==============  ====================  =========================  ======  ========  ===========  ==========
-Level         Setup, SS (ps)  Hold (ps)             IR drop                    Cells   Power     Clock slew   Port skew
-============  ==============  ====================  =========================  ======  ========  ===========  ==========
-stripe_slice  +21.0 (+16.3)   +4.7, shift FF (+5.4) 0.64%                      19,611  81.8 mW   32.8 ps      38.0 ps
-limiter       +42.4 (+39.6)   +4.1, FF (+7.8)       0.36%                      24,426  20.8 mW   43.2 ps      44.3 ps
-taimen        +28.8 (+26.8)   +8.6, FF (+5.3)       1.33% (VSS; r38 1.22%)     8,555   354.6 mW  22.0 ps      38.5 ps
-============  ==============  ====================  =========================  ======  ========  ===========  ==========
+============  ==============  =====================  ======================  ======  ========  ==========  =========
+Level         Setup, SS (ps)  Hold (ps)              IR drop                 Cells   Power     Clock slew  Port skew
+============  ==============  =====================  ======================  ======  ========  ==========  =========
+stripe_slice  +21.0 (+16.3)   +4.7, shift FF (+5.4)  0.64%                   19,611  81.8 mW   32.8 ps     38.0 ps
+limiter       +42.4 (+39.6)   +4.1, FF (+7.8)        0.36%                   24,426  20.8 mW   43.2 ps     44.3 ps
+taimen        +28.8 (+26.8)   +8.6, FF (+5.3)        1.33% (VSS; r38 1.22%)  8,555   354.6 mW  22.0 ps     38.5 ps
+============  ==============  =====================  ======================  ======  ========  ==========  =========
 
 Figures in brackets are r38's. Clock slew is sign-off's worst at a register clock pin (limit 60 ps) and port skew its spread of the port registers (limit 44.4 ps). The top's hold is +10.2 ps at SS and +8.6 ps at FF; in r38 the worst corner was SS at +5.3 ps.
 
@@ -67,18 +67,15 @@ The clock check
 ---------------
 
 ``make check-clock-levels`` (``build/levels/clock_levels.txt``) fails in func and mbist on four groups of registers, where r38 failed on one register:
-
-=======================================================  ==============  ==============  ==========================================
-Registers                                                SS (ps)         FF (ps)         Where
-=======================================================  ==============  ==============  ==========================================
-top, 12 at ``u_slice0``'s pins (``slice_data[0]`` to     +22.6           +44.8           ``clkbuf_leaf_31_clk_regs``, west strip
-``[12]``)
-top, ``slice_data[14]``                                  within 30       +36.7           its copy ``leafwire_tree_0``
-top, 31 output port registers ``pix_out_data[15]`` to   -32.3 to -38.5  within 30       the south strip, at ``u_limiter``'s pins
-``[45]``
-``u_slice0``'s port registers                            -35.1           +37.1           31 over at SS, 8 at FF
-``u_slice3``'s port registers                            -32.4           +31.4           24 over at SS, 6 at FF
-=======================================================  ==============  ==============  ==========================================
+==============================================================  ==============  =========  ========================================
+Registers                                                       SS (ps)         FF (ps)    Where
+==============================================================  ==============  =========  ========================================
+top, 12 at ``u_slice0``'s pins (``slice_data[0]`` to ``[12]``)  +22.6           +44.8      ``clkbuf_leaf_31_clk_regs``, west strip
+top, ``slice_data[14]``                                         within 30       +36.7      its copy ``leafwire_tree_0``
+top, 31 output port registers ``pix_out_data[15]`` to ``[45]``  -32.3 to -38.5  within 30  the south strip, at ``u_limiter``'s pins
+``u_slice0``'s port registers                                   -35.1           +37.1      31 over at SS, 8 at FF
+``u_slice3``'s port registers                                   -32.4           +31.4      24 over at SS, 6 at FF
+==============================================================  ==============  =========  ========================================
 
 Against the mean of the top's registers (570.2 ps at SS, 362.8 ps at FF), every other register of every level lies within 30 ps: ``u_slice1`` and ``u_slice2`` within 29.5 ps, the limiter within 29.5 ps, ``pclk`` within 5.0 ps. Sign-off's own port skew passes at every level (38.5 ps at the top).
 

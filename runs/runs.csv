@@ -44,3 +44,4 @@ r42,2026-12-27,2dc15d6 (scratch),stripe_slice; limiter,"ECO round with slow cloc
 r43,2026-12-27,2dc15d6,all levels,"closing run of release 1.0.1: make -j 3 signoff from a fresh clone (empty build and HOME), 16:08 to 18:00, stopped by a landing in the top's detailed route, resumed at the same commit 18:13 to 20:40; SIGNOFF PASS at stripe_slice (28), limiter (28) and taimen (29); own checks PASS but clock levels (+44.8 ps at FF on 12 top registers of clkbuf_leaf_31_clk_regs at u_slice0's pins, fed over 155 and 180 um of tree wire; -38.5 ps at SS on 31 south strip output registers; u_slice0 -35.1/+37.1 ps, u_slice3 -32.4/+31.4 ps); worst leaf wire 39.7 um (partitions), 38.8 um (top); flat +21.0/+2.1 ps; top IR 1.33%; SLVT 24.7%",21.0 (slice); 42.4 (limiter); 28.8 (top),0,4.7 (slice); 4.1 (limiter); 8.6 (top),0,0,,,19611; 24426; 8555,runs/r43_make_signoff_closing_candidate.rst
 r44,2026-12-27,2dc15d6 (scratch),taimen,"the new first and second ECO rounds on r40's rebuild of r38's routed top: slice_data[31] given a copy of its leaf on net393 (no leaf within 40 um); second round setup +25.4 ps, hold +10.1 ps at FF; clock check FAIL before the threshold-voltage round: the registers left on clkbuf_leaf_32_clk_regs +42.0 ps at FF (the copy lengthened their feed, already 68 ps of wire); flat timing PASS +23.7/+0.3 ps",23.7 (flat),0,0.3 (flat),,,,,,runs/r44_eco_rounds_on_r38_layout.rst
 r45,2026-12-27,2dc15d6,all levels,"signoff run --release on r43's databases: SIGNOFF PASS at stripe_slice (29 passed), limiter (29) and taimen (30, record against r43's figures); make handoff after make signoff in the same clone (empty HOME): every view built and read back, 18 of 18 slacks as in sign-off, 9 min 13 s; routed pictures of r43",28.8 (top),0,8.6 (top),,0,,,,runs/r45_release_runs_and_handoff.rst
+r46,2026-12-27,2dc15d6 with the late-leaf step (scratch),taimen,"late leaves onto an earlier feed at the top's tree stage, on r43's placement and partitions, make final-taimen and the checks across the levels: r43's tree stage had clkbuf_leaf_31_clk_regs +82/+94 ps late (180 and 155 um of tree wire, no leaf within 73 um); the step fed it from net3977 (-0.8/+22.6 ps); after the first ECO round -6/+23 ps (r43 +29/+48); clock check FAIL: top registers at u_slice0's pins within 25.0 ps (r43 +44.8), south strip -34.9 ps at SS, u_slice0 -38.0/+38.9, u_slice3 -34.0/+35.0; flat PASS +21.0/+2.3 ps; two trials before it stopped at the tree stage, not judged","28.2 (top, flow); 21.0 (flat)",0,2.3 (flat),0,,1156.6,,8641,runs/r46_late_leaves_earlier_feed.rst

@@ -265,6 +265,8 @@ detailed_placement
 # 30 ps early at the other. Each round measures again, and takes the
 # buffer's delay at each corner from the rounds before.
 set buffer_delay {slow 15.0 fast 9.0}
+set balance_pass ""
+set balance_leaves {
 for {set round 0} {$round < 6} {incr round} {
   lassign [leaf_arrivals] port_means all_means before
   set targets [expr {$round == 0 ? $port_means : $all_means}]
@@ -287,7 +289,7 @@ for {set round 0} {$round < 6} {incr round} {
       }
     }
     for {set step 0} {$step < $best} {incr step} {
-      delay_ahead $leaf A BUFx2_ASAP7_75t_L "${leaf}_delay_${round}_$step"
+      delay_ahead $leaf A BUFx2_ASAP7_75t_L "${leaf}_delay_${balance_pass}${round}_$step"
     }
     dict set added $leaf $best
     incr inserted $best
@@ -313,6 +315,116 @@ for {set round 0} {$round < 6} {incr round} {
     }
   }
   utl::info FLW 991 [format "Delay buffer at SS %.1f ps, at FF %.1f ps" {*}[dict values $buffer_delay]]
+}
+}
+eval $balance_leaves
+
+# Late leaves onto an earlier feed
+#
+# The tree builder can feed a leaf from far away. In r43 it fed
+# clkbuf_leaf_31_clk_regs, which stands alone in the west strip, over two
+# wires of 180 and 155 um through repeaters of its wire repair in the
+# north-east; after the balancing above the leaf's twelve registers clocked
+# 82 ps after the mean at SS and 94 ps after it at FF, and still 45 ps after
+# it at FF in the clock check across the levels. The balancing can only
+# delay a leaf. So a leaf more than 20 ps late at both corners is tried on
+# each clock net of its root with a pin within 80 um of it, other than a net
+# that reaches registers or a partition, a partition's clock chain or the
+# north strip, and takes the one that makes it least late while it stays
+# less than 110 ps early at SS. Each trial is measured, not predicted, and
+# only a gain of more than 10 ps is kept. The balancing, held above as a
+# script for that reason, then runs again and delays what came early (its
+# buffers named with a "b" before the round). In scratch on r43's layout
+# (r46) the leaf then clocked -6 ps at SS and +23 ps at FF from the mean
+# after the first ECO round, and the rule's copy beside it -15 and +20 ps.
+proc leaf_offsets_from {arrivals leaf means} {
+  dict map {corner time} [dict get $arrivals $leaf] {expr {$time - [dict get $means $corner]}}
+}
+proc lateness {offsets} {
+  if {[dict get $offsets slow] < -110} {
+    return 1e9
+  }
+  tcl::mathfunc::max {*}[dict values $offsets]
+}
+proc feed_candidates {leaf limit} {
+  set block [ord::get_db_block]
+  set pin [[$block findInst $leaf] findITerm A]
+  set own [$pin getNet]
+  set root [leaf_wires::root $own]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $own} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_name [[$driver getInst] getName]
+    if {[string match *_clock_* $driver_name] || [string match north_strip_* $driver_name]
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set nearest 1e9
+    set usable 1
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isOutputSignal] && ([[$load getMaster] isSequential] || [[$load getMaster] isBlock]
+          || [string match north_strip_* [$load getName]])} {
+        set usable 0
+        break
+      }
+      set nearest [expr {min($nearest, [leaf_wires::distance $pin $iterm])}]
+    }
+    if {$usable && $nearest <= $limit && [leaf_wires::root $net] eq $root} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+lassign [leaf_arrivals] port_means all_means arrivals
+set refed 0
+set late_count 0
+dict for {leaf times} $arrivals {
+  if {[dict exists $north_leaf_names $leaf]} {
+    continue
+  }
+  set offsets [leaf_offsets_from $arrivals $leaf $all_means]
+  if {[tcl::mathfunc::min {*}[dict values $offsets]] <= 20} {
+    continue
+  }
+  incr late_count
+  set pin [[[ord::get_db_block] findInst $leaf] findITerm A]
+  set old_feed [$pin getNet]
+  set best [list [lateness $offsets] $old_feed $offsets]
+  foreach net [feed_candidates $leaf 80.0] {
+    $pin disconnect
+    $pin connect $net
+    lassign [leaf_arrivals] trial_ports trial_means trial
+    set trial_offsets [leaf_offsets_from $trial $leaf $trial_means]
+    if {[lateness $trial_offsets] < [lindex $best 0]} {
+      set best [list [lateness $trial_offsets] $net $trial_offsets]
+    }
+    $pin disconnect
+    $pin connect $old_feed
+  }
+  lassign $best score net best_offsets
+  if {$net ne $old_feed && $score < [lateness $offsets] - 10} {
+    $pin disconnect
+    $pin connect $net
+    incr refed
+    utl::info FLW 915 [format "leaf %s late by %s ps: fed from %s (driven by %s), then %s ps" $leaf \
+      [dict map {corner offset} $offsets {format %.1f $offset}] [$net getName] [[[$net getFirstOutput] getInst] getName] \
+      [dict map {corner offset} $best_offsets {format %.1f $offset}]]
+  } else {
+    utl::warn FLW 914 [format "leaf %s late by %s ps: no clock net of its root within 80 um makes it less late" $leaf \
+      [dict map {corner offset} $offsets {format %.1f $offset}]]
+  }
+}
+utl::info FLW 916 "Late leaves: $late_count, given an earlier feed: $refed"
+if {$refed} {
+  set balance_pass b
+  eval $balance_leaves
 }
 
 # Repeaters on the partitions' clock wires

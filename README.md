@@ -8,7 +8,7 @@ Taimen-SRL is the static-region detector and limiter of an 8K OLED display proce
 
 **Not signed off on the project's own terms, by one own check; every level in SIGNOFF PASS.** The newest release is 1.0.1: commit 2dc15d6, whose clean run of `make signoff` (r43: fresh clone, empty build folder and HOME, stopped by a landing in the top's detailed route and resumed at the same commit from its saved stages) ends in SIGNOFF PASS at `stripe_slice`, `limiter` and `taimen`, with `signoff run --release` passing at every level and `make handoff` building and reading back every view on the same databases (r45). Every own check passes in r43 but one: the clock arrival across the levels (`make check-clock-levels`), which fails by more and on more registers than in release 1.0 (+44.8 ps at FF against the specification's 30 ps, where r38 had +40.4 ps on one register). The row `clock_levels` of `signoff/pending` gives the figures, the causes and the five attempts. Release 1.0 (commit 689dad0, r38, r39) stays as it was and buildable from its commit; see both release sections below.
 
-The flow at the head of `main` is r43's: the commits after 2dc15d6 change records and documents only.
+The flow at the head of `main` is r43's with one step added at the top's tree stage (late leaves onto an earlier feed, `flow/taimen/post_cts.tcl`), which no clean run has built yet; r46 judges it in scratch on r43's placement. Every other commit after 2dc15d6 changes records and documents only.
 
 Figures below are release 1.0.1's and come from r43 unless another run is named; runs/runs.csv lists every run with its commit, and runs/signoff.csv holds r43's recorded sign-off figures.
 
@@ -41,7 +41,7 @@ Routed cell counts are 19,611 per slice, 24,426 for the limiter and 8,555 for th
 
 ![Routed top of r43: the west strip, four slices and the limiter as bands](runs/pictures/taimen_routed_r43.png)
 
-Closed: one run of `make signoff` from a clean checkout with every level in SIGNOFF PASS (r38 for release 1.0, r43 for 1.0.1), `signoff run --release` passing at every level (r39, r45), hand-off views built and read back by `make handoff` (r39, r45), the leaf wire rule at every level with its report and the report's test (r40, r43), the tie cells of the ECO round restricted to the partitions' inputs (commit 379477c), the partitions' input edges, flat timing in three modes, the top's IR drop, the own checks inside `make signoff`, the testbench's runs under 40 s, the locked die-area goals, the SLVT share at every level, the integration notes (`doc/integration.rst`, with the top's registers at each partition's pins in its clock table) and routed pictures. Open: the clock arrival across the levels (row `clock_levels`), so the design is not signed off on the project's own terms in either release. What r43 shows as its causes: one leaf of the top that the tree builder fed over two wires of 155 and 180 um, already +82 ps (SS) and +94 ps (FF) late at the tree stage, which no step of the flow answers since the balancing can only delay a leaf; the south strip's leaves without a delay chain, which the second ECO round keeps as they came; and two slices that the second round measured within 30 ps on the partitions' views and flat timing found 55 ps late (runs/r43_make_signoff_closing_candidate.rst).
+Closed: one run of `make signoff` from a clean checkout with every level in SIGNOFF PASS (r38 for release 1.0, r43 for 1.0.1), `signoff run --release` passing at every level (r39, r45), hand-off views built and read back by `make handoff` (r39, r45), the leaf wire rule at every level with its report and the report's test (r40, r43), the tie cells of the ECO round restricted to the partitions' inputs (commit 379477c), the partitions' input edges, flat timing in three modes, the top's IR drop, the own checks inside `make signoff`, the testbench's runs under 40 s, the locked die-area goals, the SLVT share at every level, the integration notes (`doc/integration.rst`, with the top's registers at each partition's pins in its clock table) and routed pictures. Open: the clock arrival across the levels (row `clock_levels`), so the design is not signed off on the project's own terms in either release. What r43 shows as its causes: one leaf of the top that the tree builder fed over two wires of 155 and 180 um, already +82 ps (SS) and +94 ps (FF) late at the tree stage, which no step of the flow answers since the balancing can only delay a leaf; the south strip's leaves without a delay chain, which the second ECO round keeps as they came; and two slices that the second round measured within 30 ps on the partitions' views and flat timing found 55 ps late (runs/r43_make_signoff_closing_candidate.rst). A sixth attempt is begun: the late-leaf step at the top's tree stage, in scratch on r43's placement (r46), brings the top's registers at `u_slice0`'s pins from +44.8 ps to within 25.0 ps, and leaves the other two causes as they were (the check fails there by up to 38.9 ps).
 
 ## Release 1.0.1
 
