@@ -40,6 +40,15 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
 }
 
+# Clock shares on the routed and extracted layout, before any change
+if {[info exists ::env(PARTITION_SDC)]} {
+  source $::env(COMMON_DIR)/clock_shares.tcl
+  report_clock_shares $::env(REPORTS_DIR)/5_clock_shares.rpt routed $::env(CLOCK_SHARES_STOP)
+} else {
+  source $::env(TOP_DIR)/clock_shares.tcl
+  report_top_clock_shares $::env(REPORTS_DIR)/5_clock_shares.rpt routed $::env(CLOCK_SHARES_STOP)
+}
+
 # The hold margin covers the gap between this extraction and sign-off's and
 # hold inside a partition reading a few ps worse in flat timing
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]

@@ -24,8 +24,9 @@ read_sdc $::env(PROJECT_DIR)/constraints/taimen/partition_view.sdc
 # Wires. A routed database comes with its extracted parasitics, and those
 # are required, because estimates take the clock wires at the platform's
 # 51 ohm/um, about three times what the partition's tree has on M5 and M6,
-# and overstate the insertion delay that the top balances against. Earlier
-# databases are estimated as placed, with the clock ideal before the tree.
+# and overstate the insertion delay that the top balances against. A
+# database with its tree and no routes is estimated with the flow's wire RC
+# and the clock on M5, and a placed one as placed, with the clock ideal.
 set database $::env(ABSTRACT_DATABASE)
 if {[regexp {/[56]_[^/]*\.odb$} $database]} {
   set spef [file rootname $database].spef
@@ -34,6 +35,10 @@ if {[regexp {/[56]_[^/]*\.odb$} $database]} {
   }
   read_spef $spef
   report_parasitic_annotation
+} elseif {[regexp {/4_[^/]*\.odb$} $database]} {
+  source $::env(SET_RC_TCL)
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
 } else {
   estimate_parasitics -placement
 }
@@ -171,10 +176,10 @@ if {[info exists ::env(VIEW_INPUT_LIMIT)] && $::env(VIEW_INPUT_LIMIT)} {
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_case_analysis 1 [get_pins -quiet u_*/u_collar/select*/QN]
 
-# The top drives the clock pin with an edge of this order (ps), which slows
-# the partition's first clock buffer. With it, the windows of r23's layout
-# came within 3 ps of flat timing at SS and FF.
-set_input_transition [dict get {slow 30 fast 15 typical 20} $corner] [get_ports clk]
+# The top's clock trunk ends in a BUFx12 beside the pin, which drives the
+# partition's port root and line buffer there, an edge of about 14 ps at SS
+# and 8 ps at FF (specification, section Clock distribution)
+set_input_transition [dict get {slow 14 fast 8 typical 11} $corner] [get_ports clk]
 proc functional_ports {ports} {
   lmap port $ports {expr {[regexp {^(scan_|test_mode|clk$)} [get_name $port]] ? [continue] : $port}}
 }

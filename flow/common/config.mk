@@ -54,7 +54,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/check_placed_stage.tcl
 
 # Clock tree: the longest wire from a leaf driver to a register's clock pin,
-# in um along x and y (specification, section Clock tree of the top, leaf
+# in um along x and y (specification, section Clock distribution, leaf
 # wires). The tree stage and each ECO round keep every register within it
 # and stop on one over it (flow/common/leaf_wires.tcl).
 export LEAF_WIRE_LIMIT = 40
@@ -62,3 +62,16 @@ export LEAF_WIRE_LIMIT = 40
 # ECO round clocks a register whose edge on its extracted wires is slower
 # than this at SS from a copy of its leaf beside it (flow/common/leaf_wires.tcl).
 export CLOCK_PIN_SLEW_LIMIT = 50
+
+# Port registers' clock tree
+export PORT_TREE_ROOT_CELL = BUFx24_ASAP7_75t_L
+export PORT_TREE_CELL = BUFx12_ASAP7_75t_L
+export PORT_TREE_HOP = 45
+export PORT_TREE_HOP_SHORTEST = 25
+export PORT_TREE_HOP_LONGEST = 58
+export PORT_TREE_HOPS = 7
+export PORT_TREE_LEAF_SIZE = 16
+export PORT_TREE_LEAF_REACH = 20
+export PORT_TREE_FANS = 6
+export PORT_TREE_GATE_CUT = 30
+export CLOCK_SHARES_STOP ?= 1

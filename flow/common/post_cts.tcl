@@ -215,6 +215,84 @@ set ::clock_tree_built 1
 source $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Port registers on a tree of their own
+#
+# The tree builder's leaves arrive up to 40 ps apart across a slice, and the
+# port registers, which the top's clock check judges, hang on dozens of
+# them. They move onto leaves of their own, each at the end of a chain of
+# hops of one cell and one length of wire in all from a root beside the
+# clock pin, so that every port register has the same stages, cells and
+# wire behind it. A clock gate in front of port registers is fed from such
+# a chain in their place.
+source $::env(COMMON_DIR)/clock_shares.tcl
+source $::env(COMMON_DIR)/port_tree.tcl
+set clock_port [$block findBTerm clk]
+set clock_box [$clock_port getBBox]
+set clock_point [list [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}] [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]]
+port_register_names
+lassign [port_tree::ungated $::port_register_cells clk] port_insts gated
+set port_gates {}
+foreach name $gated {
+  set inst [$block findInst $name]
+  lassign [leaf_wires::root [[$inst findITerm CLK] getNet]] root inverted
+  set gate [$block findInst [file dirname $root]]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    utl::error FLW 804 "Port register $name is clocked from $root, no clock gate"
+  }
+  lassign [leaf_wires::root [[$gate findITerm CLK] getNet]] gate_root gate_inverted
+  if {$gate_root ne "port clk" || $gate_inverted} {
+    utl::error FLW 813 "Clock gate [$gate getName] in front of port registers is clocked from $gate_root"
+  }
+  dict set port_gates [$gate getName] $gate
+}
+lassign [port_tree::build port_clock [$clock_port getNet] $clock_point $port_insts [dict values $port_gates]] \
+  port_leaves port_buffers port_wire_error
+utl::info FLW 805 [format "Port registers: %d on %d leaves of their own and %d behind %d clock gates on the chains, %d buffers, wire within %.1f um of %d hops of %s um; %d idle tree buffers removed" \
+  [llength $port_insts] [expr {$port_leaves - [dict size $port_gates]}] [llength $gated] [dict size $port_gates] \
+  $port_buffers $port_wire_error $::env(PORT_TREE_HOPS) $::env(PORT_TREE_HOP) [port_tree::remove_idle]]
+
+# The registers that the port registers exchange data with stay on the
+# tree builder's tree, whose latency differs from the port tree's. A line
+# of the port tree's hops goes ahead of the earlier one's root so that their
+# means meet at SS, where a hop's delay is largest.
+estimate_parasitics -placement
+set ports [port_register_names]
+set partners [partner_names $ports]
+lassign [register_latencies] latencies means
+set port_mean [mean_of [lmap name $ports {dict get $latencies $name slow}]]
+set partner_mean [mean_of [lmap name $partners {dict get $latencies $name slow}]]
+set hop_delays {}
+foreach inst [$block getInsts] {
+  if {[regexp {^port_clock_\d+_hop(\d+)$} [$inst getName] -> stage] && $stage > 0} {
+    set this [dict get [pin_arrival_at [$inst getName]/A] slow]
+    set before [dict get [pin_arrival_at [regsub {hop\d+$} [$inst getName] hop[expr {$stage - 1}]]/A] slow]
+    lappend hop_delays [expr {$this - $before}]
+  }
+}
+set hop_delay [mean_of $hop_delays]
+set count [expr {round(abs($port_mean - $partner_mean) / $hop_delay)}]
+set clock_pin_net [$clock_port getNet]
+set port_root_input [[$block findInst port_clock_root] findITerm A]
+if {$port_mean > $partner_mean} {
+  set loads {}
+  foreach iterm [$clock_pin_net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $port_root_input} {
+      lappend loads $iterm
+    }
+  }
+  set delayed core
+} else {
+  set loads [list $port_root_input]
+  set delayed port
+}
+if {$count > 0} {
+  port_tree::line ${delayed}_clock_line $clock_pin_net $clock_point $count $loads
+  estimate_parasitics -placement
+}
+utl::info FLW 812 [format "Port registers' mean %.1f ps, partners' %.1f ps at SS, a hop %.1f ps: %d hops ahead of the %s tree" \
+  $port_mean $partner_mean $hop_delay $count $delayed]
+
 source $::env(COMMON_DIR)/port_registers.tcl
 report_port_registers $::env(REPORTS_DIR)/4_port_registers.rpt
 
@@ -233,3 +311,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_port_registers $::env(REPORTS_DIR)/4_port_registers_repaired.rpt
 report_leaf_wires tree $::env(REPORTS_DIR)/4_leaf_wires.rpt 1
+report_clock_shares $::env(REPORTS_DIR)/4_clock_shares.rpt tree $::env(CLOCK_SHARES_STOP)

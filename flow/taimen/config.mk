@@ -54,3 +54,6 @@ export SLEW_MARGIN = 20
 
 # Clock tree and routing
 include $(TOP_DIR)/back_end.mk
+
+# Hops of the core clock's trunk, from clk to the farthest tap
+export CLOCK_TRUNK_HOPS = 7

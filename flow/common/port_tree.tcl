@@ -1,0 +1,576 @@
+# Port registers' clock: the same stages, cells and wire on every path
+
+namespace eval port_tree {
+  variable dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  variable free_rows {}
+  variable cell $::env(PORT_TREE_CELL)
+  variable root_cell $::env(PORT_TREE_ROOT_CELL)
+  variable hop [expr {$::env(PORT_TREE_HOP) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  variable hops $::env(PORT_TREE_HOPS)
+  variable shortest [expr {$::env(PORT_TREE_HOP_SHORTEST) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  variable longest [expr {$::env(PORT_TREE_HOP_LONGEST) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  variable leaf_size $::env(PORT_TREE_LEAF_SIZE)
+  variable leaf_reach [expr {$::env(PORT_TREE_LEAF_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  variable fan_size 6
+  variable fans $::env(PORT_TREE_FANS)
+  variable gate_cut [expr {$::env(PORT_TREE_GATE_CUT) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# Free stretches of each row, outside macros and partitions, half a micron
+# in from their ends: {y {{x0 x1} ...}}
+proc port_tree::find_free_rows {} {
+  variable dbu
+  variable free_rows
+  set block [ord::get_db_block]
+  set halo [expr {round(0.5 * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set free_rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set stretches [list [list [expr {[$box xMin] + $halo}] [expr {[$box xMax] - $halo}]]]
+    foreach macro $boxes {
+      lassign $macro mx0 my0 mx1 my1
+      if {$my1 <= $y0 || $my0 >= $y1} {
+        continue
+      }
+      set kept {}
+      foreach stretch $stretches {
+        lassign $stretch sx0 sx1
+        if {$mx1 <= $sx0 || $mx0 >= $sx1} {
+          lappend kept $stretch
+          continue
+        }
+        if {$mx0 > $sx0} {
+          lappend kept [list $sx0 $mx0]
+        }
+        if {$mx1 < $sx1} {
+          lappend kept [list $mx1 $sx1]
+        }
+      }
+      set stretches $kept
+    }
+    set wide {}
+    foreach stretch $stretches {
+      if {[lindex $stretch 1] - [lindex $stretch 0] >= 1.5 * $dbu} {
+        lappend wide $stretch
+      }
+    }
+    if {[llength $wide]} {
+      lappend free_rows [list [expr {($y0 + $y1) / 2}] $wide]
+    }
+  }
+  set free_rows [lsort -integer -index 0 $free_rows]
+}
+
+proc port_tree::distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Nearest free point to a point
+proc port_tree::nearest_free {point} {
+  variable free_rows
+  lassign $point x y
+  set best {}
+  foreach row $free_rows {
+    lassign $row row_y stretches
+    set dy [expr {abs($row_y - $y)}]
+    if {[llength $best] && $dy >= [lindex $best 0]} {
+      continue
+    }
+    foreach stretch $stretches {
+      lassign $stretch x0 x1
+      set nx [expr {min(max($x, $x0), $x1)}]
+      set d [expr {$dy + abs($nx - $x)}]
+      if {![llength $best] || $d < [lindex $best 0]} {
+        set best [list $d [list $nx $row_y]]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
+# Distance from an end point to every free point, along the free area on a
+# 2 um grid, so that a chain is only planned where its buffers can stand
+proc port_tree::free_grid {} {
+  variable free_rows
+  variable free_cells
+  variable dbu
+  set step [expr {2 * $dbu}]
+  set free_cells [dict create]
+  foreach row $free_rows {
+    lassign $row y stretches
+    set iy [expr {round($y / double($step))}]
+    foreach stretch $stretches {
+      lassign $stretch x0 x1
+      for {set ix [expr {int(ceil($x0 / double($step)))}]} {$ix * $step <= $x1} {incr ix} {
+        dict set free_cells $ix,$iy 1
+      }
+    }
+  }
+}
+
+proc port_tree::cell_of {point} {
+  variable free_cells
+  variable dbu
+  set step [expr {2 * $dbu}]
+  set ix [expr {round([lindex $point 0] / double($step))}]
+  set iy [expr {round([lindex $point 1] / double($step))}]
+  foreach {dx dy} {0 0 0 1 0 -1 1 0 -1 0 1 1 -1 -1 1 -1 -1 1} {
+    if {[dict exists $free_cells [expr {$ix + $dx}],[expr {$iy + $dy}]]} {
+      return [expr {$ix + $dx}],[expr {$iy + $dy}]
+    }
+  }
+  return ""
+}
+
+proc port_tree::paths_to {end} {
+  variable free_cells
+  variable dbu
+  set step [expr {2 * $dbu}]
+  set start [cell_of $end]
+  if {$start eq ""} {
+    utl::error FLW 806 "End point ([lindex $end 0], [lindex $end 1]) is off the free area"
+  }
+  set found [dict create $start 0]
+  set queue [list $start]
+  while {[llength $queue]} {
+    set next {}
+    foreach cell $queue {
+      lassign [split $cell ,] ix iy
+      set d [expr {[dict get $found $cell] + $step}]
+      foreach other [list [expr {$ix + 1}],$iy [expr {$ix - 1}],$iy $ix,[expr {$iy + 1}] $ix,[expr {$iy - 1}]] {
+        if {[dict exists $free_cells $other] && ![dict exists $found $other]} {
+          dict set found $other $d
+          lappend next $other
+        }
+      }
+    }
+    set queue $next
+  }
+  return $found
+}
+
+# Free points whose distance from a point lies in a range, on every fourth
+# row and every 2 um: {{x y} distance}
+proc port_tree::band {point shortest longest} {
+  variable free_rows
+  variable dbu
+  lassign $point x y
+  set step [expr {2 * $dbu}]
+  set found {}
+  set index 0
+  foreach row $free_rows {
+    if {[incr index] % 4} {
+      continue
+    }
+    lassign $row row_y stretches
+    set dy [expr {abs($row_y - $y)}]
+    if {$dy > $longest} {
+      continue
+    }
+    set near [expr {max(0, $shortest - $dy)}]
+    set far [expr {$longest - $dy}]
+    foreach stretch $stretches {
+      lassign $stretch x0 x1
+      foreach side {-1 1} {
+        for {set dx $near} {$dx <= $far} {incr dx $step} {
+          set cx [expr {$x + $side * $dx}]
+          if {$cx >= $x0 && $cx <= $x1} {
+            lappend found [list [list $cx $row_y] [expr {$dy + $dx}]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Candidates for the next stage, best first: {score point length}. A stage
+# must leave wire for the hops after it within their range, and at least
+# the way to the end along the free area; the last stage must leave the
+# end exactly one wire away.
+proc port_tree::next_stages {here end used total after left_of} {
+  variable hop
+  variable shortest
+  variable longest
+  variable dbu
+  set tolerance [expr {2 * $dbu}]
+  set spare [expr {$after > 3 ? 2 * $dbu : -3 * $dbu}]
+  set found {}
+  foreach entry [band $here $shortest $longest] {
+    lassign $entry point length
+    set rest [expr {$total - $used - $length}]
+    if {$rest < $after * $shortest || $rest > $after * $longest} {
+      continue
+    }
+    set way [way $point $end $left_of]
+    if {$way eq "" || $rest - $way < $spare} {
+      continue
+    }
+    if {$after == 1 && abs([distance $point $end] - $rest) > $tolerance} {
+      continue
+    }
+    lappend found [list [expr {abs($length - $hop) + 0.5 * abs($rest - $way - max($spare, 0))}] $point $length]
+  }
+  return [lsort -real -index 0 $found]
+}
+
+# Way from a point to the end along the free area, never shorter than the
+# straight one
+proc port_tree::way {point end left_of} {
+  set cell [cell_of $point]
+  if {$cell eq "" || ![dict exists $left_of $cell]} {
+    return ""
+  }
+  expr {max([dict get $left_of $cell], [distance $point $end])}
+}
+
+# Stage points from a start to an end, a number of hops with one length of
+# wire in all. Each hop lies between the shortest and the longest allowed,
+# near the usual one, and the first stages spend the wire that the way to
+# the end leaves over, as a detour where the free area is wide, so that the
+# last ones can run straight along a channel. Until the last three they
+# keep 8 um of it to spare for the stages after them, which stand on
+# sampled points. A stage
+# that leaves no way on, such as a detour into a channel that ends too
+# near, is undone and another tried, within a bounded search: the best half
+# and the other half spread over the rest, so that a different detour is
+# tried too, more of them at the first stages, where the detour is decided.
+proc port_tree::plan {start end hops total} {
+  variable dbu
+  variable search
+  set search 20000
+  set points [plan_from $start $end 0 $total 1 $hops [paths_to $end]]
+  if {$points eq "fail"} {
+    utl::error FLW 803 [format "No chain of %d hops found from (%.1f, %.1f) to (%.1f, %.1f)" $hops \
+      {*}[lmap value [concat $start $end] {expr {$value / double($dbu)}}]]
+  }
+  return $points
+}
+
+proc port_tree::plan_from {here end used total stage hops left_of} {
+  variable search
+  if {$stage == $hops} {
+    return {}
+  }
+  set candidates [next_stages $here $end $used $total [expr {$hops - $stage}] $left_of]
+  set count [llength $candidates]
+  set breadth [expr {max(4, 14 - 2 * $stage)}]
+  if {$count > $breadth} {
+    set best [expr {$breadth / 2}]
+    set spread [lrange $candidates 0 [expr {$best - 1}]]
+    for {set index 1} {$index <= $breadth - $best} {incr index} {
+      lappend spread [lindex $candidates [expr {$best + ($count - $best - 1) * $index / ($breadth - $best)}]]
+    }
+    set candidates $spread
+  }
+  foreach candidate $candidates {
+    if {[incr search -1] < 0} {
+      break
+    }
+    lassign $candidate score point length
+    set rest [plan_from $point $end [expr {$used + $length}] $total [expr {$stage + 1}] $hops $left_of]
+    if {$rest ne "fail"} {
+      return [concat [list $point] $rest]
+    }
+  }
+  return fail
+}
+
+# Registers into leaves of about equal size: each leaf takes the register
+# farthest from the group's centre still free and the nearest free
+# registers to it, within reach
+proc port_tree::cluster {registers} {
+  variable leaf_size
+  variable leaf_reach
+  set places {}
+  foreach inst $registers {
+    set box [$inst getBBox]
+    dict set places $inst [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set count [expr {max(1, int(ceil([llength $registers] / double($leaf_size))))}]
+  set size [expr {int(ceil([llength $registers] / double($count)))}]
+  set centre [list [expr {[tcl::mathop::+ {*}[lmap p [dict values $places] {lindex $p 0}]] / [dict size $places]}] \
+                   [expr {[tcl::mathop::+ {*}[lmap p [dict values $places] {lindex $p 1}]] / [dict size $places]}]]
+  set leaves {}
+  while {[dict size $places]} {
+    set seed [lindex [lsort -integer -decreasing -index 1 \
+      [lmap {inst point} $places {list $inst [distance $point $centre]}]] 0 0]
+    set seed_point [dict get $places $seed]
+    set near [lsort -integer -index 1 [lmap {inst point} $places {list $inst [distance $point $seed_point]}]]
+    set members {}
+    foreach entry $near {
+      lassign $entry inst d
+      if {[llength $members] >= $size || $d > $leaf_reach} {
+        break
+      }
+      lappend members $inst
+    }
+    foreach inst $members {
+      dict unset places $inst
+    }
+    lappend leaves $members
+  }
+  return $leaves
+}
+
+# Loads that make up a leaf to the full leaf size (a BUFx2's input is about
+# a register's clock pin), or a root to its full count of fans. Their
+# outputs are left open.
+proc port_tree::pad {name net point count {cell BUFx2_ASAP7_75t_L}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  lassign $point x y
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [odb::dbInst_create $block $master ${name}_load$index]
+    [$inst findITerm A] connect $net
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc port_tree::add_buffer {master name point input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  lassign $point x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Chains from a clock net, rooted at a point: a root buffer, fan buffers
+# beside it with up to six chains each, and a chain of hops with one length
+# of wire in all to a buffer at each end point. Every root carries the load
+# of the same number of fans. An end marked as a gate gets no buffer of its
+# own: its chain is a hop shorter and ends on the gate, which stands in the
+# last hop buffer's place, and the chain's wire is shorter by the gate's
+# extra delay (PORT_TREE_GATE_CUT). Returns {end_nets buffers
+# worst_wire_error_um}.
+proc port_tree::chains {name input source ends {hops ""} {gates {}}} {
+  variable gate_cut
+  variable cell
+  variable root_cell
+  variable fan_size
+  variable dbu
+  variable hop
+  if {![llength $port_tree::free_rows]} {
+    find_free_rows
+    free_grid
+  }
+  set db [ord::get_db]
+  set master [$db findMaster $cell]
+  set root_master [$db findMaster $root_cell]
+  if {$hops eq ""} {
+    set hops $port_tree::hops
+  }
+  set source [nearest_free $source]
+  set root_net [add_buffer $root_master ${name}_root $source $input]
+  set fans [expr {int(ceil([llength $ends] / double($fan_size)))}]
+  set fan_nets {}
+  for {set fan 0} {$fan < $fans} {incr fan} {
+    lappend fan_nets [add_buffer $root_master ${name}_fan$fan $source $root_net]
+  }
+  pad ${name}_root $root_net $source [expr {max(0, $port_tree::fans - $fans)}] $root_cell
+  set buffers [expr {1 + $fans}]
+  set worst 0
+  set end_nets {}
+  set index 0
+  foreach end $ends {
+    set gate [expr {$index in $gates}]
+    set wires [expr {$gate ? $hops - 1 : $hops}]
+    set length [expr {$wires * $hop - ($gate ? $gate_cut : 0)}]
+    set end [nearest_free $end]
+    set net [lindex $fan_nets [expr {$index % $fans}]]
+    set here $source
+    set stage 0
+    set wire 0
+    foreach point [plan $source $end $wires $length] {
+      incr wire [distance $here $point]
+      set net [add_buffer $master ${name}_${index}_hop$stage $point $net]
+      set here $point
+      incr stage
+      incr buffers
+    }
+    incr wire [distance $here $end]
+    set worst [expr {max($worst, abs($wire - $length))}]
+    if {$gate} {
+      lappend end_nets $net
+    } else {
+      lappend end_nets [add_buffer $master ${name}_${index}_end $end $net]
+      incr buffers
+    }
+    incr index
+  }
+  return [list $end_nets $buffers [expr {$worst / double($dbu)}]]
+}
+
+# Registers behind a clock gate, and the buffers between them and the gate
+# with the tree builder's dummy loads there
+proc port_tree::gated {gate} {
+  set registers {}
+  set buffers {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[leaf_wires::is_register $inst]} {
+        lappend registers $inst
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+        lappend buffers $inst
+      } else {
+        utl::error FLW 814 "[$inst getName] behind the clock gate [$gate getName] is neither a register nor a buffer"
+      }
+    }
+  }
+  return [list $registers $buffers]
+}
+
+# The tree of one group of registers: its leaves at the end of the chains,
+# each loaded as a full leaf. A clock gate in the group takes a leaf's last
+# hop, and its registers get leaves of its own on its output in place of
+# the tree builder's buffers. Returns {leaves buffers worst_wire_error_um}.
+proc port_tree::build {name input source registers {gates {}}} {
+  variable leaf_size
+  variable cell
+  set leaves [cluster $registers]
+  set ends {}
+  foreach members $leaves {
+    set xs [lmap inst $members {set box [$inst getBBox]; expr {([$box xMin] + [$box xMax]) / 2}}]
+    set ys [lmap inst $members {set box [$inst getBBox]; expr {([$box yMin] + [$box yMax]) / 2}}]
+    lappend ends [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+  set gate_ends {}
+  foreach gate $gates {
+    lappend gate_ends [llength $ends]
+    set box [$gate getBBox]
+    lappend ends [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [chains $name $input $source $ends "" $gate_ends] end_nets buffers worst
+  set index 0
+  foreach members $leaves {
+    set leaf_net [lindex $end_nets $index]
+    foreach inst $members {
+      set clock [$inst findITerm CLK]
+      $clock disconnect
+      $clock connect $leaf_net
+    }
+    pad ${name}_$index $leaf_net [nearest_free [lindex $ends $index]] [expr {max(0, $leaf_size - [llength $members])}]
+    incr index
+  }
+  set master [[ord::get_db] findMaster $cell]
+  foreach gate $gates {
+    set clock [$gate findITerm CLK]
+    $clock disconnect
+    $clock connect [lindex $end_nets $index]
+    lassign [gated $gate] gate_registers gate_buffers
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set part 0
+    foreach members [cluster $gate_registers] {
+      set xs [lmap inst $members {set box [$inst getBBox]; expr {([$box xMin] + [$box xMax]) / 2}}]
+      set ys [lmap inst $members {set box [$inst getBBox]; expr {([$box yMin] + [$box yMax]) / 2}}]
+      set point [nearest_free [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+      set leaf_net [add_buffer $master ${name}_${index}_gated$part $point $gate_net]
+      foreach inst $members {
+        set register_clock [$inst findITerm CLK]
+        $register_clock disconnect
+        $register_clock connect $leaf_net
+      }
+      pad ${name}_${index}_gated$part $leaf_net $point [expr {max(0, $leaf_size - [llength $members])}]
+      incr part
+      incr buffers
+    }
+    foreach buffer $gate_buffers {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {$output ne "NULL" && ![llength [$output getITerms]]} {
+        odb::dbNet_destroy $output
+      }
+    }
+    incr index
+  }
+  return [list [llength $leaves] $buffers $worst]
+}
+
+# Buffers left without loads once their registers moved, up the tree
+proc port_tree::remove_idle {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# Port registers of a level that hang on its clock port through buffers alone
+proc port_tree::ungated {cells port} {
+  set kept {}
+  set gated {}
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [leaf_wires::root [[$inst findITerm CLK] getNet]] root inverted
+    if {$root eq "port $port" && !$inverted} {
+      lappend kept $inst
+    } else {
+      lappend gated [$inst getName]
+    }
+  }
+  return [list $kept $gated]
+}
+
+# A line of hops from a net to the loads that move onto it: a buffer at a
+# point, then hops out and back to it, whose last buffer drives the loads'
+# old wire; returns the number of buffers
+proc port_tree::line {name input start count loads} {
+  variable cell
+  variable hop
+  set master [[ord::get_db] findMaster $cell]
+  set start [nearest_free $start]
+  set net [add_buffer $master ${name}_0 $start $input]
+  set index 1
+  if {$count > 1} {
+    foreach point [plan $start $start $count [expr {$count * $hop}]] {
+      set net [add_buffer $master ${name}_$index $point $net]
+      incr index
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $index
+}
