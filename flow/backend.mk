@@ -71,6 +71,10 @@ test-check-scan: place-stripe_slice
 	$(call orfs_run,stripe_slice,scripts/check_scan_bad.tcl)
 
 # The leaf wire report must stop on a register moved out of reach of its leaf
-.PHONY: test-leaf-wires
+.PHONY: test-leaf-wires test-clock-shares
 test-leaf-wires: cts-stripe_slice
 	$(call backend_run,stripe_slice,scripts/leaf_wires_bad.tcl)
+
+# The clock share report must stop the stage on a port leaf made late
+test-clock-shares: cts-stripe_slice
+	$(call backend_run,stripe_slice,scripts/clock_shares_bad.tcl)
