@@ -38,6 +38,7 @@ if {[regexp {/[56]_[^/]*\.odb$} $database]} {
 } elseif {[regexp {/4_[^/]*\.odb$} $database]} {
   source $::env(SET_RC_TCL)
   set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 } else {
   estimate_parasitics -placement

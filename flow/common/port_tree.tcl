@@ -432,11 +432,11 @@ proc port_tree::gated {gate} {
       set inst [$iterm getInst]
       if {[leaf_wires::is_register $inst]} {
         lappend registers $inst
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+        lappend buffers $inst
       } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
         lappend buffers $inst
         lappend queue [[$inst findITerm Y] getNet]
-      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
-        lappend buffers $inst
       } else {
         utl::error FLW 814 "[$inst getName] behind the clock gate [$gate getName] is neither a register nor a buffer"
       }
