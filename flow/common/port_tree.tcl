@@ -13,7 +13,6 @@ namespace eval port_tree {
   variable leaf_reach [expr {$::env(PORT_TREE_LEAF_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   variable fan_size 6
   variable fans $::env(PORT_TREE_FANS)
-  variable gate_cut [expr {$::env(PORT_TREE_GATE_CUT) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
 
 # Free stretches of each row, outside macros and partitions, half a micron
@@ -356,11 +355,8 @@ proc port_tree::add_buffer {master name point input} {
 # of wire in all to a buffer at each end point. Every root carries the load
 # of the same number of fans. An end marked as a gate gets no buffer of its
 # own: its chain is a hop shorter and ends on the gate, which stands in the
-# last hop buffer's place, and the chain's wire is shorter by the gate's
-# extra delay (PORT_TREE_GATE_CUT). Returns {end_nets buffers
-# worst_wire_error_um}.
+# last hop buffer's place. Returns {end_nets buffers worst_wire_error_um}.
 proc port_tree::chains {name input source ends {hops ""} {gates {}}} {
-  variable gate_cut
   variable cell
   variable root_cell
   variable fan_size
@@ -391,7 +387,7 @@ proc port_tree::chains {name input source ends {hops ""} {gates {}}} {
   foreach end $ends {
     set gate [expr {$index in $gates}]
     set wires [expr {$gate ? $hops - 1 : $hops}]
-    set length [expr {$wires * $hop - ($gate ? $gate_cut : 0)}]
+    set length [expr {$wires * $hop}]
     set end [nearest_free $end]
     set net [lindex $fan_nets [expr {$index % $fans}]]
     set here $source
@@ -447,8 +443,10 @@ proc port_tree::gated {gate} {
 
 # The tree of one group of registers: its leaves at the end of the chains,
 # each loaded as a full leaf. A clock gate in the group takes a leaf's last
-# hop, and its registers get leaves of its own on its output in place of
-# the tree builder's buffers. Returns {leaves buffers worst_wire_error_um}.
+# hop and moves to the middle of its registers, which get leaves of their
+# own on its output in place of the tree builder's buffers, so that the
+# gate's wire to them is as short as a leaf buffer's. Returns {leaves
+# buffers worst_wire_error_um}.
 proc port_tree::build {name input source registers {gates {}}} {
   variable leaf_size
   variable cell
@@ -462,8 +460,14 @@ proc port_tree::build {name input source registers {gates {}}} {
   set gate_ends {}
   foreach gate $gates {
     lappend gate_ends [llength $ends]
-    set box [$gate getBBox]
-    lappend ends [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set gate_registers [lindex [gated $gate] 0]
+    set xs [lmap inst $gate_registers {set box [$inst getBBox]; expr {([$box xMin] + [$box xMax]) / 2}}]
+    set ys [lmap inst $gate_registers {set box [$inst getBBox]; expr {([$box yMin] + [$box yMax]) / 2}}]
+    set point [nearest_free [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+    set master [$gate getMaster]
+    $gate setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] [expr {[lindex $point 1] - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    lappend ends $point
   }
   lassign [chains $name $input $source $ends "" $gate_ends] end_nets buffers worst
   set index 0
