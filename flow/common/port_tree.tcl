@@ -450,6 +450,10 @@ proc port_tree::gated {gate} {
 proc port_tree::build {name input source registers {gates {}}} {
   variable leaf_size
   variable cell
+  if {![llength $port_tree::free_rows]} {
+    find_free_rows
+    free_grid
+  }
   set leaves [cluster $registers]
   set ends {}
   foreach members $leaves {
