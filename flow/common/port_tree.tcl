@@ -445,7 +445,9 @@ proc port_tree::gated {gate} {
 # each loaded as a full leaf. A clock gate in the group takes a leaf's last
 # hop and moves to the middle of its registers, which get leaves of their
 # own on its output in place of the tree builder's buffers, so that the
-# gate's wire to them is as short as a leaf buffer's. Returns {leaves
+# gate's wire to them is as short as a leaf buffer's. The gate takes the
+# LVT cell that matches a hop (PORT_TREE_GATE_CELL): the synthesised ICGx2
+# RVT put the limiter's lane registers 33 ps after the others at SS. Returns {leaves
 # buffers worst_wire_error_um}.
 proc port_tree::build {name input source registers {gates {}}} {
   variable leaf_size
@@ -468,7 +470,10 @@ proc port_tree::build {name input source registers {gates {}}} {
     set xs [lmap inst $gate_registers {set box [$inst getBBox]; expr {([$box xMin] + [$box xMax]) / 2}}]
     set ys [lmap inst $gate_registers {set box [$inst getBBox]; expr {([$box yMin] + [$box yMax]) / 2}}]
     set point [nearest_free [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
-    set master [$gate getMaster]
+    set master [[ord::get_db] findMaster $::env(PORT_TREE_GATE_CELL)]
+    if {![$gate swapMaster $master]} {
+      utl::error FLW 818 "[$gate getName] can't take $::env(PORT_TREE_GATE_CELL)"
+    }
     $gate setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] [expr {[lindex $point 1] - [$master getHeight] / 2}]
     $gate setPlacementStatus PLACED
     lappend ends $point
