@@ -353,9 +353,9 @@ proc port_tree::add_buffer {master name point input} {
 # Chains from a clock net, rooted at a point: a root buffer, fan buffers
 # beside it with up to six chains each, and a chain of hops with one length
 # of wire in all to a buffer at each end point. Every root carries the load
-# of the same number of fans. An end marked as a gate gets no buffer of its
-# own: its chain is a hop shorter and ends on the gate, which stands in the
-# last hop buffer's place. Returns {end_nets buffers worst_wire_error_um}.
+# of the same number of fans. Where gates has a clock gate for an end, the
+# gate stands in for the chain's last hop buffer. Returns {end_nets buffers
+# worst_wire_error_um}.
 proc port_tree::chains {name input source ends {hops ""} {gates {}}} {
   variable cell
   variable root_cell
@@ -385,32 +385,51 @@ proc port_tree::chains {name input source ends {hops ""} {gates {}}} {
   set end_nets {}
   set index 0
   foreach end $ends {
-    set gate [expr {$index in $gates}]
-    set wires [expr {$gate ? $hops - 1 : $hops}]
-    set length [expr {$wires * $hop}]
     set end [nearest_free $end]
     set net [lindex $fan_nets [expr {$index % $fans}]]
     set here $source
     set stage 0
     set wire 0
-    foreach point [plan $source $end $wires $length] {
+    set points [plan $source $end $hops [expr {$hops * $hop}]]
+    foreach point $points {
       incr wire [distance $here $point]
-      set net [add_buffer $master ${name}_${index}_hop$stage $point $net]
-      set here $point
       incr stage
-      incr buffers
+      if {$stage == [llength $points] && [dict exists $gates $index]} {
+        set net [gate_at [dict get $gates $index] $point $net ${name}_${index}_gated]
+      } else {
+        set net [add_buffer $master ${name}_${index}_hop[expr {$stage - 1}] $point $net]
+        incr buffers
+      }
+      set here $point
     }
     incr wire [distance $here $end]
-    set worst [expr {max($worst, abs($wire - $length))}]
-    if {$gate} {
-      lappend end_nets $net
-    } else {
-      lappend end_nets [add_buffer $master ${name}_${index}_end $end $net]
-      incr buffers
-    }
+    set worst [expr {max($worst, abs($wire - $hops * $hop))}]
+    lappend end_nets [add_buffer $master ${name}_${index}_end $end $net]
+    incr buffers
     incr index
   }
   return [list $end_nets $buffers [expr {$worst / double($dbu)}]]
+}
+
+# A clock gate in a chain's last hop: placed there, clocked from the net
+# given, and driving a net of its own
+proc port_tree::gate_at {gate point input name} {
+  set master [$gate getMaster]
+  $gate setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] [expr {[lindex $point 1] - [$master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  set clock [$gate findITerm CLK]
+  if {[$clock getNet] ne "NULL"} {
+    $clock disconnect
+  }
+  $clock connect $input
+  set output [$gate findITerm GCLK]
+  if {[$output getNet] ne "NULL"} {
+    $output disconnect
+  }
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  $output connect $net
+  return $net
 }
 
 # Registers behind a clock gate, and the buffers between them and the gate
@@ -441,87 +460,87 @@ proc port_tree::gated {gate} {
   return [list $registers $buffers]
 }
 
+proc port_tree::centre {members} {
+  set xs [lmap inst $members {set box [$inst getBBox]; expr {([$box xMin] + [$box xMax]) / 2}}]
+  set ys [lmap inst $members {set box [$inst getBBox]; expr {([$box yMin] + [$box yMax]) / 2}}]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+proc port_tree::reconnect {members net} {
+  foreach inst $members {
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect $net
+  }
+}
+
+# A copy of a clock gate with the same enables, for another leaf of its
+# registers
+proc port_tree::copy_gate {gate name} {
+  set copy [odb::dbInst_create [ord::get_db_block] [$gate getMaster] $name]
+  foreach iterm [$gate getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin ne "CLK" && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm $pin] connect [$iterm getNet]
+    }
+  }
+  return $copy
+}
+
 # The tree of one group of registers: its leaves at the end of the chains,
-# each loaded as a full leaf. A clock gate in the group takes a leaf's last
-# hop and moves to the middle of its registers, which get leaves of their
-# own on its output in place of the tree builder's buffers, so that the
-# gate's wire to them is as short as a leaf buffer's. The gate takes the
-# LVT cell that matches a hop (PORT_TREE_GATE_CELL): the synthesised ICGx2
-# RVT put the limiter's lane registers 33 ps after the others at SS. Returns {leaves
-# buffers worst_wire_error_um}.
+# each loaded as a full leaf. A clock gate in the group is split into a copy
+# for each leaf of its registers, which stands in for that leaf's last hop
+# buffer, in place of the tree builder's buffers behind the gate, so that
+# the gated registers have the stages and wire of the others. The gates
+# take the LVT cell that matches a hop (PORT_TREE_GATE_CELL): the
+# synthesised ICGx2 RVT put the limiter's lane registers 33 ps after the
+# others at SS. Returns {leaves buffers worst_wire_error_um}.
 proc port_tree::build {name input source registers {gates {}}} {
   variable leaf_size
-  variable cell
   if {![llength $port_tree::free_rows]} {
     find_free_rows
     free_grid
   }
   set leaves [cluster $registers]
-  set ends {}
-  foreach members $leaves {
-    set xs [lmap inst $members {set box [$inst getBBox]; expr {([$box xMin] + [$box xMax]) / 2}}]
-    set ys [lmap inst $members {set box [$inst getBBox]; expr {([$box yMin] + [$box yMax]) / 2}}]
-    lappend ends [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-  }
-  set gate_ends {}
+  set gate_master [[ord::get_db] findMaster $::env(PORT_TREE_GATE_CELL)]
+  set gate_of {}
+  set old_buffers {}
+  set old_nets {}
   foreach gate $gates {
-    lappend gate_ends [llength $ends]
-    set gate_registers [lindex [gated $gate] 0]
-    set xs [lmap inst $gate_registers {set box [$inst getBBox]; expr {([$box xMin] + [$box xMax]) / 2}}]
-    set ys [lmap inst $gate_registers {set box [$inst getBBox]; expr {([$box yMin] + [$box yMax]) / 2}}]
-    set point [nearest_free [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
-    set master [[ord::get_db] findMaster $::env(PORT_TREE_GATE_CELL)]
-    if {![$gate swapMaster $master]} {
+    lassign [gated $gate] gate_registers gate_buffers
+    lappend old_buffers {*}$gate_buffers
+    lappend old_nets [[$gate findITerm GCLK] getNet]
+    if {![$gate swapMaster $gate_master]} {
       utl::error FLW 818 "[$gate getName] can't take $::env(PORT_TREE_GATE_CELL)"
     }
-    $gate setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] [expr {[lindex $point 1] - [$master getHeight] / 2}]
-    $gate setPlacementStatus PLACED
-    lappend ends $point
-  }
-  lassign [chains $name $input $source $ends "" $gate_ends] end_nets buffers worst
-  set index 0
-  foreach members $leaves {
-    set leaf_net [lindex $end_nets $index]
-    foreach inst $members {
-      set clock [$inst findITerm CLK]
-      $clock disconnect
-      $clock connect $leaf_net
-    }
-    pad ${name}_$index $leaf_net [nearest_free [lindex $ends $index]] [expr {max(0, $leaf_size - [llength $members])}]
-    incr index
-  }
-  set master [[ord::get_db] findMaster $cell]
-  foreach gate $gates {
-    set clock [$gate findITerm CLK]
-    $clock disconnect
-    $clock connect [lindex $end_nets $index]
-    lassign [gated $gate] gate_registers gate_buffers
-    set gate_net [[$gate findITerm GCLK] getNet]
     set part 0
     foreach members [cluster $gate_registers] {
-      set xs [lmap inst $members {set box [$inst getBBox]; expr {([$box xMin] + [$box xMax]) / 2}}]
-      set ys [lmap inst $members {set box [$inst getBBox]; expr {([$box yMin] + [$box yMax]) / 2}}]
-      set point [nearest_free [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
-      set leaf_net [add_buffer $master ${name}_${index}_gated$part $point $gate_net]
-      foreach inst $members {
-        set register_clock [$inst findITerm CLK]
-        $register_clock disconnect
-        $register_clock connect $leaf_net
-      }
-      pad ${name}_${index}_gated$part $leaf_net $point [expr {max(0, $leaf_size - [llength $members])}]
+      dict set gate_of [llength $leaves] [expr {$part ? [copy_gate $gate [$gate getName]_leaf$part] : $gate}]
+      lappend leaves $members
       incr part
-      incr buffers
     }
-    foreach buffer $gate_buffers {
-      set output [[$buffer findITerm Y] getNet]
-      odb::dbInst_destroy $buffer
-      if {$output ne "NULL" && ![llength [$output getITerms]]} {
-        odb::dbNet_destroy $output
-      }
-    }
+  }
+  set ends [lmap members $leaves {centre $members}]
+  lassign [chains $name $input $source $ends "" $gate_of] end_nets buffers worst
+  set index 0
+  foreach members $leaves leaf_net $end_nets end $ends {
+    reconnect $members $leaf_net
+    pad ${name}_$index $leaf_net [nearest_free $end] [expr {max(0, $leaf_size - [llength $members])}]
     incr index
   }
-  return [list [llength $leaves] $buffers $worst]
+  foreach buffer $old_buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL" && ![llength [$output getITerms]]} {
+      odb::dbNet_destroy $output
+    }
+  }
+  foreach net $old_nets {
+    if {$net ne "NULL" && ![llength [$net getITerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return [list [expr {[llength $leaves] - [dict size $gate_of]}] $buffers $worst]
 }
 
 # Buffers left without loads once their registers moved, up the tree

@@ -249,7 +249,7 @@ foreach name $gated {
 lassign [port_tree::build port_clock [$clock_port getNet] $clock_point $port_insts [dict values $port_gates]] \
   port_leaves port_buffers port_wire_error
 utl::info FLW 805 [format "Port registers: %d on %d leaves of their own and %d behind %d clock gates on the chains, %d buffers, wire within %.1f um of %d hops of %s um; %d idle tree buffers removed" \
-  [llength $port_insts] [expr {$port_leaves - [dict size $port_gates]}] [llength $gated] [dict size $port_gates] \
+  [llength $port_insts] $port_leaves [llength $gated] [dict size $port_gates] \
   $port_buffers $port_wire_error $::env(PORT_TREE_HOPS) $::env(PORT_TREE_HOP) [port_tree::remove_idle]]
 
 # The registers that the port registers exchange data with stay on the
