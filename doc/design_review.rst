@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it with only the requirements and the plan at hand, and cases 12 to 15 were found later in the same way, by reading alone.
+The plan was reviewed before design work by working concrete cases through it with only the requirements and the plan at hand, and cases 12 to 15 were found later in the same way, by reading alone. Cases 16 to 20 come from the review of the clock distribution for release 1.1, which worked the new structure through its budgets at both corners with the figures of release 1.0.1.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,31 @@ The plan was reviewed before design work by working concrete cases through it wi
      - serious
      - ``FRAME_DIVIDER`` advances the counter and the gain only on every Nth active frame, while changes are still detected on every frame. At 8 the counter spans 4.2 s at 120 Hz.
      - ``+test=logo`` with ``FRAME_DIVIDER`` 3 (reference case ``frame_divider``)
+   * - 16
+     - The pixel input registers have about 20 ps of setup slack at SS with their clock at the mean, and their hold at FF needs the clock no later than the mean (r43). Inside the 30 ps rule a register 25 ps early at SS has -5 ps of setup, and one 10 ps late at FF fails hold. Balanced at SS over the north strip's extra wire, the registers come 6 to 9 ps later at FF.
+     - serious
+     - The pixel input registers have a window of their own inside the 30 ps, derived in the specification (section Clock distribution). A register may come as early at SS as its setup slack at the mean less 5 ps allows (15 ps on r43's figures, about 9 ps by the kit's estimate for the new structure), and hold buffers for any lateness at FF cost 1.7 times their delay in setup at SS. The north strip is a group on the same recipe as every other, so its offset has the same sign at both corners.
+     - The top's tree-stage ``4_clock_shares.rpt`` (the north group's tap arrival and spread at SS and FF) and sign-off's port budgets at SS and FF, to be run in the closing run of release 1.1. The flow does not yet write the routed report of the shares.
+   * - 17
+     - The slice's port-register latency is 208.2 ps at SS and 142.9 ps at FF (r43, a ratio of 1.46, so part of it is wire). A port branch of buffers with little wire, matched at SS, reaches FF 20 to 34 ps before the core registers it feeds, and the input-port-to-core paths lose that much hold at FF against +4.7 ps. Matched at FF instead, they lose 34 to 68 ps of setup at SS against +21.0 ps.
+     - serious
+     - Paths are matched in cells and wire, not in stages alone. The port registers hang on a port tree of equal chains from the clock pin, and a line of the same hops goes ahead of whichever tree is earlier, so that the port registers' mean meets their partners' mean at SS. The offset is reported at both corners.
+     - The partitions' tree-stage ``4_clock_shares.rpt`` ("partners' mean ... offset" at SS and FF) and the partitions' sign-off setup and hold, to be run in the closing run of release 1.1.
+   * - 18
+     - The taps lie about 0, 83, 186 and 235 um from the root. On M7 the 235 um feed carries at least 16 ps more wire-only delay than the limiter's tap, and a trim that zeroes it at SS leaves 7 to 8 ps at FF, over the 6 ps share. An RVT to SLVT swap of a 20 ps buffer moves SS and FF at least 10 ps apart, and a size change alters the cell's width.
+     - serious
+     - Every chain of the trunk has the same two BUFx24 and seven BUFx12 LVT stages and 315 um of wire, and a nearer tap takes the rest as a detour. A trim after routing that chooses size and threshold voltage together from flat timing at both corners is planned and not yet in the flow.
+     - The top's tree-stage ``4_clock_shares.rpt`` (the taps' spread at SS and FF, on estimated wires) and ``make check-clock-levels``, to be run in the closing run of release 1.1. The report on extracted wires is not yet in the flow.
+   * - 19
+     - The limiter's pixel pins and the top's channel registers beside them spread 186 um across the die. A bit 150 um from the west edge has its channel register beyond the 60 um run limit from any tap in the west strip, and the limiter's register under it lies 176 um from a branch with leaves on the west edge only, which adds at least 14 ps of wire against the 8 ps share. This hop sets hold at FF, where flat timing had +2.1 ps.
+     - serious
+     - The limiter's port registers hang on leaves where they stand, along its west, north and south edges, each leaf at the end of its own chain from the clock pin. Each row of the top's registers across the die (the north and south strips and each channel) is a group with its own tap at the row's west end and a port tree along it. No unbuffered clock run is longer than a 58 um hop.
+     - The limiter's and the top's tree-stage ``4_clock_shares.rpt`` (the leaf spread of each group) and flat hold at FF (``make check-flat-timing``), to be run in the closing run of release 1.1.
+   * - 20
+     - Two figures disagreed with the facts. A buffer's delay grows 1.5 times from FF to SS only for SLVT, and 2 times for RVT, so a wire offset drifts by up to half, not a third. The 208 and 246 ps figures are latencies to the port registers, while a slice's registers span about 142 to 316 ps after its pin.
+     - minor
+     - The specification gives the growth by threshold voltage from the kit (1.6 to 1.9 for the BUFx12 cell), sizes the shares at 2, and calls r43's figures port-register latency.
+     - The specification, section Clock distribution
 
 Risk without a failing case
 ---------------------------

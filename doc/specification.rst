@@ -298,18 +298,264 @@ Every data input of a partition also has an input transition budget of 150 ps: t
 
 The views give the setup and hold of each input as a scalar, taken at an ideal edge, so the budget is what covers a slow edge. The top keeps it in three steps: the first ECO round gives every partition input that a constant drives a tie cell of its own beside the pin (the synthesised tie cells each drove one input of all five partitions across the west strip) and buffers every edge over the limit on the extracted wires, and the second round puts a buffer halfway along any wire into a partition whose edge is still slower than 130 ps at SS, since the long runs in the west strip stay slow whatever drives them, and leaves the last 20 ps to the sign-off's own extraction.
 
-Clock tree of the top
----------------------
+Clock distribution
+------------------
 
-The core clock enters on the west edge at the limiter's height. The tree builder drives the partitions' clock pins and the top's registers from there, and the flow then moves each branch onto the mean arrival at the top's registers, which is what every port budget counts from. A leaf of the top's registers that comes early gets delay buffers ahead of it.
+Every port budget counts from the mean clock arrival at the top's registers on ``clk``, so every port register of every level must clock within 30 ps of that mean, at SS and at FF alike. The kit has one set of interconnect rules, so a wire's own delay is the same at both corners, while a buffer's delay grows from FF to SS by 1.6 (SLVT) to 1.9 (RVT) times (table below). Two clock paths that mix wire and cells differently therefore drift apart between the corners, however well they are balanced at one of them. Release 1.0.1 balanced the tree builder's tree afterwards and missed the 30 ps at one corner or the other. From release 1.1 we build every judged path alike instead.
 
-The clock arrival at every port register of every level must lie within 30 ps of that mean at SS and at FF alike. A partition's port registers come after its clock pin by a latency that its views give as a window (earliest and latest, at each corner, written beside the timing view when the view is made), and the windows are wide: about 40 ps in the slice and 51 ps in the limiter. A branch of the top's tree drifts from the mean between the corners when its mix of wire and buffers differs from the average branch, since wire delay hardly changes between FF and SS while a buffer's delay grows by a factor that depends on its threshold voltage (SLVT least, RVT most). So the tree stage gives each partition clock pin more than 40 um from its driver an RVT repeater halfway along its wire, which turns most of that wire into buffer delay, and the second ECO round rebuilds the delay chain ahead of each partition's clock pin, and of each leaf of the top's port registers whose window lies more than 12 ps from the mean, from a mix of LVT, RVT and SLVT buffers, on the windows at both corners. A chain is rebuilt from its farthest buffer on, so that the wire into the branch keeps its extracted parasitics in that round; a leaf without a chain of its own gets a first buffer only where the wire into it adds at most 4 ps, since that buffer takes the wire's parasitics out of the round's measure, and a buffer of the tree that feeds other buffers is a branch, not a leaf. A leaf that is late at both corners cannot be helped at its own pin: its buffer, and then the nearest delay buffer above it, take another threshold voltage (same outline and pins, so every wire keeps its parasitics), or that delay buffer comes out where the prediction from its own delay brings every port register behind it nearer the mean. A register that the tree builder left on a branch net, beside leaf buffers, moves to the nearest of those leaves at the end of that round, since it would see a slow clock edge at the end of a long wire; the threshold-voltage round's flat timing judges its paths. The chains that round builds lie on new nets, which have no parasitics until they are routed, so a threshold-voltage round follows on the routed and extracted layout: the top and every partition copy are timed flat, each buffer of a partition's chain is tried at each other threshold voltage, whose cells keep the outline and pins, and the combination that brings the partition's window nearest the mean at both corners is kept; the setup that it costs is repaired by moving the top's cells on the worst path to SLVT. The best that a partition can reach is half its window, about 20 ps for a slice and 26 ps for the limiter.
+The rule is that every register that the 30 ps rule judges is reached from the ``clk`` pin over the same number of buffer stages, with the same cell and threshold voltage at each stage, and over the same length of wire. These are the port registers of each partition and every register of the top on ``clk``. A tap or a leaf near its source gets the wire that it lacks as a detour, never as a delay buffer. The other registers of a partition keep the tree builder's tree, and so does ``pclk``, whose ports have 4 ns budgets.
 
-The north strip's pixel input registers need more than balance at one corner. Their window is narrow: the 578 ps input budget leaves them about 20 ps of setup slack at SS, while hold at FF needs their clock no later than the mean. Wire delay hardly changes between the corners and a buffer's delay about doubles from FF to SS, so a branch with more wire than the average one is late at FF where it is on time at SS. On the tree builder's own tree the strip hung on about 300 um of wire from the middle of the die and clocked 43 ps after the mean at FF. The strip therefore has a branch of its own from the tree's first split: RVT repeaters in the channels between the partitions, a feed buffer in the strip, and RVT delay buffers at its head, whose number is set so that the strip is as near the mean at SS as at FF. Input registers that the tree builder hung on a leaf outside the strip are moved to the strip's nearest leaf. The tree stage can only estimate the branch's long M7 hops, so the second ECO round sets the number of delay buffers again on the extracted wires, at the branch's first repeater in the middle of the die, where there is room for them. The routed strip clocks about 9 ps after the mean at SS and 11 ps before it at FF, which suits both the setup and the hold of its inputs. Hold buffers that the routed strip no longer needs come out in that round, from the register back, while the input's setup slack at SS is under 15 ps and its hold keeps the round's margin without them. Both slacks are read as sign-off reads them: sign-off times each corner in a run of its own and counts the port budgets from the register nearest the mean at that corner alone, while the round, with both corners in one session, counts from the register nearest the mean at both, so the round adds the difference of the two registers' arrivals at SS to setup and at FF to hold.
+Port tree
+~~~~~~~~~
 
-Leaf wires, at every level: the clock pin of every register (flip-flop or latch; a clock gate is a branch of the tree) lies within 40 um of the output pin of the cell that drives its clock net, measured between the two pins' centres along x and y. The tree is balanced on the average arrival of each leaf's registers, so a register's own wire beyond its neighbours' is an offset that no balance sees, and that wire's delay is the same at SS and FF, since the kit has one set of interconnect rules, while the buffers' delay grows by about 1.5 to 2 times from FF to SS. A branch of length L to one clock pin (0.43 to 0.58 fF for the kit's flip-flops, C_pin = 0.5 fF here) adds the Elmore delay r·L·(c·L/2 + C_pin) to that register alone. On M2, the most resistive layer that a partition's leaf wires take (46 ohm/um and 0.18 fF/um as the flow estimates it), that is 7.7 ps at 40 um and 25 ps at 74 um; on M4, the lowest clock layer of the top (20 ohm/um, 0.19 fF/um), 3.5 ps at 40 um. The leaf buffer's drive adds R_leaf·c·L for the wire's load to every register of the leaf alike, where the balance takes it: the tree builder's leaves are BUFx12 to BUFx24, whose output resistance is 0.23 to 0.66 kohm at SS and about half that at FF, so at 40 um that is 1.7 to 4.8 ps at SS. So 40 um holds a register's own wire to at most about 8 ps at both corners, a quarter of the 30 ps, and leaves the rest to the leaf's balance (the second ECO round leaves the top's port leaves within 12 ps of the mean) and to the gap between the flow's extraction and sign-off's. The tree stage moves every register over the rule onto a leaf within reach whose registers clock within 5 ps of the ones it leaves, or gives it a leaf of its own, a copy of its leaf buffer beside it on the same feed, before the tree is balanced and repaired; each ECO round does the same for a register that legalisation takes out of reach. The tree stage and each ECO round write the worst register-to-leaf wire of the level with its register, and stop on a register over the rule. A leaf wire within the rule can still take a long detour in routing (in r41, 19 fF of wire to four slice registers 26 um from their leaf, a 99.7 ps clock edge at TT against sign-off's 60 ps), so each ECO round also reads every register's clock edge on the extracted wires and clocks a register whose edge is slower than 50 ps at SS from a copy of its leaf 5 um from it, and it places its new and resized cells with every other cell locked, so that clock wires are routed again only where the round changed them.
+One recipe builds every tree of judged registers at every level, from a source that is either a partition's clock pin or a tap of the top:
 
-Buffers that the top's timing repair inserts are SLVT. A hold buffer on a pixel input must add delay at FF and take as little as possible of the setup slack at SS, and the SLVT buffer's delay grows about a fifth less from FF to SS than the RVT buffer's.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Stage
+     - Cell
+     - Placement
+   * - root
+     - BUFx24 LVT
+     - beside the source
+   * - fan
+     - BUFx24 LVT, one for every six chains
+     - beside the root, each driving the first hop of up to six chains
+   * - hops
+     - six BUFx12 LVT a chain
+     - on free rows outside macros and partitions, so that a chain has 7 wires from the fan to its leaf buffer, each 25 to 58 um long and 315 um in all (7 x 45 um)
+   * - leaf buffer
+     - BUFx12 LVT
+     - at the centroid of its registers, at the end of a chain of its own
+   * - registers
+     - up to 16 a leaf, the group's registers shared evenly over its leaves
+     - within 20 um of the register that seeds the leaf
+
+Leaves are formed from the register farthest from the group's centre inwards, each taking the nearest free registers up to 16. A leaf with fewer registers is made up to 16 loads with BUFx2 inputs (0.52 fF at SS, about a register's clock pin), whose outputs stay open, so every leaf buffer drives the same load. The planner spends a near leaf's spare wire as a detour in its first hops, where the free area is wide, so that the last hops can run straight along a channel. A clock gate in front of port registers stands in for a last hop buffer (below).
+
+The settings are ``PORT_TREE_*`` in the common flow configuration. The stage delays of the recipe, by the kit (OpenSTA on the kit's NLDM Liberty and the platform's wire RC, each stage driven by a stage like it, rising edge):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Stage
+     - SS (ps)
+     - FF (ps)
+     - SS/FF
+   * - hop: BUFx12 LVT over 45 um of M5 into a BUFx12
+     - 33.6
+     - 20.9
+     - 1.60
+   * - of that, the cell
+     - 29.4
+     - 17.0
+     - 1.73
+   * - of that, the wire
+     - 4.1
+     - 3.9
+     - 1.05
+   * - the same hop in RVT (cell alone)
+     - 42.8 (38.7)
+     - 24.1 (20.1)
+     - 1.78 (1.92)
+   * - the same hop in SLVT (cell alone)
+     - 28.9 (24.7)
+     - 19.6 (15.5)
+     - 1.48 (1.60)
+   * - the hop on M4, M6 or M7 instead of M5
+     - 34.9, 32.0, 30.6
+     - 21.8, 19.3, 18.6
+     -
+   * - each um of hop wire more
+     - 0.34
+     - 0.24
+     -
+
+The longest unbuffered run is one hop of 58 um. A BUFx12 LVT over 58 um into a BUFx12 takes 6.2 ps of wire at SS (5.8 ps at FF) on M5, and 7.0 ps (6.6 ps) on M4, the lowest clock layer. It delivers an edge of 28.7 ps at SS on M5 and 31.0 ps on M4 (21.5 and 23.9 ps at FF), about the 30 ps at which the partitions' views are characterised and well under the 50 ps that the ECO rounds allow at a register's clock pin. Two nets of the recipe carry more wire in all, though no single run is longer: a fan's, with up to six first hops (about 46 ps of edge at SS by the kit, for six first hops of 45 um counted as separate wires), and a leaf's, which the leaf wire rule below limits (30.6 ps at SS for 16 loads on 62 um of wire).
+
+Partitions
+~~~~~~~~~~
+
+A partition's port registers are the flip-flops in the fan-out of its functional inputs and in the fan-in of its functional outputs. ``scan_*`` and ``test_mode`` are not functional here. The tree stage moves the port registers from the tree builder's tree onto a port tree from the clock pin, and removes the tree builder's buffers that are left without loads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 16 12 34
+
+   * - Partition
+     - Inputs
+     - Outputs
+     - Port registers (r43)
+     - Leaves
+   * - ``stripe_slice``
+     - ``rst_n``, ``pix_*``, ``cfg_*``, ``mbist_*``
+     - ``gain_*``, ``mbist_fail``
+     - 251
+     - 26 (r48), of up to 16 registers
+   * - ``limiter``
+     - ``rst_n``, ``pix_in_*``, ``cfg_*``, ``gain_*``, ``mbist_*``
+     - ``pix_out_*``, ``mbist_fail``
+     - 569
+     - 47 (r48), of up to 16 registers, 22 of them behind copies of the row store's eight lane gates (256 ``lane_data`` registers)
+
+The port registers exchange data with some of the partition's other registers (their partners), and the hold and setup of those paths rest on the two clocks arriving together (hold +4.7 ps in the slice and +4.1 ps in the limiter in release 1.0.1). So the tree stage measures the mean latency of the port registers and of their partners at SS, and puts a line of the recipe's hops (BUFx12 LVT, 45 um apart) ahead of whichever tree is earlier, usually the tree builder's. The line has as many hops as bring the two means together at SS, where a hop is slowest. The offset that remains at each corner is written to ``4_clock_shares.rpt`` (partners' mean and offset).
+
+L_SS and L_FF are the mean latencies from the clock pin to the port registers, which the views give (the ``.ports`` file of each corner). By the kit they are about 316 ps at SS and 194 ps at FF in the slice, and 319 ps and 196 ps in the limiter, whose five fans load the root more. These figures are estimates: they take a line's first hop of 45 um on the pin's net, each fan's six first hops as separate 45 um wires and each leaf as 62 um of wire. The views of the tree stage in scratch on r43's placement (r48) gave 304.9 ps at SS and 194.4 ps at FF in the slice and 309.3 ps and 196.0 ps in the limiter, and the closing run of release 1.1 gives the routed L. For comparison, on the tree builder's tree in r43 the port registers' latency was 208.2 ps at SS and 142.9 ps at FF in the slice, and 245.6 ps and 167.8 ps in the limiter, while a slice's registers as a whole span about 142 to 316 ps after its pin.
+
+The limiter's lane registers sit behind the row store's eight lane gates. Each gate is split into a copy for every leaf of its 32 registers, with the same enables, and each copy stands in for its leaf's last hop buffer, one hop from the leaf, in place of the tree builder's buffers behind the gate. The gated registers then have the stages and wire of the others, with the gate as one stage. The copies are ICGx4 LVT, the cell that matches a BUFx12 LVT hop: with the synthesised ICGx2 RVT the lane registers came 33 ps after the other port registers at SS in scratch (r48). The equivalence check proves clock gates as enables, so the copies and the cell change are not functional changes.
+
+Top
+~~~
+
+``clk`` enters on the west edge at y = 238.7 um, the limiter's height, so the bands mirror each other about the root. The trunk is the recipe again, with ``CLOCK_TRUNK_HOPS`` = 7 (315 um of wire), from a root beside the pin to a tap beside each partition's clock pin and a tap for each group of the top's registers. The farthest taps, those of the north and south strips, lie about 255 um from the root along x and y, so every chain has at least 60 um in hand for the planner, and the nearer taps take the rest as detours in the west strip and the channels. At a partition's tap the chain's last buffer drives the partition's clock pin. A group's tap feeds a copy of the partitions' port tree, built by the same recipe, so the top's registers clock at the tap plus L, as the partitions' port registers do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Group
+     - Registers
+     - Tap
+   * - ``north``
+     - the pixel input registers (123) in the north strip
+     - 4 um west of the bands, at the group's mean height
+   * - ``south``
+     - the pixel output registers (123) in the south strip
+     - as ``north``
+   * - ``channel1`` to ``channel4``
+     - the top's registers in each channel between two bands
+     - as ``north``
+   * - ``west_u_slice0`` to ``west_u_slice3``, ``west_u_limiter``
+     - the west strip's registers beside each partition, up to the middle of the channels
+     - at the group's register nearest the ``clk`` pin
+
+Every register of the top on ``clk`` is in one group. A register on an inverted ``clk`` would stay on the tree builder's tree, and the tree stage warns of it. By the kit the trunk takes about 313 ps at SS and 191 ps at FF from the pin to a tap (with an edge of 30 and 15 ps at the pin), so the top's registers and the partitions' port registers all clock at about 629 ps at SS and 385 ps at FF. These are estimates again, against a mean of 570.2 ps and 362.8 ps in r43.
+
+Edge at a partition's clock pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views give L for the edge at which they are characterised on ``clk``. r47 showed that they agree with flat timing only when they are characterised at the edge that the top delivers, with the pin's load behind the partition's own ``clk`` wire as flat timing has it. Here the port tree's root stands beside the pin, so for the port registers the edge is what matters. By the kit L moves by 0.29 ps per ps of edge at SS and 0.23 ps at FF. The clock transition budget at a partition's clock pin is therefore the characterisation edge within 7 ps at SS and 9 ps at FF, which holds L within 2 ps of flat timing and leaves 1 ps of the 3 ps share to the views' other errors.
+
+The trunk's last buffer is a BUFx12 LVT driven by a hop. The edge that it delivers depends on what else hangs on the pin's net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Pin's net (besides the top's few um)
+     - Edge SS (ps)
+     - Edge FF (ps)
+     - L of views at 30 ps against flat, SS (ps)
+     - L of views at 15 ps against flat, FF (ps)
+   * - port root (2.27 fF) and a BUFx12 (1.16 fF) beside it, the smallest load
+     - 13.7
+     - 8.1
+     - +4.9
+     - +1.7
+   * - port root and the line's first hop, 25 um
+     - 18.2
+     - 10.4
+     - +3.6
+     - +1.2
+   * - port root and the line's first hop, 45 um
+     - 22.0
+     - 12.1
+     - +2.5
+     - +0.8
+   * - port root and the line's first hop, 58 um
+     - 24.8
+     - 13.1
+     - +1.6
+     - +0.6
+   * - port root and the tree builder's root over 76 um (13.1 fF of wire, as in r47), no line
+     - 30.0
+     - 14.4
+     - +0.1
+     - +0.3
+   * - tree builder's root over 76 um and the line's first hop of 58 um (port tree delayed)
+     - 42.1
+     - 22.0
+     - -3.2
+     - -1.4
+
+The line ahead of the tree builder's tree starts with a buffer at the pin, so the pin's net carries the port root and that buffer, the first case of the table, about 14 ps at SS and 8 ps at FF. The views are characterised at that edge (14, 8 and 11 ps at SS, FF and TT), which holds every case of the table but the last within the budget.
+
+Pixel input window
+~~~~~~~~~~~~~~~~~~
+
+The pixel input registers in the north strip have less room than the 30 ps. With their clock at the mean they had about 20 ps of setup slack at SS under the 578 ps input budget in r43, and their hold at FF needed their clock no later than the mean. Their port paths get no credit for the clock path that they share with the reference register, so the 5% derates cost a tenth of the mean latency (r17), and a longer tree takes a tenth of its growth from both slacks. Let e_SS and e_FF be a register's clock arrival from the mean at SS and FF, S its setup slack at SS and H its hold slack at FF with its clock at the mean. The register meets setup and hold when::
+
+    e_SS >= -(S - 5 ps)
+    e_SS - 1.7 * max(0, e_FF - H) >= -(S - 5 ps)
+
+The 5 ps are kept for the gap between the flow's extraction and sign-off's. The factor 1.7 is the growth of the hold buffer that the top's repair puts on a late input, an SLVT BUFx2 (10.5 ps at FF and 18.0 ps at SS by the kit), whose delay at SS comes out of the setup slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Figures
+     - S (ps)
+     - H (ps)
+     - Window for an offset of wire, e_SS = e_FF (ps)
+   * - r43, mean 570.2 ps at SS and 362.8 ps at FF
+     - 20
+     - 0
+     - -15 to +21
+   * - estimate for this structure, mean about 629 and 385 ps
+     - 14
+     - -2
+     - -9 to +8
+
+An offset of cells is 1.6 times larger at SS than at FF, so a late register of that kind pays for its hold buffers almost entirely by its later capture, and only the early side of the window binds it (-9 ps at SS by the estimate). The north strip is a group on the same recipe as every other, so whatever offset it takes has the same sign at both corners, the case for which the window is widest. The shares still allow more than the window: a leaf spread of 8 ps, a tap 6 ps early and 5 ps from extraction would put a register 19 ps early at SS. So the north group's tap arrival and spread in the top's ``4_clock_shares.rpt`` are read against the window, and sign-off's port budgets at SS and FF decide.
+
+Shares of the 30 ps
+~~~~~~~~~~~~~~~~~~~
+
+A partition's port register and the mean of the top's registers both clock at a tap plus L. What separates them is shared out as follows, at each corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 44 24
+
+   * - Share
+     - Budget (ps)
+     - What it covers, by the kit
+     - Reported by
+   * - leaf spread of one group (a partition's port registers, or a top group)
+     - 8
+     - A register's own leaf wire takes 7.7 ps at 40 um on M2 and 2.2 ps at 20 um. A fan with one chain more is 3.5 ps later at SS and 2.0 ps at FF (first hops as separate wires). The planner's wire error costs 0.34 ps per um at SS.
+     - ``4_clock_shares.rpt`` of every level, tree stage
+   * - tap against tap, on extracted wires
+     - 6
+     - A partition's pin with a line's first hop of 45 um on it comes 4.7 ps later at SS and 2.1 ps at FF than a group's root alone. A hop on M4 rather than M6, or on M5 rather than M7, is 2.9 to 3.0 ps slower at SS and 2.3 to 2.5 ps at FF. Wire error costs 0.34 ps per um at SS.
+     - top's ``4_clock_shares.rpt``, tree stage, on estimated wires
+   * - a partition's L in its views against flat timing
+     - 3
+     - The edge at the pin moves L by 0.29 ps per ps at SS and 0.23 ps at FF (budget above). The rest is left to a view's other errors, such as the 0.9 ps that r47 left unexplained in the limiter.
+     - not by the flow (``make check-clock-levels`` sees it in the sum)
+   * - a top group's copy of L against the partition's L
+     - 8
+     - Each fan on the root adds 1.1 ps at SS and 0.7 ps at FF, so a copy of two fans is 3.4 ps faster at SS than the limiter's five. The partitions route their clock on M4 to M6 and the top on M4 to M7, and a hop on M7 is 3.0 ps faster at SS than on M5 (2.3 ps at FF).
+     - top's ``4_clock_shares.rpt``, tree stage
+   * - flow extraction against sign-off's
+     - 5
+     - Differences between the two extractions that vary over the die. A uniform error moves every judged path alike, since they all carry the same wire.
+     - not by the flow (sign-off's port skew and ``make check-clock-levels`` see it in the sum)
+
+The budgets add up to 30 ps and are sized for an RVT growth of 2 from FF to SS, while the recipe's cells are LVT (1.73 for the BUFx12 cell). The tree stage writes ``4_clock_shares.rpt`` at every level and the first ECO round writes ``5_clock_shares.rpt`` on the routed, extracted layout before it changes anything, and both stop on a share over its budget (``CLOCK_SHARES_STOP``, on by default). In a partition that share is the leaf spread, and the offset from the partners is reported only. At the top the taps, each group's spread and each copy of L are checked, and ``4_clock_shares_built.rpt`` gives the same before the tree stage's repair, without stopping. ``make test-clock-shares`` shows the partition's report stopping on a port leaf put behind two delay buffers. The top's second ECO round leaves the distribution as it came and repairs hold. The threshold-voltage round after it may still swap the trunk's buffers in front of each partition's pin, one threshold voltage for another of the same outline, from flat timing at both corners. A trim that chooses size and threshold voltage together at every tap is not yet part of the flow.
+
+The partitions route their clock nets from M3 up, so that no hop takes M2, the most resistive routing layer (46 ohm/um against M5's 19 as the flow estimates them). M3 stays open to the clock because the limiter's west edge, where its port trees leave the pin, ran out of vertical tracks in global routing with the clock from M4 up.
+
+Leaf wires and repair buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Leaf wires, at every level: the clock pin of every register (flip-flop or latch; a clock gate is a branch of the tree) lies within 40 um of the output pin of the cell that drives its clock net, measured between the two pins' centres along x and y. Leaves are balanced, or built alike, on the average arrival of their registers, so a register's own wire beyond its neighbours' is an offset that no balance sees, and that wire's delay is the same at SS and FF, since the kit has one set of interconnect rules, while the buffers' delay grows by about 1.5 to 2 times from FF to SS. A branch of length L to one clock pin (0.43 to 0.58 fF for the kit's flip-flops, C_pin = 0.5 fF here) adds the Elmore delay r·L·(c·L/2 + C_pin) to that register alone. On M2, the most resistive layer that a partition's leaf wires take (46 ohm/um and 0.18 fF/um as the flow estimates it), that is 7.7 ps at 40 um and 25 ps at 74 um; on M4, the lowest clock layer of the top (20 ohm/um, 0.19 fF/um), 3.5 ps at 40 um. The leaf buffer's drive adds R_leaf·c·L for the wire's load to every register of the leaf alike, where the balance takes it: the tree builder's leaves are BUFx12 to BUFx24, whose output resistance is 0.23 to 0.66 kohm at SS and about half that at FF, so at 40 um that is 1.7 to 4.8 ps at SS. So 40 um holds a register's own wire to at most about 8 ps at both corners, the leaf spread's share of the 30 ps. The tree stage moves every register over the rule onto a leaf within reach whose registers clock within 5 ps of the ones it leaves, or gives it a leaf of its own, a copy of its leaf buffer beside it on the same feed, before the tree is balanced and repaired; each ECO round does the same for a register that legalisation takes out of reach. The tree stage and each ECO round write the worst register-to-leaf wire of the level with its register, and stop on a register over the rule. A leaf wire within the rule can still take a long detour in routing (in r41, 19 fF of wire to four slice registers 26 um from their leaf, a 99.7 ps clock edge at TT against sign-off's 60 ps), so each ECO round also reads every register's clock edge on the extracted wires and clocks a register whose edge is slower than 50 ps at SS from a copy of its leaf 5 um from it, and it places its new and resized cells with every other cell locked, so that clock wires are routed again only where the round changed them.
+
+Buffers that the top's timing repair inserts are SLVT. A hold buffer on a pixel input must add delay at FF and take as little as possible of the setup slack at SS, and the SLVT buffer's delay grows about a fifth less from FF to SS than the RVT buffer's (1.7 against 2.1 times for a BUFx2, by the kit).
 
 Power
 -----
