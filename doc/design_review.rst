@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it with only the requirements and the plan at hand, and cases 12 to 15 were found later in the same way, by reading alone. Cases 16 to 20 come from the review of the clock distribution for release 1.1, which worked the new structure through its budgets at both corners with the figures of release 1.0.1.
+The plan was reviewed before design work by working concrete cases through it with only the requirements and the plan at hand, and cases 12 to 15 were found later in the same way, by reading alone. Cases 16 to 20 come from the review of the plan's clock distribution for release 1.1, which worked it through its budgets at both corners with the figures of release 1.0.1.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +91,7 @@ The plan was reviewed before design work by working concrete cases through it wi
      - The pixel input registers have about 20 ps of setup slack at SS with their clock at the mean, and their hold at FF needs the clock no later than the mean (r43). Inside the 30 ps rule a register 25 ps early at SS has -5 ps of setup, and one 10 ps late at FF fails hold. Balanced at SS over the north strip's extra wire, the registers come 6 to 9 ps later at FF.
      - serious
      - The pixel input registers have a window of their own inside the 30 ps, derived in the specification (section Clock distribution). A register may come as early at SS as its setup slack at the mean less 5 ps allows (15 ps on r43's figures, about 9 ps by the kit's estimate for the new structure), and hold buffers for any lateness at FF cost 1.7 times their delay in setup at SS. The north strip is a group on the same recipe as every other, so its offset has the same sign at both corners.
-     - The top's tree-stage ``4_clock_shares.rpt`` (the north group's tap arrival and spread at SS and FF) and sign-off's port budgets at SS and FF, to be run in the closing run of release 1.1. The flow does not yet write the routed report of the shares.
+     - The top's tree-stage ``4_clock_shares.rpt`` (the north group's tap arrival and spread at SS and FF) and sign-off's port budgets at SS and FF, to be run in the closing run of release 1.1. The first ECO round writes the same on the routed, extracted layout (``5_clock_shares.rpt``).
    * - 17
      - The slice's port-register latency is 208.2 ps at SS and 142.9 ps at FF (r43, a ratio of 1.46, so part of it is wire). A port branch of buffers with little wire, matched at SS, reaches FF 20 to 34 ps before the core registers it feeds, and the input-port-to-core paths lose that much hold at FF against +4.7 ps. Matched at FF instead, they lose 34 to 68 ps of setup at SS against +21.0 ps.
      - serious
@@ -101,7 +101,7 @@ The plan was reviewed before design work by working concrete cases through it wi
      - The taps lie about 0, 83, 186 and 235 um from the root. On M7 the 235 um feed carries at least 16 ps more wire-only delay than the limiter's tap, and a trim that zeroes it at SS leaves 7 to 8 ps at FF, over the 6 ps share. An RVT to SLVT swap of a 20 ps buffer moves SS and FF at least 10 ps apart, and a size change alters the cell's width.
      - serious
      - Every chain of the trunk has the same two BUFx24 and seven BUFx12 LVT stages and 315 um of wire, and a nearer tap takes the rest as a detour. A trim after routing that chooses size and threshold voltage together from flat timing at both corners is planned and not yet in the flow.
-     - The top's tree-stage ``4_clock_shares.rpt`` (the taps' spread at SS and FF, on estimated wires) and ``make check-clock-levels``, to be run in the closing run of release 1.1. The report on extracted wires is not yet in the flow.
+     - The top's tree-stage ``4_clock_shares.rpt`` (the taps' spread at SS and FF, on estimated wires) and ``make check-clock-levels``, to be run in the closing run of release 1.1. The first ECO round's ``5_clock_shares.rpt`` gives the taps on extracted wires.
    * - 19
      - The limiter's pixel pins and the top's channel registers beside them spread 186 um across the die. A bit 150 um from the west edge has its channel register beyond the 60 um run limit from any tap in the west strip, and the limiter's register under it lies 176 um from a branch with leaves on the west edge only, which adds at least 14 ps of wire against the 8 ps share. This hop sets hold at FF, where flat timing had +2.1 ps.
      - serious
