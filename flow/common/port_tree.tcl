@@ -11,8 +11,7 @@ namespace eval port_tree {
   variable longest [expr {$::env(PORT_TREE_HOP_LONGEST) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   variable leaf_size $::env(PORT_TREE_LEAF_SIZE)
   variable leaf_reach [expr {$::env(PORT_TREE_LEAF_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-  variable fan_size 6
-  variable fans $::env(PORT_TREE_FANS)
+  variable root_loads $::env(PORT_TREE_ROOT_LOADS)
 }
 
 # Free stretches of each row, outside macros and partitions, half a micron
@@ -323,7 +322,7 @@ proc port_tree::cluster {registers} {
 }
 
 # Loads that make up a leaf to the full leaf size (a BUFx2's input is about
-# a register's clock pin), or a root to its full count of fans. Their
+# a register's clock pin), or a root to its full count of first hops. Their
 # outputs are left open.
 proc port_tree::pad {name net point count {cell BUFx2_ASAP7_75t_L}} {
   set block [ord::get_db_block]
@@ -350,16 +349,17 @@ proc port_tree::add_buffer {master name point input} {
   return $net
 }
 
-# Chains from a clock net, rooted at a point: a root buffer, fan buffers
-# beside it with up to six chains each, and a chain of hops with one length
-# of wire in all to a buffer at each end point. Every root carries the load
-# of the same number of fans. Where gates has a clock gate for an end, the
-# gate stands in for the chain's last hop buffer. Returns {end_nets buffers
-# worst_wire_error_um}.
+# Chains from a clock net, rooted at a point: a root buffer, and for each
+# end point a first hop buffer beside the root and a chain of hops with one
+# length of wire in all to a buffer at the end. The first hops stand at the
+# root rather than behind fan buffers, since a fan's net of six first hops
+# reached its far end several ps after its near one, and every root is
+# made up to the same count of loads. Where gates has a clock gate for an
+# end, the gate stands in for the chain's last hop buffer. Returns
+# {end_nets buffers worst_wire_error_um}.
 proc port_tree::chains {name input source ends {hops ""} {gates {}}} {
   variable cell
   variable root_cell
-  variable fan_size
   variable dbu
   variable hop
   if {![llength $port_tree::free_rows]} {
@@ -374,19 +374,18 @@ proc port_tree::chains {name input source ends {hops ""} {gates {}}} {
   }
   set source [nearest_free $source]
   set root_net [add_buffer $root_master ${name}_root $source $input]
-  set fans [expr {int(ceil([llength $ends] / double($fan_size)))}]
-  set fan_nets {}
-  for {set fan 0} {$fan < $fans} {incr fan} {
-    lappend fan_nets [add_buffer $root_master ${name}_fan$fan $source $root_net]
+  if {[llength $ends] > $port_tree::root_loads} {
+    utl::error FLW 819 "$name has [llength $ends] chains, more than the root's [set port_tree::root_loads]"
   }
-  pad ${name}_root $root_net $source [expr {max(0, $port_tree::fans - $fans)}] $root_cell
-  set buffers [expr {1 + $fans}]
+  pad ${name}_root $root_net $source [expr {$port_tree::root_loads - [llength $ends]}] $cell
+  set buffers 1
   set worst 0
   set end_nets {}
   set index 0
   foreach end $ends {
     set end [nearest_free $end]
-    set net [lindex $fan_nets [expr {$index % $fans}]]
+    set net [add_buffer $master ${name}_${index}_hop0 $source $root_net]
+    incr buffers
     set here $source
     set stage 0
     set wire 0
@@ -397,7 +396,7 @@ proc port_tree::chains {name input source ends {hops ""} {gates {}}} {
       if {$stage == [llength $points] && [dict exists $gates $index]} {
         set net [gate_at [dict get $gates $index] $point $net ${name}_${index}_gated]
       } else {
-        set net [add_buffer $master ${name}_${index}_hop[expr {$stage - 1}] $point $net]
+        set net [add_buffer $master ${name}_${index}_hop$stage $point $net]
         incr buffers
       }
       set here $point
