@@ -319,13 +319,13 @@ One recipe builds every tree of judged registers at every level, from a source t
      - Placement
    * - root
      - BUFx24 LVT
-     - beside the source
-   * - fan
-     - BUFx24 LVT, one for every six chains
-     - beside the root, each driving the first hop of up to six chains
+     - beside the source, driving the first hop of every chain and made up to 48 loads with BUFx12 inputs
+   * - first hop
+     - BUFx12 LVT, one a chain
+     - beside the root
    * - hops
      - six BUFx12 LVT a chain
-     - on free rows outside macros and partitions, so that a chain has 7 wires from the fan to its leaf buffer, each 25 to 58 um long and 315 um in all (7 x 45 um)
+     - on free rows outside macros and partitions, so that a chain has 7 wires from its first hop to its leaf buffer, each 25 to 58 um long and 315 um in all (7 x 45 um)
    * - leaf buffer
      - BUFx12 LVT
      - at the centroid of its registers, at the end of a chain of its own
@@ -374,7 +374,7 @@ The settings are ``PORT_TREE_*`` in the common flow configuration. The stage del
      - 0.24
      -
 
-The longest unbuffered run is one hop of 58 um. A BUFx12 LVT over 58 um into a BUFx12 takes 6.2 ps of wire at SS (5.8 ps at FF) on M5, and 7.0 ps (6.6 ps) on M4, the lowest clock layer. It delivers an edge of 28.7 ps at SS on M5 and 31.0 ps on M4 (21.5 and 23.9 ps at FF), about the 30 ps at which the partitions' views are characterised and well under the 50 ps that the ECO rounds allow at a register's clock pin. Two nets of the recipe carry more wire in all, though no single run is longer: a fan's, with up to six first hops (about 46 ps of edge at SS by the kit, for six first hops of 45 um counted as separate wires), and a leaf's, which the leaf wire rule below limits (30.6 ps at SS for 16 loads on 62 um of wire).
+The longest unbuffered run is one hop of 58 um. A BUFx12 LVT over 58 um into a BUFx12 takes 6.2 ps of wire at SS (5.8 ps at FF) on M5, and 7.0 ps (6.6 ps) on M4, the lowest clock layer. It delivers an edge of 28.7 ps at SS on M5 and 31.0 ps on M4 (21.5 and 23.9 ps at FF), well under the 50 ps that the ECO rounds allow at a register's clock pin. The root's net carries 48 loads within a few um of it, and a leaf's net the wire that the leaf wire rule below limits (30.6 ps at SS for 16 loads on 62 um of wire). The first hops stand at the root, not behind fan buffers, because in scratch (r48) a fan's net of six first hops of 45 um reached its far ends several ps after its near ones, which put the slice's port leaves 11.6 ps apart at SS where they are 8.6 ps apart without fans.
 
 Partitions
 ~~~~~~~~~~
@@ -403,7 +403,7 @@ A partition's port registers are the flip-flops in the fan-out of its functional
 
 The port registers exchange data with some of the partition's other registers (their partners), and the hold and setup of those paths rest on the two clocks arriving together (hold +4.7 ps in the slice and +4.1 ps in the limiter in release 1.0.1). So the tree stage measures the mean latency of the port registers and of their partners at SS, and puts a line of the recipe's hops (BUFx12 LVT, 45 um apart) ahead of whichever tree is earlier, usually the tree builder's. The line has as many hops as bring the two means together at SS, where a hop is slowest. The offset that remains at each corner is written to ``4_clock_shares.rpt`` (partners' mean and offset).
 
-L_SS and L_FF are the mean latencies from the clock pin to the port registers, which the views give (the ``.ports`` file of each corner). By the kit they are about 316 ps at SS and 194 ps at FF in the slice, and 319 ps and 196 ps in the limiter, whose five fans load the root more. These figures are estimates: they take a line's first hop of 45 um on the pin's net, each fan's six first hops as separate 45 um wires and each leaf as 62 um of wire. The views of the tree stage in scratch on r43's placement (r48) gave 304.9 ps at SS and 194.4 ps at FF in the slice and 309.3 ps and 196.0 ps in the limiter, and the closing run of release 1.1 gives the routed L. For comparison, on the tree builder's tree in r43 the port registers' latency was 208.2 ps at SS and 142.9 ps at FF in the slice, and 245.6 ps and 167.8 ps in the limiter, while a slice's registers as a whole span about 142 to 316 ps after its pin.
+L_SS and L_FF are the mean latencies from the clock pin to the port registers, which the views give (the ``.ports`` file of each corner). The views of the tree stage in scratch on r43's placement (r48) give 317.9 ps at SS and 200.7 ps at FF in the slice and 318.7 ps and 199.5 ps in the limiter, and the closing run of release 1.1 gives the routed L. For comparison, on the tree builder's tree in r43 the port registers' latency was 208.2 ps at SS and 142.9 ps at FF in the slice, and 245.6 ps and 167.8 ps in the limiter, while a slice's registers as a whole span about 142 to 316 ps after its pin.
 
 The limiter's lane registers sit behind the row store's eight lane gates. Each gate is split into a copy for every leaf of its 32 registers, with the same enables, and each copy stands in for its leaf's last hop buffer, one hop from the leaf, in place of the tree builder's buffers behind the gate. The gated registers then have the stages and wire of the others, with the gate as one stage. The copies are ICGx4 LVT, the cell that matches a BUFx12 LVT hop: with the synthesised ICGx2 RVT the lane registers came 33 ps after the other port registers at SS in scratch (r48). The equivalence check proves clock gates as enables, so the copies and the cell change are not functional changes.
 
@@ -527,7 +527,7 @@ A partition's port register and the mean of the top's registers both clock at a 
      - Reported by
    * - leaf spread of one group (a partition's port registers, or a top group)
      - 8
-     - A register's own leaf wire takes 7.7 ps at 40 um on M2 and 2.2 ps at 20 um. A fan with one chain more is 3.5 ps later at SS and 2.0 ps at FF (first hops as separate wires). The planner's wire error costs 0.34 ps per um at SS.
+     - A register's own leaf wire takes 7.7 ps at 40 um on M2 and 2.2 ps at 20 um. A leaf with fewer registers than 16 has less wire, which the padding does not make up: in r48 leaves of 4 to 6 registers came up to 9 ps early at SS. The planner's wire error costs 0.34 ps per um at SS.
      - ``4_clock_shares.rpt`` of every level, tree stage
    * - tap against tap, on extracted wires
      - 6
@@ -539,7 +539,7 @@ A partition's port register and the mean of the top's registers both clock at a 
      - not by the flow (``make check-clock-levels`` sees it in the sum)
    * - a top group's copy of L against the partition's L
      - 8
-     - Each fan on the root adds 1.1 ps at SS and 0.7 ps at FF, so a copy of two fans is 3.4 ps faster at SS than the limiter's five. The partitions route their clock on M4 to M6 and the top on M4 to M7, and a hop on M7 is 3.0 ps faster at SS than on M5 (2.3 ps at FF).
+     - Every root carries 48 loads, so the copies differ from the partitions only in their hops and the layers these take. The partitions route their clock on M3 to M6 and the top on M4 to M7, and a hop on M7 is 3.0 ps faster at SS than on M5 (2.3 ps at FF).
      - top's ``4_clock_shares.rpt``, tree stage
    * - flow extraction against sign-off's
      - 5
