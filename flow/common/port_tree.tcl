@@ -542,7 +542,11 @@ proc port_tree::build {name input source registers {gates {}}} {
   return [list [expr {[llength $leaves] - [dict size $gate_of]}] $buffers $worst]
 }
 
-# Buffers left without loads once their registers moved, up the tree
+# Buffers left without loads once their registers moved, up the tree. A
+# load counts where it is not a dummy, a buffer or inverter whose output is
+# open, so that the tree builder's dummy loads do not keep a subtree alive
+# that no longer reaches a register; dummies on a net that still has a load
+# stay.
 proc port_tree::remove_idle {} {
   set block [ord::get_db_block]
   set removed 0
@@ -553,10 +557,30 @@ proc port_tree::remove_idle {} {
       if {![regexp {^BUF} [[$inst getMaster] getName]]} {
         continue
       }
-      set output [$inst findITerm Y]
-      set net [$output getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
         continue
+      }
+      set dummies {}
+      set used 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set output [$load findITerm Y]
+        if {[regexp {^(BUF|INV)} [[$load getMaster] getName]] && $output ne "NULL" && [$output getNet] eq "NULL"} {
+          lappend dummies $load
+        } else {
+          set used 1
+          break
+        }
+      }
+      if {$used} {
+        continue
+      }
+      foreach dummy $dummies {
+        odb::dbInst_destroy $dummy
       }
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
