@@ -553,6 +553,7 @@ proc port_tree::remove_idle {} {
   set again 1
   while {$again} {
     set again 0
+    set idle {}
     foreach inst [$block getInsts] {
       if {![regexp {^BUF} [[$inst getMaster] getName]]} {
         continue
@@ -576,9 +577,14 @@ proc port_tree::remove_idle {} {
           break
         }
       }
-      if {$used} {
-        continue
+      if {!$used} {
+        lappend idle [list $inst $net $dummies]
       }
+    }
+
+    # Destroyed after the pass, since the pass walks a list of the instances
+    foreach entry $idle {
+      lassign $entry inst net dummies
       foreach dummy $dummies {
         odb::dbInst_destroy $dummy
       }
