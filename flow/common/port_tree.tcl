@@ -446,7 +446,7 @@ proc port_tree::gated {gate} {
       set inst [$iterm getInst]
       if {[leaf_wires::is_register $inst]} {
         lappend registers $inst
-      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+      } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] eq "NULL"} {
         lappend buffers $inst
       } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
         lappend buffers $inst
@@ -543,8 +543,8 @@ proc port_tree::build {name input source registers {gates {}}} {
 }
 
 # Buffers left without loads once their registers moved, up the tree. A
-# load counts where it is not a dummy, a buffer or inverter whose output is
-# open, so that the tree builder's dummy loads do not keep a subtree alive
+# load counts where it is not a dummy, a cell whose output Y is open (the
+# tree builder's are CKINVDC inverters), so that the tree builder's dummy loads do not keep a subtree alive
 # that no longer reaches a register; dummies on a net that still has a load
 # stay.
 proc port_tree::remove_idle {} {
@@ -570,7 +570,7 @@ proc port_tree::remove_idle {} {
         }
         set load [$iterm getInst]
         set output [$load findITerm Y]
-        if {[regexp {^(BUF|INV)} [[$load getMaster] getName]] && $output ne "NULL" && [$output getNet] eq "NULL"} {
+        if {$output ne "NULL" && [$output getNet] eq "NULL"} {
           lappend dummies $load
         } else {
           set used 1
