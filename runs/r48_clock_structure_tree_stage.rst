@@ -1,7 +1,7 @@
 r48: the clock distribution by structure, judged at the tree stage (scratch, on r43's placement)
 =================================================================================================
 
-Every level's tree stage was rerun in scratch on r43's placed databases with the structure of the specification's section "Clock distribution" (commits 1763c7a to 2f68291): the port registers of each partition and every ``clk`` register of the top on port trees of a first hop beside the root and seven equal hops after it (BUFx12 LVT, 315 um of wire in all), the top's trunk of the same hops to a tap at each partition pin and at each group of the top's registers, and a line of hops ahead of the earlier partition tree. Each stage ran on 4 threads (the top on 8) from ``3_place.odb``, with ``CLOCK_SHARES_STOP=0`` so that a share over budget was reported, not stopped on. The top ran on partition views written from these partitions' tree stage databases (``scripts/write_top_views.tcl`` on ``4_cts.odb``). Figures are the flow's own, on placement estimates with the clock wires at M5's resistance, from 01:10 to 02:58. Nothing was routed in this run; the routed judgement is the scratch build that follows it.
+Every level's tree stage was rerun in scratch on r43's placed databases with the structure of the specification's section "Clock distribution" (commits 1763c7a to 965c21d): the port registers of each partition and every ``clk`` register of the top on port trees of a first hop beside the root and seven equal hops after it (BUFx12 LVT, 315 um of wire in all), the top's trunk of the same hops to a tap at each partition pin and at each group of the top's registers, and a line of hops ahead of the earlier partition tree. Each stage ran on 4 threads (the top on 8) from ``3_place.odb``, with ``CLOCK_SHARES_STOP=0`` so that a share over budget was reported, not stopped on. The top ran on partition views written from these partitions' tree stage databases (``scripts/write_top_views.tcl`` on ``4_cts.odb``). Figures are the flow's own, on placement estimates with the clock wires at M5's resistance, from 01:10 to 03:10. Nothing was routed in this run; the routed judgement is the scratch build that follows it.
 
 Partitions
 ----------
@@ -39,29 +39,29 @@ A fan's net of six first hops of 45 um reached its far ends several ps after its
 Top
 ---
 
-On r43's placed top with the new partitions' views. The trunk has 16 taps and 129 buffers, the groups 75 leaves and 611 buffers, and every chain's wire lies within 2.0 um of its 315 um. No share is over its budget, before the tree stage's repair or after it:
+On r43's placed top with the new partitions' views (commit 965c21d). The trunk has 16 taps and 129 buffers, the groups 75 leaves and 611 buffers, and every chain's wire lies within 2.0 um of its 315 um; the tree builder's clk tree (116 buffers with its dummy loads) is removed, and only the trunk's root hangs on the ``clk`` pin. No share is over its budget, before the tree stage's repair or after it:
 
 ::
 
-    slow: mean of the top's registers 665.9
-    taps: 16, 347.5 to 350.5, spread 3.0 of 6.0
-    fast: mean of the top's registers 414.2
-    taps: 16, 213.2 to 215.4, spread 2.3 of 6.0
+    slow: mean of the top's registers 641.9
+    taps: 16, 323.3 to 328.0, spread 4.8 of 6.0
+    fast: mean of the top's registers 404.2
+    taps: 16, 203.0 to 206.5, spread 3.5 of 6.0
 
 =======================================================  ==============  ==============
 Figure (ps)                                              SS              FF
 =======================================================  ==============  ==============
-taps, spread (budget 6)                                  3.0             2.3
-group leaf spread, worst (``west_u_limiter``, north)     6.0, 5.9        4.2, 4.4
-groups' L                                                314.6 to 319.4  198.6 to 201.9
-copies against the partitions' L (views)                 -4.0 to +2.4    -2.1 to +2.4
-mean of the top's registers (r43, flat: 570.2; 362.8)    665.9           414.2
-a slice's port registers, tap plus L, from the mean      +1.6            +1.0
+taps, spread (budget 6)                                  4.8             3.5
+group leaf spread, worst (north, ``west_u_limiter``)     6.1, 6.0        4.4, 4.2
+groups' L                                                314.5 to 319.3  198.5 to 201.9
+copies against the partitions' L (views)                 -4.2 to +2.4    -2.2 to +2.4
+mean of the top's registers (r43, flat: 570.2; 362.8)    641.9           404.2
+a slice's port registers, tap plus L, from the mean      +1.3            +0.8
 =======================================================  ==============  ==============
 
-Before routing, then, every judged register lies within about 10 ps of the top's mean at SS and 5 ps at FF, against the 30 ps of the clock check. The cost is latency: the top's mean comes 96 ps (SS) and 51 ps (FF) later than r43's, and only the trunk's root is common to a path between the top and a partition, so the derates take more of those paths' margins. The top's repair at the tree stage inserted 1,962 hold buffers for 547 endpoints (r43: 1,453 for 430).
+Before routing, then, every judged register lies within about 10 ps of the top's mean at SS and 5 ps at FF, against the 30 ps of the clock check. The cost is latency: the top's mean comes 72 ps (SS) and 41 ps (FF) later than r43's, and only the trunk's root is common to a path between the top and a partition, so the derates take more of those paths' margins. The top's repair at the tree stage inserted 1,952 hold buffers for 539 endpoints (r43: 1,453 for 430). The picture ``runs/pictures/taimen_clock_r48.png`` draws every ``clk`` net of this tree stage from its driver to its loads (trunk red, groups blue) over the floorplan: the detours that even out the taps and near leaves fill the west strip.
 
-The first top runs had fans too, and old partition views: taps within 13.7 ps at SS, and copies of L down to -15 ps against the limiter's.
+Earlier top runs of this session had fans, old partition views or the old tree left on the pin: taps within 13.7 ps at SS, copies of L down to -15 ps against the limiter's, and the mean 24 ps later at SS with the old root loading the pin.
 
 What failed on the way
 ----------------------
