@@ -203,6 +203,11 @@ proc port_tree::next_stages {here end used total after left_of} {
   variable dbu
   set tolerance [expr {2 * $dbu}]
   set spare [expr {$after > 3 ? 2 * $dbu : -3 * $dbu}]
+  set way [way $here $end $left_of]
+  if {$way eq ""} {
+    set way [distance $here $end]
+  }
+  set target [expr {max(0.0, ($total - $used - $way) * $after / double($after + 1))}]
   set found {}
   foreach entry [band $here $shortest $longest] {
     lassign $entry point length
@@ -217,7 +222,7 @@ proc port_tree::next_stages {here end used total after left_of} {
     if {$after == 1 && abs([distance $point $end] - $rest) > $tolerance} {
       continue
     }
-    lappend found [list [expr {abs($length - $hop) + 0.5 * abs($rest - $way - max($spare, 0))}] $point $length]
+    lappend found [list [expr {abs($length - $hop) + 0.5 * abs($rest - $way - $target)}] $point $length]
   }
   return [lsort -real -index 0 $found]
 }
@@ -234,15 +239,15 @@ proc port_tree::way {point end left_of} {
 
 # Stage points from a start to an end, a number of hops with one length of
 # wire in all. Each hop lies between the shortest and the longest allowed,
-# near the usual one, and the first stages spend the wire that the way to
-# the end leaves over, as a detour where the free area is wide, so that the
-# last ones can run straight along a channel. Until the last three they
-# keep 8 um of it to spare for the stages after them, which stand on
-# sampled points. A stage
-# that leaves no way on, such as a detour into a channel that ends too
-# near, is undone and another tried, within a bounded search: the best half
-# and the other half spread over the rest, so that a different detour is
-# tried too, more of them at the first stages, where the detour is decided.
+# near the usual one, and the stages spend the wire that the way to the end
+# leaves over evenly, as detours along the way. Spent near the start, it
+# crowded every chain of the limiter's port tree into the corner at its
+# clock pin, which global routing could not route. Until the last three
+# hops each stage keeps 2 um to spare, since the stages stand on sampled
+# points. A stage that leaves no way on, such as a detour into a channel
+# that ends too near, is undone and another tried, within a bounded search:
+# the best half and the other half spread over the rest, so that a
+# different detour is tried too, more of them at the first stages.
 proc port_tree::plan {start end hops total} {
   variable dbu
   variable search
