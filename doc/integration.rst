@@ -83,7 +83,31 @@ In this table the first term is the top's drop at the partition's pins and the s
 Clocks
 ------
 
-``clk`` enters on the west edge in M4 at y = 238.7 um, the middle of the limiter's band, so that the tree reaches the north and south ends alike. ``pclk`` enters at y = 366.3 um, beside ``u_slice1``, where the register file and the clock crossing sit. The tree drives the partitions' clock pins and the top's registers. Each partition's pin is then clocked ahead of the mean arrival at the top's registers by the insertion delay that the partition's view gives, so that the partition's registers come near that mean. The north strip of pixel input registers has a branch of its own (specification, section Clock tree of the top).
+``clk`` enters on the west edge in M4 at y = 238.7 um, the middle of the limiter's band, so that the tree reaches the north and south ends alike. ``pclk`` enters at y = 366.3 um, beside ``u_slice1``, where the register file and the clock crossing sit. The tree drives the partitions' clock pins and the top's registers. Each partition's pin is then clocked ahead of the mean arrival at the top's registers by the insertion delay that the partition's view gives, so that the partition's registers come near that mean. The north strip of pixel input registers has a branch of its own (in release 1.0.1; see below for release 1.1).
+
+Release 1.1, not yet released, distributes ``clk`` by structure (specification, section Clock distribution). The top's trunk reaches a tap beside each partition's clock pin, and the partition's port registers hang on a port tree from a root beside that pin. What a partition needs at its ``clk`` pin, with the provisional figures of the tree stage in scratch on r43's placement (r48), which the closing run of release 1.1 will replace:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - At a partition's ``clk`` pin
+     - ``stripe_slice``
+     - ``limiter``
+   * - L, pin to port registers, SS; FF (views, r48)
+     - 314.8 ps; 198.8 ps
+     - 322.3 ps; 201.8 ps
+   * - port registers' window at SS (views, r48)
+     - 311.7 to 318.3 ps
+     - 316.5 to 329.5 ps
+   * - clock edge at the pin, SS; FF
+     - 14 ps; 8 ps, within 7 ps; 9 ps
+     - 14 ps; 8 ps, within 7 ps; 9 ps
+   * - driver
+     - one BUFx12 LVT beside the pin
+     - one BUFx12 LVT beside the pin
+
+The top's own registers on ``clk`` then clock at their tap plus the same L, so a chip that uses a partition's view on its own must deliver its clock pin the trunk's arrival, the mean of the top's registers less L, at both corners.
 
 Every port budget of the top counts from the mean clock arrival at its registers, not from the clock pin. A chip register that drives or captures a port of ``taimen`` should therefore be balanced against that mean. In r43 it lies 570.2 ps after the ``clk`` pin at SS and 362.8 ps at FF, and 140.9 ps and 82.9 ps after the ``pclk`` pin.
 
@@ -729,9 +753,9 @@ The kit's macros (``fakeram_256x128``, ``fakeram_256x64``, ``fakeregfile_32x46``
 Open items
 ----------
 
-In r43, as in r38, one of the project's own checks fails, the clock arrival across the levels (``clock_levels``, run by ``make check-clock-levels``), and it stands in ``signoff/pending``. It requires every port register of every level, the top's registers at the partitions' pins included, to lie within 30 ps of the mean arrival at the top's registers (specification, section Clock tree of the top). In r43 it fails on four groups (tables above): twelve of the top's registers at ``u_slice0``'s pins, up to +44.8 ps at FF, on a leaf that the tree builder fed over two wires of 155 and 180 um from the north-east of the die, and one more register on a copy of that leaf; 31 of the top's output port registers in the south strip, down to -38.5 ps at SS; and the port registers of ``u_slice0`` (-35.1 ps at SS, +37.1 ps at FF) and ``u_slice3`` (-32.4 and +31.4 ps). Flat timing with every partition copy passes in every mode and corner (r43), so the misses cost no slack in this design. Sign-off's own limit on the port registers (44.4 ps) passes at every level (38.5 ps at the top). Every other check of the run passes, flat timing and the partitions' inputs at their 150 ps edge included.
+In r43, as in r38, one of the project's own checks fails, the clock arrival across the levels (``clock_levels``, run by ``make check-clock-levels``), and it stands in ``signoff/pending``. It requires every port register of every level, the top's registers at the partitions' pins included, to lie within 30 ps of the mean arrival at the top's registers (specification, section Clock distribution). In r43 it fails on four groups (tables above): twelve of the top's registers at ``u_slice0``'s pins, up to +44.8 ps at FF, on a leaf that the tree builder fed over two wires of 155 and 180 um from the north-east of the die, and one more register on a copy of that leaf; 31 of the top's output port registers in the south strip, down to -38.5 ps at SS; and the port registers of ``u_slice0`` (-35.1 ps at SS, +37.1 ps at FF) and ``u_slice3`` (-32.4 and +31.4 ps). Flat timing with every partition copy passes in every mode and corner (r43), so the misses cost no slack in this design. Sign-off's own limit on the port registers (44.4 ps) passes at every level (38.5 ps at the top). Every other check of the run passes, flat timing and the partitions' inputs at their 150 ps edge included.
 
-These notes describe release 1.0.1 (commit 2dc15d6, r43 and r45). Release 1.0 (commit 689dad0, r38 and r39) failed the same check on a single register, +40.4 ps at FF at ``u_slice1``'s pins, 74 um of wire from its leaf; release 1.0.1 keeps every register within 40 um of its leaf driver at every level (specification, section Clock tree of the top), which removed that cause, and the groups above are what the check finds next.
+These notes describe release 1.0.1 (commit 2dc15d6, r43 and r45). Release 1.0 (commit 689dad0, r38 and r39) failed the same check on a single register, +40.4 ps at FF at ``u_slice1``'s pins, 74 um of wire from its leaf; release 1.0.1 keeps every register within 40 um of its leaf driver at every level (specification, section Clock distribution, leaf wires), which removed that cause, and the groups above are what the check finds next.
 
 The other limits of the figures are noted where they are given:
 

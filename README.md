@@ -8,7 +8,7 @@ Taimen-SRL is the static-region detector and limiter of an 8K OLED display proce
 
 **Not signed off on the project's own terms, by one own check; every level in SIGNOFF PASS.** The newest release is 1.0.1: commit 2dc15d6, whose clean run of `make signoff` (r43: fresh clone, empty build folder and HOME, stopped by a landing in the top's detailed route and resumed at the same commit from its saved stages) ends in SIGNOFF PASS at `stripe_slice`, `limiter` and `taimen`, with `signoff run --release` passing at every level and `make handoff` building and reading back every view on the same databases (r45). Every own check passes in r43 but one: the clock arrival across the levels (`make check-clock-levels`), which fails by more and on more registers than in release 1.0 (+44.8 ps at FF against the specification's 30 ps, where r38 had +40.4 ps on one register). The row `clock_levels` of `signoff/pending` gives the figures, the causes and the five attempts. Release 1.0 (commit 689dad0, r38, r39) stays as it was and buildable from its commit; see both release sections below.
 
-The flow at the head of `main` is r43's with one step added at the top's tree stage (late leaves onto an earlier feed, `flow/taimen/post_cts.tcl`), which no clean run has built yet; r46 judges it in scratch on r43's placement. Every other commit after 2dc15d6 changes records and documents only.
+Release 1.1 is in progress and not released. The head of `main` no longer balances the tree builder's tree after the fact, which the attempts of releases 1.0 and 1.0.1 did. It builds the core clock's distribution by structure at every level (specification, section Clock distribution): each partition's port registers and every `clk` register of the top hang on port trees of equal chains (a first hop at the root, then seven BUFx12 LVT hops with 315 um of wire in all), the top's trunk of the same hops reaches a tap beside each partition's pin and beside each group of its registers, and each level's tree stage and first ECO round report the shares of the 30 ps and stop on one over its budget. In scratch on r43's placement at the tree stage (r48), the slice's port registers spread 6.6 ps at SS (37.7 ps on r43's tree), the limiter's 13.1 ps (59.6 ps), the top's taps lie within 4.8 ps and no share of the top is over its budget; the top's mean latency is 72 ps longer at SS. r47 found why the second ECO round had measured two slices 20 to 25 ps off flat timing. No clean run has built the head, and the figures of the table below are release 1.0.1's.
 
 Figures below are release 1.0.1's and come from r43 unless another run is named; runs/runs.csv lists every run with its commit, and runs/signoff.csv holds r43's recorded sign-off figures.
 
@@ -28,7 +28,7 @@ The RTL is frozen at commit 439e4f9. Since then one change has gone into `rtl/`,
 | Starting utilization | slice 53%, limiter 54% | 53.2%, 54.2% | r43 |
 | Scan chains | at most 250 flip-flops, in one partition and clock | slice 20 chains of 132 to 133, limiter 13 of 223 to 224, top 11 (1,220 flip-flops); all 104 shift at the top | r43 |
 | Port registers within 30 ps of the mean arrival | 30 ps | **missed**: 13 top registers at `u_slice0`'s pins up to +44.8 ps at FF, 31 of the top's output port registers down to -38.5 ps at SS, `u_slice0`'s port registers -35.1 ps (SS) and +37.1 ps (FF), `u_slice3`'s -32.4 and +31.4 ps; every other register of every level within 29.5 ps; sign-off's port skew 38.5 ps at the top (limit 44.4 ps) | r43 |
-| Leaf wire, leaf driver to register clock pin (specification, Clock tree of the top) | 40 um | worst 39.7 um slice, 39.7 um limiter, 38.8 um top, at the tree stage and after every ECO round | r43 |
+| Leaf wire, leaf driver to register clock pin (specification, Clock distribution) | 40 um | worst 39.7 um slice, 39.7 um limiter, 38.8 um top, at the tree stage and after every ECO round | r43 |
 | Edge into a partition input | at most 150 ps (input transition budget) | partitions' setup at that edge +26.5 ps (slice), +13.4 ps (limiter); no partition pin over 150 ps in the top's sign-off, whose views carry the limit | r43 |
 | Channels between partitions | at most 12 um | 10.22 to 10.27 um | r43 |
 | Top outline | 2:1 | 238.68 x 477.36 um | r43 |
@@ -41,7 +41,7 @@ Routed cell counts are 19,611 per slice, 24,426 for the limiter and 8,555 for th
 
 ![Routed top of r43: the west strip, four slices and the limiter as bands](runs/pictures/taimen_routed_r43.png)
 
-Closed: one run of `make signoff` from a clean checkout with every level in SIGNOFF PASS (r38 for release 1.0, r43 for 1.0.1), `signoff run --release` passing at every level (r39, r45), hand-off views built and read back by `make handoff` (r39, r45), the leaf wire rule at every level with its report and the report's test (r40, r43), the tie cells of the ECO round restricted to the partitions' inputs (commit 379477c), the partitions' input edges, flat timing in three modes, the top's IR drop, the own checks inside `make signoff`, the testbench's runs under 40 s, the locked die-area goals, the SLVT share at every level, the integration notes (`doc/integration.rst`, with the top's registers at each partition's pins in its clock table) and routed pictures. Open: the clock arrival across the levels (row `clock_levels`), so the design is not signed off on the project's own terms in either release. What r43 shows as its causes: one leaf of the top that the tree builder fed over two wires of 155 and 180 um, already +82 ps (SS) and +94 ps (FF) late at the tree stage, which no step of the flow answers since the balancing can only delay a leaf; the south strip's leaves without a delay chain, which the second ECO round keeps as they came; and two slices that the second round measured within 30 ps on the partitions' views and flat timing found 55 ps late (runs/r43_make_signoff_closing_candidate.rst). A sixth attempt is begun: the late-leaf step at the top's tree stage, in scratch on r43's placement (r46), brings the top's registers at `u_slice0`'s pins from +44.8 ps to within 25.0 ps, and leaves the other two causes as they were (the check fails there by up to 38.9 ps).
+Closed: one run of `make signoff` from a clean checkout with every level in SIGNOFF PASS (r38 for release 1.0, r43 for 1.0.1), `signoff run --release` passing at every level (r39, r45), hand-off views built and read back by `make handoff` (r39, r45), the leaf wire rule at every level with its report and the report's test (r40, r43), the tie cells of the ECO round restricted to the partitions' inputs (commit 379477c), the partitions' input edges, flat timing in three modes, the top's IR drop, the own checks inside `make signoff`, the testbench's runs under 40 s, the locked die-area goals, the SLVT share at every level, the integration notes (`doc/integration.rst`, with the top's registers at each partition's pins in its clock table) and routed pictures. Open: the clock arrival across the levels (row `clock_levels`), so the design is not signed off on the project's own terms in either release. What r43 shows as its causes: one leaf of the top that the tree builder fed over two wires of 155 and 180 um, already +82 ps (SS) and +94 ps (FF) late at the tree stage, which no step of the flow answers since the balancing can only delay a leaf; the south strip's leaves without a delay chain, which the second ECO round keeps as they came; and two slices that the second round measured within 30 ps on the partitions' views and flat timing found 55 ps late (runs/r43_make_signoff_closing_candidate.rst). A sixth attempt, the late-leaf step at the top's tree stage (r46), brought the top's registers at `u_slice0`'s pins within 25.0 ps in scratch and left the other causes; it is out of the head's flow, with every other step that balanced the tree builder's tree, since the structure of release 1.1 (the seventh attempt) replaces them. Open for release 1.1: its clean run of `make signoff` with the clock check across the levels, the release runs and `make handoff` on its databases, a trim of the taps after routing that chooses size and threshold voltage together (the threshold-voltage round still swaps the trunk's buffers in front of each partition by threshold voltage alone), and reports of two shares that the flow does not measure (a partition's L in its views against flat timing, and the flow's extraction against sign-off's), which only the clock check sees in its sum.
 
 ## Release 1.0.1
 
@@ -49,7 +49,7 @@ Release 1.0.1 is commit 2dc15d6 with the databases that its clean run of `make s
 
 What changed since 1.0, and what it gained or cost:
 
-- The leaf wire rule (specification, section Clock tree of the top): every register's clock pin within 40 um of its leaf driver, about 8 ps of wire at both corners, from the tree stage of every level on. The tree stage moves a register over the rule onto a leaf within reach, or gives it a copy of its leaf, and reports the worst register-to-leaf wire (`4_leaf_wires.rpt`); each ECO round does the same and reports before and after; each stops on a register over the rule (`make test-leaf-wires`). A register as far from its leaf as release 1.0's late one (74 um) now stops the stage; in r43 the worst wire is 39.7 um in the partitions and 38.8 um at the top (r40, r43).
+- The leaf wire rule (specification, section Clock distribution, leaf wires): every register's clock pin within 40 um of its leaf driver, about 8 ps of wire at both corners, from the tree stage of every level on. The tree stage moves a register over the rule onto a leaf within reach, or gives it a copy of its leaf, and reports the worst register-to-leaf wire (`4_leaf_wires.rpt`); each ECO round does the same and reports before and after; each stops on a register over the rule (`make test-leaf-wires`). A register as far from its leaf as release 1.0's late one (74 um) now stops the stage; in r43 the worst wire is 39.7 um in the partitions and 38.8 um at the top (r40, r43).
 - Each ECO round clocks a register whose clock edge on the extracted wires is slower than 50 ps at SS from a copy of its leaf beside it, and places its new cells with the old ones locked (r41, r42).
 - The ECO round's tie-splitting step gives a tie cell of its own only to the inputs of the partitions that a level names (the top); the kit's macros' tied inputs are left as the flow's own tie repair made them (commit 379477c). In r43 the top's round gave 25 partition inputs a tie cell of their own and the partitions' rounds gave none; the slice's 92 tied macro inputs each have a tie cell from the floorplan stage's own tie repair (RSZ-0042), as its routed layout shows (98 tie cells, none shared by two macro pins).
 - Margins against release 1.0 (r38): setup +4.7 ps slice, +2.8 ps limiter, +2.0 ps top; the top's worst hold +3.3 ps; the slice's hold -0.7 ps and the limiter's -3.7 ps (now +4.1 ps, at FF); the top's IR drop from 1.22% to 1.33% of its 2%; flat timing unchanged (+21.0 and +2.1 ps); the top's SLVT share from 25.6% to 24.7%.
