@@ -432,7 +432,7 @@ Top
      - the west strip's registers beside each partition, up to the middle of the channels
      - at the group's register nearest the ``clk`` pin
 
-Every register of the top on ``clk`` is in one group. A register on an inverted ``clk`` would stay on the tree builder's tree, and the tree stage warns of it. By the kit the trunk takes about 313 ps at SS and 191 ps at FF from the pin to a tap (with an edge of 30 and 15 ps at the pin), so the top's registers and the partitions' port registers all clock at about 629 ps at SS and 385 ps at FF. These are estimates again, against a mean of 570.2 ps and 362.8 ps in r43.
+Every register of the top on ``clk`` is in one group. A register on an inverted ``clk`` would stay on the tree builder's tree, and the tree stage warns of it. By the kit the trunk takes about 313 ps at SS and 191 ps at FF from the pin to a tap, so the top's registers and the partitions' port registers all clock at about 629 ps at SS and 385 ps at FF. The tree stage in scratch on r43's placement gave taps at 321.7 to 325.5 ps at SS and 201.4 to 204.7 ps at FF and a mean of 642.2 ps and 404.1 ps (r48), against 570.2 ps and 362.8 ps in r43.
 
 Edge at a partition's clock pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
