@@ -12,6 +12,9 @@ namespace eval port_tree {
   variable leaf_size $::env(PORT_TREE_LEAF_SIZE)
   variable leaf_reach [expr {$::env(PORT_TREE_LEAF_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   variable root_loads $::env(PORT_TREE_ROOT_LOADS)
+  variable crowd_limit $::env(PORT_TREE_CROWD_LIMIT)
+  variable used_area {}
+  variable free_area {}
 }
 
 # Free stretches of each row, outside macros and partitions, half a micron
@@ -67,6 +70,57 @@ proc port_tree::find_free_rows {} {
     }
   }
   set free_rows [lsort -integer -index 0 $free_rows]
+  find_crowding
+}
+
+# Cell area against free row area in bins of 5 um by 2.7 um, so that the
+# planner keeps its stages out of crowded places: in the first scratch build
+# (s48) three chains' hops stood at the east end of the north strip among
+# the pixel input registers, and a hold buffer found no room there.
+proc port_tree::bin_of {x y} {
+  variable dbu
+  return [expr {int($x / (5.0 * $dbu))}],[expr {int($y / (2.7 * $dbu))}]
+}
+
+proc port_tree::find_crowding {} {
+  variable free_rows
+  variable used_area
+  variable free_area
+  variable dbu
+  set used_area [dict create]
+  set free_area [dict create]
+  set height [expr {round(0.27 * $dbu)}]
+  foreach row $free_rows {
+    lassign $row y stretches
+    foreach stretch $stretches {
+      lassign $stretch x0 x1
+      for {set x $x0} {$x < $x1} {set x [expr {min($x1, (int($x / (5.0 * $dbu)) + 1) * 5 * $dbu)}]} {
+        set next [expr {min($x1, (int($x / (5.0 * $dbu)) + 1) * 5 * $dbu)}]
+        dict incr free_area [bin_of $x $y] [expr {($next - $x) * $height / $dbu}]
+      }
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict incr used_area [bin_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] \
+      [expr {[$master getWidth] * [$master getHeight] / $dbu}]
+  }
+}
+
+# Share of a point's bin taken by cells
+proc port_tree::crowding {point} {
+  variable used_area
+  variable free_area
+  set bin [bin_of {*}$point]
+  if {![dict exists $free_area $bin] || [dict get $free_area $bin] <= 0} {
+    return 1.0
+  }
+  set used [expr {[dict exists $used_area $bin] ? [dict get $used_area $bin] : 0}]
+  return [expr {double($used) / [dict get $free_area $bin]}]
 }
 
 proc port_tree::distance {a b} {
@@ -222,7 +276,11 @@ proc port_tree::next_stages {here end used total after left_of} {
     if {$after == 1 && abs([distance $point $end] - $rest) > $tolerance} {
       continue
     }
-    lappend found [list [expr {abs($length - $hop) + 0.5 * abs($rest - $way - $target)}] $point $length]
+    set crowding [crowding $point]
+    if {$crowding > $port_tree::crowd_limit} {
+      continue
+    }
+    lappend found [list [expr {abs($length - $hop) + 0.5 * abs($rest - $way - $target) + 20 * $dbu * $crowding}] $point $length]
   }
   return [lsort -real -index 0 $found]
 }
@@ -351,6 +409,7 @@ proc port_tree::add_buffer {master name point input} {
   lassign $point x y
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
+  dict incr port_tree::used_area [bin_of $x $y] [expr {[$master getWidth] * [$master getHeight] / $port_tree::dbu}]
   return $net
 }
 
