@@ -1,9 +1,9 @@
-# Clock nets from M3 up
+# Clock nets on M5 and M6
 #
 # The port trees are matched in wire length, which holds their delay only
-# while their hops keep to layers of about the same resistance, so the
-# clock stays off M2 (46 ohm/um against M5's 19 as the flow estimates
-# them). M3 stays open to it, since with the clock from M4 up the limiter's
-# west edge, where the port trees leave the pin, ran out of vertical tracks
-# on M5 in global routing.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M3-$::env(MAX_ROUTING_LAYER)
+# while every hop takes the same layers. Routed on M3 to M6, a slice's
+# chains took M3 (36 ohm/um as the flow estimates it) or M6 (12 ohm/um) as
+# the router found room, and the port registers' spread grew from 6.6 ps at
+# the tree stage to 39.2 ps at SS on the extracted wires (s48). On M5 and
+# M6 alone every hop runs vertically on M5 and horizontally on M6.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)

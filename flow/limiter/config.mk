@@ -35,7 +35,7 @@ export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Global routing with the clock from M3 up
+# Global routing with the clock on M5 and M6
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route.tcl
 
 # Repair margins. Routed hold came out up to 12 ps below the global-route
