@@ -546,7 +546,7 @@ A partition's port register and the mean of the top's registers both clock at a 
      - Differences between the two extractions that vary over the die. A uniform error moves every judged path alike, since they all carry the same wire.
      - not by the flow (sign-off's port skew and ``make check-clock-levels`` see it in the sum)
 
-The budgets add up to 30 ps and are sized for an RVT growth of 2 from FF to SS, while the recipe's cells are LVT (1.73 for the BUFx12 cell). The tree stage writes ``4_clock_shares.rpt`` at every level and the first ECO round writes ``5_clock_shares.rpt`` on the routed, extracted layout before it changes anything, and both stop on a share over its budget (``CLOCK_SHARES_STOP``, on by default). In a partition that share is the leaf spread, and the offset from the partners is reported only. At the top the taps, each group's spread and each copy of L are checked, and ``4_clock_shares_built.rpt`` gives the same before the tree stage's repair, without stopping. ``make test-clock-shares`` shows the partition's report stopping on a port leaf put behind two delay buffers. The top's second ECO round leaves the distribution as it came and repairs hold. The threshold-voltage round after it may still swap the trunk's buffers in front of each partition's pin, one threshold voltage for another of the same outline, from flat timing at both corners. A trim that chooses size and threshold voltage together at every tap is not yet part of the flow.
+The budgets add up to 30 ps and are sized for an RVT growth of 2 from FF to SS, while the recipe's cells are LVT (1.73 for the BUFx12 cell). The tree stage writes ``4_clock_shares.rpt`` at every level and the first ECO round writes ``5_clock_shares.rpt`` on the routed, extracted layout before it changes anything, and both stop on a share over its budget (``CLOCK_SHARES_STOP``, on by default). In a partition that share is the leaf spread, and the offset from the partners is reported only. At the top the taps, each group's spread and each copy of L are checked, and ``4_clock_shares_built.rpt`` gives the same before the tree stage's repair, without stopping. ``make test-clock-shares`` shows the partition's report stopping on a port leaf put behind two delay buffers. The top's second ECO round leaves the distribution as it came and repairs hold. The threshold-voltage round after it may still swap the trunk's buffers in front of each partition's pin, one threshold voltage for another of the same outline, from flat timing at both corners. A trim that chooses size and threshold voltage together at every tap is not yet part of the flow, and neither is a trim of the partitions' port chains, which routing needs: on routed and extracted wires the slice's port registers spread 40.1 ps at SS and the limiter's 59.7 ps, where the tree stage had 6.6 and 13.1 ps, since routing and extraction vary each hop's delay by 2.65 ps rms (r49).
 
 The partitions route their clock nets from M3 up, so that no hop takes M2, the most resistive routing layer (46 ohm/um against M5's 19 as the flow estimates them). M3 stays open to the clock because the limiter's west edge, where its port trees leave the pin, ran out of vertical tracks in global routing with the clock from M4 up.
 

@@ -1,0 +1,62 @@
+r49: the clock distribution by structure in a scratch build of every level (s48)
+=================================================================================
+
+A scratch clone of the head (``/work/s48``, its own build folder, ``CLOCK_SHARES_STOP=0``) built every level from synthesis with the structure of r48, to judge it past the tree stage: global routing, detailed routing, the first ECO round's report of the shares on the extracted wires, and the checks across the levels. The clone was brought to each new commit of this session with ``git pull`` and its make run again, which redoes every stage whose inputs changed. It ran four times between 02:04 and the landing of this session; none reached the checks across the levels. Partitions ran on 4 threads each and the top on 8, beside the scratch runs of r48.
+
+What each build found
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Build (head at its start)
+     - What stopped it, or what it showed
+     - Answered by
+   * - 1 (1763c7a, partitions' clock from M4 up)
+     - the limiter's global route: overflow 1,067, 1,058 of it on M5, at the west edge where the port trees leave the pin
+     - the partitions' clock from M3 up (e0925ea)
+   * - 2 (ea02dc8, clock from M3 up)
+     - the limiter's global route again: overflow 784 on M2 to M6, in the 20 by 30 um corner at the clock pin, where every chain spent its detour (1,229 mentions of ``port_clock`` nets in the congestion report)
+     - detours spread evenly along each chain, leaves of up to 24 registers (4024f2e); both partitions route with no overflow in scratch
+   * - 3 (4024f2e to 965c21d)
+     - partitions' global route with no overflow (slice setup +1.74 ps against r43's +0.92 ps; limiter -38.0 ps against +2.9 ps, on ``scan_en``'s input path); the top's tree stage with no share over budget; the top's global route stopped on a hold buffer with no room at the north strip's east end (DPL-0036), among three chains' hops and the pixel inputs
+     - the planner keeps its stages out of bins over half full and prefers emptier ones (d44d35a)
+   * - 3, continued
+     - the slice routed and extracted: port registers spread 39.2 ps at SS and 30.4 ps at FF (6.6 and 4.6 ps at its tree stage), one leaf 26.5 ps early and the rest within -9.6 to +11.4 ps
+     - the partitions' clock on M5 and M6 only (2a5f4f9), which does not answer it (below)
+   * - 4 (d44d35a, the top only)
+     - the top's global route passes the repair that stopped build 3; detailed routing was running at the landing
+     - 
+
+The slice's share report on its routed, extracted layout (``5_clock_shares.rpt`` of the first ECO round, build 3):
+
+::
+
+    slow  L 347.8 (320.6 to 359.8), spread 39.2 of 8.0; partners' mean 334.7, offset +13.1; all registers' mean 337.5
+    fast  L 220.1 (198.2 to 228.6), spread 30.4 of 8.0; partners' mean 221.9, offset -1.8; all registers' mean 223.2
+
+A hop of 45 um wholly on M3 takes about 5.7 ps of wire's own delay at SS, and wholly on M6 about 2.1 ps, so over seven hops the layers alone could move a chain by some 25 ps at both corners. That was the first suspect, and routing the clock on M5 and M6 alone did not change the spread (below).
+
+On M5 and M6 alone
+------------------
+
+The same partitions' tree stages (commit 4024f2e, the scratch databases of r48) were routed again in scratch with the clock on M5 and M6 only, then extracted (``scripts/eco_extract.tcl``) and read with the share report as the first ECO round reads them. Both route with no global-route overflow and no detailed-route violation, so the layers cost no routability, but the spread stays:
+
+=====================================  ======================  ======================  ======================
+Port registers (SS; FF, ps)            tree stage (r48)        routed, clock M3 to M6  routed, clock M5, M6
+=====================================  ======================  ======================  ======================
+slice, spread                          6.6; 4.7                39.2; 30.4              40.1; 29.2
+slice, offset from the partners        -6.2; -15.8             +13.1; -1.8             +19.2; +3.1
+limiter, spread                        13.1; 6.1                                       59.7; 41.4
+limiter, offset from the partners      -7.9; -17.4                                     +2.4; -10.0
+=====================================  ======================  ======================  ======================
+
+The slice's leaves lie within -20.9 to +18.0 ps of the group's mean at SS on the routed wires, the limiter's within -29.2 to +29.3 ps. The chains kept their planned wire through legalisation (309 to 321 um of Manhattan wire each in the slice), so the spread comes from what routing and extraction add to each hop. Over the slice's 147 routed hops the delay against the hop's length fits 19.99 + 0.502 h - 0.0034 h² ps at SS with an rms residual of 2.65 ps (-6.6 to +9.6 ps), twice the 1.4 ps of the tree stage's estimate, and the first hops at the root, whose net carries 48 loads, take 36 to 42 ps with a 40 ps edge. Eight hops of such residuals account for about ±10 ps a chain, and the leaves' own wires for the rest. Which part of each residual is the router's detours and which the extraction's coupling was not measured.
+
+What it decides
+---------------
+
+The structure holds the spread within its budget on estimated wires at every level and leaves routing and the clock check in reach, but not the spread on routed wires: 40 ps in the slice and 60 ps in the limiter at SS, as far from the 8 ps share as the tree builder's tree was (r43: 37.7 and 59.6 ps at the tree stage). A structure matched by construction still needs a trim on the extracted wires. The plan puts one at the top's taps; the partitions need one at their port chains too, and a swap of threshold voltage keeps a cell's outline and pins, so every wire keeps its extraction. That is the next step of release 1.1, with what build 4 shows of the top.
+
+Not run: the partitions' ECO rounds and sign-off on the M5 and M6 routing, the top's detailed route and ECO rounds on this structure (build 4 was still routing at the landing), flat timing and the clock check across the levels.
