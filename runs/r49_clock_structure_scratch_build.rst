@@ -60,3 +60,7 @@ What it decides
 The structure holds the spread within its budget on estimated wires at every level and leaves routing and the clock check in reach, but not the spread on routed wires: 40 ps in the slice and 60 ps in the limiter at SS, as far from the 8 ps share as the tree builder's tree was (r43: 37.7 and 59.6 ps at the tree stage). A structure matched by construction still needs a trim on the extracted wires. The plan puts one at the top's taps; the partitions need one at their port chains too, and a swap of threshold voltage keeps a cell's outline and pins, so every wire keeps its extraction. That is the next step of release 1.1, with what build 4 shows of the top.
 
 Not run: the partitions' ECO rounds and sign-off on the M5 and M6 routing, the top's detailed route and ECO rounds on this structure (build 4 was still routing at the landing), flat timing and the clock check across the levels.
+
+The picture ``runs/pictures/taimen_clock_r49.png`` draws every ``clk`` net of build 4's top at its tree stage (trunk red, groups blue) over the floorplan.
+
+A trim by threshold voltage alone can take a leaf's offset at SS away but not the same offset at FF unless the two stand in the cells' ratio: a BUFx12 hop moves by about +9 ps at SS and +3 ps at FF from LVT to RVT and by about -5 and -1.5 ps to SLVT, a ratio near 3, while the routed leaves' offsets stand near 1.4 (-20.9 and -15.1 ps for the slice's earliest leaf). Two swaps to RVT there would leave about -3 ps at SS and -9 ps at FF. A size change moves the two corners nearer together (the cell's ratio of 1.7) but alters the outline, so its wires are routed again. The trim therefore has to choose size and threshold voltage together on the extracted wires, as the plan says of the taps, and measure the result after the reroute. This is reasoning on the kit's figures of r48 and the offsets above, not a trial.
