@@ -63,4 +63,13 @@ Not run: the partitions' ECO rounds and sign-off on the M5 and M6 routing, the t
 
 The picture ``runs/pictures/taimen_clock_r49.png`` draws every ``clk`` net of build 4's top at its tree stage (trunk red, groups blue) over the floorplan.
 
-A trim by threshold voltage alone can take a leaf's offset at SS away but not the same offset at FF unless the two stand in the cells' ratio: a BUFx12 hop moves by about +9 ps at SS and +3 ps at FF from LVT to RVT and by about -5 and -1.5 ps to SLVT, a ratio near 3, while the routed leaves' offsets stand near 1.4 (-20.9 and -15.1 ps for the slice's earliest leaf). Two swaps to RVT there would leave about -3 ps at SS and -9 ps at FF. A size change moves the two corners nearer together (the cell's ratio of 1.7) but alters the outline, so its wires are routed again. The trim therefore has to choose size and threshold voltage together on the extracted wires, as the plan says of the taps, and measure the result after the reroute. This is reasoning on the kit's figures of r48 and the offsets above, not a trial.
+A trim by threshold voltage alone can take a leaf's offset at SS away but not the same offset at FF unless the two stand in the cells' ratio: a BUFx12 hop moves by about +9 ps at SS and +3 ps at FF from LVT to RVT and by about -5 and -1.5 ps to SLVT, a ratio near 3, while the routed leaves' offsets stand near 1.4 (-20.9 and -15.1 ps for the slice's earliest leaf). Two swaps to RVT there would leave about -3 ps at SS and -9 ps at FF. A size change moves the two corners nearer together (the cell's ratio of 1.7) but alters the outline, so its wires are routed again. The trim therefore has to choose size and threshold voltage together on the extracted wires, as the plan says of the taps, and measure the result after the reroute. That much is reasoning on the kit's figures of r48. A trial followed on the slice's routed layout with the clock on M5 and M6 (``runs/r49/vt_trial.tcl``): for each of the 21 port chains alone, every combination of LVT, RVT and SLVT on its last three buffers (the leaf buffer and the two hops before it), measured on the extracted wires, keeping the one that brings the leaf's mean nearest the group's mean at both corners:
+
+=======================================  ===================  ===================
+Leaf means from the group's mean (ps)    SS                   FF
+=======================================  ===================  ===================
+as routed                                -20.8 to +18.1       -15.0 to +12.9
+each chain's best of 27 combinations     -3.8 to +6.3         -6.0 to +8.0
+=======================================  ===================  ===================
+
+The earliest leaves took RVT on all three buffers and the latest SLVT on all three and still kept 6 to 8 ps at one corner, as the ratio above predicts. The trial changed each chain alone against the group's mean as routed and put nothing back into the layout. A trim of this kind with the chain's other buffers, and sizes where the corners part, is the next step; the per-hop measure is ``runs/r49/hop_delays.tcl``.
