@@ -23,25 +23,7 @@ proc port_register_leaves {} {
 }
 
 proc port_register_names {} {
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {![regexp {^(scan_|test_mode)} [get_name $port]]} {
-      lappend inputs $port
-    }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_* [get_name $port]]} {
-      lappend outputs $port
-    }
-  }
-  set cells {}
-  foreach inst [concat [get_fanout -from $inputs -flat -only_cells -endpoints_only] \
-                  [get_fanin -to $outputs -flat -only_cells -startpoints_only]] {
-    if {[string match SDF* [get_name [get_lib_cells -of_objects $inst]]]} {
-      dict set cells [get_full_name $inst] $inst
-    }
-  }
+  set cells [port_register_cells]
   set ::port_register_cells [dict values $cells]
   return [dict keys $cells]
 }

@@ -3,8 +3,9 @@
 # The mean arrival as signoff measures it
 source /opt/signoff/sdc.tcl
 
-# The test ports are left out, since the shift mode allows 500 ps there.
-proc port_register_offsets {} {
+# Registers on the functional ports: {name cell}. The test ports are left
+# out, since the shift mode allows 500 ps there.
+proc port_register_cells {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
     if {![regexp {^(scan_|test_mode)} [get_name $port]]} {
@@ -17,14 +18,18 @@ proc port_register_offsets {} {
       lappend outputs $port
     }
   }
-  set registers {}
+  set cells {}
   foreach inst [concat [get_fanout -from $inputs -flat -only_cells -endpoints_only] \
                   [get_fanin -to $outputs -flat -only_cells -startpoints_only]] {
-    if {[string match SDF* [get_property [get_lib_cells -of_objects $inst] name]]} {
-      dict set registers [get_full_name $inst] 1
+    if {[string match SDF* [get_name [get_lib_cells -of_objects $inst]]]} {
+      dict set cells [get_full_name $inst] $inst
     }
   }
+  return $cells
+}
 
+proc port_register_offsets {} {
+  set registers [port_register_cells]
   lassign [::clock_arrival::measure clk] name pins means
   set offsets {}
   dict for {pin corners} $pins {

@@ -5,13 +5,6 @@ source $::env(TOP_DIR)/partition_clocks.tcl
 
 set ::top_share_budget {leaf_spread 8.0 taps 6.0 copy 8.0}
 
-proc pin_arrival {name} {
-  set pin [get_pins $name]
-  dict map {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk] {
-    expr {$time * 1e12}
-  }
-}
-
 # Each tap's load pin: a partition's clock pin or a group's root
 proc tap_pins {} {
   set pins {}
@@ -52,7 +45,7 @@ proc report_top_clock_shares {file stage stop} {
   set tap_times {}
   dict for {name tap} $taps {
     lassign $tap kind pin master
-    dict set tap_times $name [pin_arrival $pin]
+    dict set tap_times $name [pin_arrival_at $pin]
   }
   foreach corner [dict keys $means] {
     puts $report [format "\n%s: mean of the top's registers %.1f" $corner [dict get $means $corner]]
