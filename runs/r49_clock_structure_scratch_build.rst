@@ -1,7 +1,7 @@
 r49: the clock distribution by structure in a scratch build of every level (s48)
 =================================================================================
 
-A scratch clone of the head (``/work/s48``, its own build folder, ``CLOCK_SHARES_STOP=0``) built every level from synthesis with the structure of r48, to judge it past the tree stage: global routing, detailed routing, the first ECO round's report of the shares on the extracted wires, and the checks across the levels. The clone was brought to each new commit of this session with ``git pull`` and its make run again, which redoes every stage whose inputs changed. It ran four times between 02:04 and the landing of this session; none reached the checks across the levels. Partitions ran on 4 threads each and the top on 8, beside the scratch runs of r48.
+A scratch clone of the head (``/work/s48``, its own build folder, ``CLOCK_SHARES_STOP=0``) built every level from synthesis with the structure of r48, to judge it past the tree stage: global routing, detailed routing, the first ECO round's report of the shares on the extracted wires, and the checks across the levels. The clone was brought to each new commit of this session with ``git pull`` and its make run again, which redoes every stage whose inputs changed. It ran four times between 02:04 and 05:57; none reached the checks across the levels. Partitions ran on 4 threads each and the top on 8, beside the scratch runs of r48.
 
 What each build found
 ---------------------
@@ -26,8 +26,8 @@ What each build found
      - the slice routed and extracted: port registers spread 39.2 ps at SS and 30.4 ps at FF (6.6 and 4.6 ps at its tree stage), one leaf 26.5 ps early and the rest within -9.6 to +11.4 ps
      - the partitions' clock on M5 and M6 only (2a5f4f9), which does not answer it (below)
    * - 4 (d44d35a, the top only)
-     - the top's global route passes the repair that stopped build 3; detailed routing was running at the landing
-     - 
+     - the top's global route passes the repair that stopped build 3, and detailed routing ends with no violation; the first ECO round reports the shares on the extracted wires (below) and then stops in its legalisation (DPL-0036, the pixel inputs' input buffers and hold buffers, placed again with every cell free and failing again)
+     - not answered
 
 The slice's share report on its routed, extracted layout (``5_clock_shares.rpt`` of the first ECO round, build 3):
 
@@ -57,9 +57,25 @@ The slice's leaves lie within -20.9 to +18.0 ps of the group's mean at SS on the
 What it decides
 ---------------
 
-The structure holds the spread within its budget on estimated wires at every level and leaves routing and the clock check in reach, but not the spread on routed wires: 40 ps in the slice and 60 ps in the limiter at SS, as far from the 8 ps share as the tree builder's tree was (r43: 37.7 and 59.6 ps at the tree stage). A structure matched by construction still needs a trim on the extracted wires. The plan puts one at the top's taps; the partitions need one at their port chains too, and a swap of threshold voltage keeps a cell's outline and pins, so every wire keeps its extraction. That is the next step of release 1.1, with what build 4 shows of the top.
+The structure holds the spread within its budget on estimated wires at every level and leaves routing and the clock check in reach, but not the spread on routed wires: 40 ps in the slice and 60 ps in the limiter at SS, as far from the 8 ps share as the tree builder's tree was (r43: 37.7 and 59.6 ps at the tree stage). A structure matched by construction still needs a trim on the extracted wires. The plan puts one at the top's taps; the partitions need one at their port chains too, and a swap of threshold voltage keeps a cell's outline and pins, so every wire keeps its extraction. That is the next step of release 1.1, at the top as in the partitions (below).
 
-Not run: the partitions' ECO rounds and sign-off on the M5 and M6 routing, the top's detailed route and ECO rounds on this structure (build 4 was still routing at the landing), flat timing and the clock check across the levels.
+The top in build 4
+------------------
+
+The top of build 4 ran on views of build 3's partitions at their tree stage (``ABSTRACT_SOURCE=4_cts``), not on routed ones, so its copies of L compare with estimated partitions. Its share report at the tree stage and in the first ECO round, on the routed and extracted wires:
+
+=======================================================  ===================  ====================
+Figure (SS, ps)                                          tree stage           routed, extracted
+=======================================================  ===================  ====================
+taps, spread (budget 6)                                  3.3                  24.7 (FF 17.4)
+group leaf spread, worst (budget 8)                      6.9                  45.3 (``west_u_slice2``)
+copies against the partitions' L (budget 8)              -7.3 to +1.2         -30.1 to +21.1
+mean of the top's registers                              642.6                626.3 (FF 399.5)
+=======================================================  ===================  ====================
+
+The trunk's chains to the north and south strips come 20 to 25 ps before the others on the routed wires, and the groups of the west strip spread by 24 to 45 ps, so routing and extraction undo the top's matching as they do the partitions'. The first ECO round then could not place 151 cells (DPL-0036), the pixel inputs' input buffers and hold buffers among them, with the old cells locked or free.
+
+Not run: the partitions' ECO rounds and sign-off on the M5 and M6 routing, the top's second ECO round and the threshold-voltage round, flat timing and the clock check across the levels.
 
 The picture ``runs/pictures/taimen_clock_r49.png`` draws every ``clk`` net of build 4's top at its tree stage (trunk red, groups blue) over the floorplan.
 

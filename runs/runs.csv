@@ -47,4 +47,4 @@ r45,2026-12-27,2dc15d6,all levels,"signoff run --release on r43's databases: SIG
 r46,2026-12-27,2dc15d6 with the late-leaf step (scratch),taimen,"late leaves onto an earlier feed at the top's tree stage, on r43's placement and partitions, make final-taimen and the checks across the levels: r43's tree stage had clkbuf_leaf_31_clk_regs +82/+94 ps late (180 and 155 um of tree wire, no leaf within 73 um); the step fed it from net3977 (-0.8/+22.6 ps); after the first ECO round -6/+23 ps (r43 +29/+48); clock check FAIL: top registers at u_slice0's pins within 25.0 ps (r43 +44.8), south strip -34.9 ps at SS, u_slice0 -38.0/+38.9, u_slice3 -34.0/+35.0; flat PASS +21.0/+2.3 ps; two trials before it stopped at the tree stage, not judged","28.2 (top, flow); 21.0 (flat)",0,2.3 (flat),0,,1156.6,,8641,runs/r46_late_leaves_earlier_feed.rst
 r47,2026-12-28,"bf4affa (scratch, on r43's databases)",all levels,"partitions' views against flat timing on the clock latency, read only on r43's top after the second ECO round and as signed off: the second round measures u_slice0 and u_slice3 without the 66.9 and 73.0 um of wire from the tree stage's halfway repeater (its chain anchor) to the pin, whose net loses its parasitics at the first insertion, so their pins came 24.8/23.2 and 25.1/23.6 ps early (SS/FF); views on extracted wires against flat: slices -0.7 to +2.5 ps (edge 30/15 ps against 51-72/26-33 ps delivered, lumped 15.3 fF clk pin), limiter +3.6 to +5.6 ps; same port registers and same top mean (570.18/362.84 ps); r46's round reproduced within 0.3 ps",,,,,,,,,runs/r47_views_against_flat.rst
 r48,2026-12-28,"1763c7a to 4024f2e (scratch, on r43's placement)",all levels,"tree stage of the clock distribution by structure: port registers on port trees of a first hop at the root and seven equal BUFx12 LVT hops (315 um), a trunk of the same to a tap at each partition pin and top group; slice port registers spread 6.6/4.7 ps at SS/FF (r43's tree 37.7/31.5), limiter 13.1/6.1 (59.6/61.8) with its lane gates split into ICGx4 LVT copies; top taps within 3.7/3.3 ps, top groups within 3.8/3.4, copies of L within -7.4/+5.6 ps of the partitions'; no top share over budget; global route with no overflow at every level; top mean 642.2/404.1 ps (r43 570.2/362.8)",,,,0,,,,,runs/r48_clock_structure_tree_stage.rst
-r49,2026-12-28,"1763c7a to 2a5f4f9 (scratch build s48, and s47 routes)",all levels,"scratch builds of every level with the clock structure: the limiter's global route failed with the partitions' clock from M4 up (overflow 1067) and with every chain's detour spent at the pin (784), both answered; the top's global route stopped on a hold buffer among chain hops at the north strip's east end (DPL-0036), answered by a crowding-aware planner; on routed, extracted wires the port registers spread 39.2/30.4 ps (slice, clock M3 to M6) and 40.1/29.2 (slice) and 59.7/41.4 (limiter) with the clock on M5 and M6, from 6.6/4.7 and 13.1/6.1 at the tree stage: routed hops vary with an rms of 2.65 ps at SS; no check across the levels reached",,,,0,0,,,,runs/r49_clock_structure_scratch_build.rst
+r49,2026-12-28,"1763c7a to 2a5f4f9 (scratch builds s48, and s47 routes)",all levels,"scratch builds of every level with the clock structure: the limiter's global route failed with the partitions' clock from M4 up (overflow 1067) and with every chain's detour spent at the pin (784), both answered; the top's global route stopped on a hold buffer among chain hops at the north strip's east end (DPL-0036), answered by a crowding-aware planner; on routed, extracted wires the port registers spread 39.2/30.4 ps (slice, clock M3 to M6) and 40.1/29.2 (slice) and 59.7/41.4 (limiter) with the clock on M5 and M6, from 6.6/4.7 and 13.1/6.1 at the tree stage: routed hops vary with an rms of 2.65 ps at SS; the top routed with no violation, its taps 24.7/17.4 ps apart and its groups up to 45.3 ps on the extracted wires (3.3 and 6.9 at its tree stage), and its first ECO round failed to place 151 cells (DPL-0036); a trial of VT trims on the slice's last three buffers of each chain: leaf means within -3.8..+8.0 ps; no check across the levels reached",,,,0,0,,,,runs/r49_clock_structure_scratch_build.rst
