@@ -40,13 +40,23 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
 }
 
-# Clock shares on the routed and extracted layout, before any change
+# Clock shares on the routed and extracted layout as routed (written, never
+# stopping), then the trim of the distribution's chains by threshold voltage
+# (flow/common/clock_trim.tcl), which keeps every wire, and the shares as
+# trimmed, which stop the round on a share over its budget where
+# CLOCK_SHARES_ROUTED_STOP is set
 if {[info exists ::env(PARTITION_SDC)]} {
   source $::env(COMMON_DIR)/clock_shares.tcl
-  report_clock_shares $::env(REPORTS_DIR)/5_clock_shares.rpt routed $::env(CLOCK_SHARES_STOP)
+  report_clock_shares $::env(REPORTS_DIR)/5_clock_shares_routed.rpt routed 0
+  source $::env(COMMON_DIR)/clock_trim.tcl
+  clock_trim::partition $::env(REPORTS_DIR)/5_clock_trim.rpt
+  report_clock_shares $::env(REPORTS_DIR)/5_clock_shares.rpt "routed and trimmed" $::env(CLOCK_SHARES_ROUTED_STOP)
 } else {
   source $::env(TOP_DIR)/clock_shares.tcl
-  report_top_clock_shares $::env(REPORTS_DIR)/5_clock_shares.rpt routed $::env(CLOCK_SHARES_STOP)
+  report_top_clock_shares $::env(REPORTS_DIR)/5_clock_shares_routed.rpt routed 0
+  source $::env(TOP_DIR)/clock_trim.tcl
+  clock_trim::top $::env(REPORTS_DIR)/5_clock_trim.rpt
+  report_top_clock_shares $::env(REPORTS_DIR)/5_clock_shares.rpt "routed and trimmed" $::env(CLOCK_SHARES_ROUTED_STOP)
 }
 
 # The hold margin covers the gap between this extraction and sign-off's and

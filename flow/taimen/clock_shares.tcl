@@ -56,13 +56,18 @@ proc report_top_clock_shares {file stage stop} {
     if {$spread > [dict get $::top_share_budget taps]} {
       lappend over [format "taps %.1f ps apart at %s" $spread $corner]
     }
-    puts $report [format "%-22s %-9s %8s %8s %8s %8s %8s" tap kind arrival L spread "L view" "copy"]
+    # offset: the tap's arrival plus its L (a partition's from its views)
+    # against the mean of the top's registers, the sum that the clock check
+    # across the levels judges for each group's mean
+    set mean [dict get $means $corner]
+    puts $report [format "%-22s %-9s %8s %8s %8s %8s %8s" tap kind arrival L spread "L view" "offset"]
     dict for {name tap} $taps {
       lassign $tap kind pin master
       set arrival [dict get $tap_times $name $corner]
       if {$kind eq "partition"} {
         lassign [view_port_window $master $corner] earliest latest inside
-        puts $report [format "%-22s %-9s %8.1f %8s %8.1f %8.1f" $name $kind $arrival "" [expr {$latest - $earliest}] $inside]
+        puts $report [format "%-22s %-9s %8.1f %8s %8.1f %8.1f %+8.1f" $name $kind $arrival "" [expr {$latest - $earliest}] $inside \
+          [expr {$arrival + $inside - $mean}]]
         dict set view_latency $master $corner $inside
         continue
       }
@@ -70,7 +75,8 @@ proc report_top_clock_shares {file stage stop} {
       set latency [expr {[mean_of $values] - $arrival}]
       set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
       dict set group_latency $name $corner $latency
-      puts $report [format "%-22s %-9s %8.1f %8.1f %8.1f" $name $kind $arrival $latency $spread]
+      puts $report [format "%-22s %-9s %8.1f %8.1f %8.1f %8s %+8.1f" $name $kind $arrival $latency $spread "" \
+        [expr {$arrival + $latency - $mean}]]
       if {$spread > [dict get $::share_budget leaf_spread]} {
         lappend over [format "group %s spread %.1f ps at %s" $name $spread $corner]
       }

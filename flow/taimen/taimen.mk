@@ -8,9 +8,9 @@ RTL_taimen = rtl/taimen_pkg.sv rtl/taimen.sv 'rtl/top_*.sv' rtl/reset_sync.sv rt
 TOP_CONFIG = flow/common/config.mk flow/taimen/config.mk
 TOP_PLACE_HOOKS = flow/common/check_*.tcl flow/common/tapcell.tcl \
 	$(addprefix flow/taimen/,floorplan.tcl scan_flops.tcl bands.tcl pins.tcl pdn.tcl scan_chains.tcl)
-TOP_BACK_END_HOOKS = $(addprefix flow/taimen/,pre_cts.tcl post_cts.tcl clock_distribution.tcl clock_shares.tcl \
+TOP_BACK_END_HOOKS = $(addprefix flow/taimen/,pre_cts.tcl post_cts.tcl clock_distribution.tcl clock_shares.tcl clock_trim.tcl \
 	partition_clocks.tcl hold_buffers.tcl global_route.tcl post_global_route.tcl detail_route.tcl final_report.tcl)
-TOP_HOOKS = $(TOP_PLACE_HOOKS) $(addprefix flow/common/,port_registers.tcl leaf_wires.tcl port_tree.tcl clock_shares.tcl) \
+TOP_HOOKS = $(TOP_PLACE_HOOKS) $(addprefix flow/common/,port_registers.tcl leaf_wires.tcl port_tree.tcl clock_shares.tcl clock_trim.tcl) \
 	$(TOP_BACK_END_HOOKS)
 top_orfs = $(call orfs,taimen) NUM_CORES=$(TOP_CORES) ABSTRACT_DIR=$(abstract_dir) \
 	PARTITION_LAYOUT_DIR=$(abspath $(or $(PARTITION_WORK),build/flow))
