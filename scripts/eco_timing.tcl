@@ -206,7 +206,17 @@ lassign [keep_registers_near_leaves eco $report 1 $::env(CLOCK_PIN_SLEW_LIMIT)] 
 # cells and routed 944 nets again, among them the leaf net of
 # clkbuf_leaf_3_clk_regs, whose new route clocked u_settings/first_seen[2]
 # 72 ps after the register that feeds it at FF (hold -24.1 ps, a87fbe5).
-# Where the locked cells leave no room, the rest may move as well.
+# Where the locked cells leave no room, the rest may move as well, but for
+# the cells that drive a clock net.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 proc legalise_new_cells {} {
   upvar #0 cells cells
   set locked {}
@@ -218,11 +228,19 @@ proc legalise_new_cells {} {
       lappend locked $inst
     }
   }
+  # The clock distribution's cells stay locked even then, since a moved
+  # buffer's wires are routed again and undo the clock trim on them (in
+  # r50 the top's first round placed one repair buffer only with the old
+  # cells free)
   if {[catch {detailed_placement} message]} {
-    utl::warn FLW 908 "Detailed placement with the old cells locked failed ($message); placing again with them free"
+    set freed 0
     foreach inst $locked {
-      $inst setPlacementStatus PLACED
+      if {![drives_clock $inst]} {
+        $inst setPlacementStatus PLACED
+        incr freed
+      }
     }
+    utl::warn FLW 908 "Detailed placement with the old cells locked failed ($message); placing again with $freed of them free, the clock's cells locked"
     detailed_placement
   }
   foreach inst $locked {

@@ -461,12 +461,25 @@ foreach inst [$block getInsts] {
   }
 }
 # Where a crowded strip has no room left among the locked cells, the cells
-# around the new ones may move too, and their nets are routed again
+# around the new ones may move too, and their nets are routed again; the
+# cells that drive a clock net stay locked, so that the first round's clock
+# trim keeps its wires
 if {[catch {detailed_placement} message]} {
-  utl::warn FLW 958 "Detailed placement with the old cells locked failed ($message); placing again with them free"
+  set freed 0
   foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {!$clock} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    }
   }
+  utl::warn FLW 958 "Detailed placement with the old cells locked failed ($message); placing again with $freed of them free, the clock's cells locked"
   detailed_placement
 }
 foreach inst $locked {
