@@ -73,7 +73,13 @@ export PORT_TREE_HOPS = 7
 export PORT_TREE_LEAF_SIZE = 24
 export PORT_TREE_LEAF_REACH = 20
 export PORT_TREE_ROOT_LOADS = 48
-export PORT_TREE_CROWD_LIMIT = 0.5
+# Bins over this share of cell area are no place for a stage of a port tree
+# (flow/common/port_tree.tcl); none excludes no bin, and crowding then only
+# weighs on the choice. The partitions' bins are mostly over half full at
+# their tree stage, where a limit of 0.5 left no chain across the slice or
+# the limiter in the first clean run of release 1.1 (FLW-0803); the top,
+# whose north strip it serves, sets 0.5.
+export PORT_TREE_CROWD_LIMIT ?= none
 export PORT_TREE_GATE_CELL = ICGx4_ASAP7_75t_L
 export CLOCK_SHARES_STOP ?= 1
 # The first ECO round's shares after the trim by threshold voltage report

@@ -277,7 +277,7 @@ proc port_tree::next_stages {here end used total after left_of} {
       continue
     }
     set crowding [crowding $point]
-    if {$crowding > $port_tree::crowd_limit} {
+    if {$port_tree::crowd_limit ne "none" && $crowding > $port_tree::crowd_limit} {
       continue
     }
     lappend found [list [expr {abs($length - $hop) + 0.5 * abs($rest - $way - $target) + 20 * $dbu * $crowding}] $point $length]
@@ -310,7 +310,22 @@ proc port_tree::plan {start end hops total} {
   variable dbu
   variable search
   set search 20000
-  set points [plan_from $start $end 0 $total 1 $hops [paths_to $end]]
+  set left_of [paths_to $end]
+  set points [plan_from $start $end 0 $total 1 $hops $left_of]
+  # With crowded bins left out a chain may find no way at all: it is then
+  # planned again with every bin open, crowding weighing on the choice only
+  variable crowd_limit
+  if {$points eq "fail" && $crowd_limit ne "none"} {
+    set limit $crowd_limit
+    set crowd_limit none
+    set search 20000
+    set points [plan_from $start $end 0 $total 1 $hops $left_of]
+    set crowd_limit $limit
+    if {$points ne "fail"} {
+      utl::warn FLW 821 [format "Chain from (%.1f, %.1f) to (%.1f, %.1f) planned through bins more than %s full" \
+        {*}[lmap value [concat $start $end] {expr {$value / double($dbu)}}] $limit]
+    }
+  }
   if {$points eq "fail"} {
     utl::error FLW 803 [format "No chain of %d hops found from (%.1f, %.1f) to (%.1f, %.1f)" $hops \
       {*}[lmap value [concat $start $end] {expr {$value / double($dbu)}}]]

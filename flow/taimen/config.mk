@@ -57,3 +57,6 @@ include $(TOP_DIR)/back_end.mk
 
 # Hops of the core clock's trunk, from clk to the farthest tap
 export CLOCK_TRUNK_HOPS = 7
+# The planner keeps the trunk's and the groups' stages out of bins more than
+# half full of cells (flow/common/config.mk)
+export PORT_TREE_CROWD_LIMIT = 0.5
