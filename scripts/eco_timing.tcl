@@ -49,13 +49,13 @@ if {[info exists ::env(PARTITION_SDC)]} {
   source $::env(COMMON_DIR)/clock_shares.tcl
   report_clock_shares $::env(REPORTS_DIR)/5_clock_shares_routed.rpt routed 0
   source $::env(COMMON_DIR)/clock_trim.tcl
-  clock_trim::partition $::env(REPORTS_DIR)/5_clock_trim.rpt
+  clock_trim::partition $::env(REPORTS_DIR)/5_clock_trim.rpt "on the routed, extracted layout"
   report_clock_shares $::env(REPORTS_DIR)/5_clock_shares.rpt "routed and trimmed" $::env(CLOCK_SHARES_ROUTED_STOP)
 } else {
   source $::env(TOP_DIR)/clock_shares.tcl
   report_top_clock_shares $::env(REPORTS_DIR)/5_clock_shares_routed.rpt routed 0
   source $::env(TOP_DIR)/clock_trim.tcl
-  clock_trim::top $::env(REPORTS_DIR)/5_clock_trim.rpt
+  clock_trim::top $::env(REPORTS_DIR)/5_clock_trim.rpt "on the routed, extracted layout"
   report_top_clock_shares $::env(REPORTS_DIR)/5_clock_shares.rpt "routed and trimmed" $::env(CLOCK_SHARES_ROUTED_STOP)
 }
 

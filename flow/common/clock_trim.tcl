@@ -26,6 +26,7 @@ namespace eval clock_trim {
   variable corners {slow fast}
   variable report ""
   variable swaps 0
+  variable estimated 0
 }
 
 # Stem and flavour of a buffer master that has all three flavours, else {}
@@ -106,10 +107,21 @@ proc clock_trim::flavour_of {name} {
   return [lindex [split_master [[$inst getMaster] getName]] 1]
 }
 
+# A swap drops the estimated parasitics of the cell's nets (read ones stay),
+# so on estimated wires (estimated set) they are estimated again
 proc clock_trim::swap {name flavour} {
+  variable estimated
   set inst [[ord::get_db_block] findInst $name]
   lassign [split_master [[$inst getMaster] getName]] stem
   replace_cell [get_cells $name] ${stem}$flavour
+  if {$estimated} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        est::estimate_parasitic_net [get_nets [$net getName]]
+      }
+    }
+  }
 }
 
 # Each knob's delay change from LVT for each flavour, at each corner, as the
@@ -308,8 +320,9 @@ proc clock_trim::close_report {} {
 }
 
 # A partition: its port chains, against the mean of its port registers
-proc clock_trim::partition {file} {
-  open_report $file "Clock trim of [current_design]'s port chains on the routed, extracted layout"
+proc clock_trim::partition {file where {estimated 0}} {
+  set clock_trim::estimated $estimated
+  open_report $file "Clock trim of [current_design]'s port chains $where"
   trim port [leaf_units port_clock] mean
   close_report
 }

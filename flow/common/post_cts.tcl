@@ -293,6 +293,15 @@ if {$count > 0} {
 utl::info FLW 812 [format "Port registers' mean %.1f ps, partners' %.1f ps at SS, a hop %.1f ps: %d hops ahead of the %s tree" \
   $port_mean $partner_mean $hop_delay $count $delayed]
 
+# The port chains trimmed by threshold voltage on the estimated wires
+# (flow/common/clock_trim.tcl), before repair. A chain with a clock gate in
+# its last hop came about 10 ps later at SS and 3 ps at FF than one without
+# in the limiter (first clean run of release 1.1: spread 15.1 ps at SS), an
+# offset in the ratio of a threshold-voltage swap; the first ECO round trims
+# again on the extracted wires.
+source $::env(COMMON_DIR)/clock_trim.tcl
+clock_trim::partition $::env(REPORTS_DIR)/4_clock_trim.rpt "at the tree stage, on estimated wires" 1
+
 source $::env(COMMON_DIR)/port_registers.tcl
 report_port_registers $::env(REPORTS_DIR)/4_port_registers.rpt
 

@@ -56,8 +56,9 @@ proc clock_trim::tap_units {} {
   return $units
 }
 
-proc clock_trim::top {file} {
-  open_report $file "Clock trim of the top's groups and taps on the routed, extracted layout"
+proc clock_trim::top {file where {estimated 0}} {
+  set clock_trim::estimated $estimated
+  open_report $file "Clock trim of the top's groups and taps $where"
   set groups {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^clock_(.+)_root$} [$inst getName] -> group] && $group ne "trunk"} {
