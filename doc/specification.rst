@@ -548,7 +548,7 @@ A partition's port register and the mean of the top's registers both clock at a 
 
 The budgets add up to 30 ps and are sized for an RVT growth of 2 from FF to SS, while the recipe's cells are LVT (1.73 for the BUFx12 cell). The tree stage writes ``4_clock_shares.rpt`` at every level and stops on a share over its budget (``CLOCK_SHARES_STOP``, on by default). In a partition that share is the leaf spread, and the offset from the partners is reported only. At the top the taps, each group's spread and each copy of L are checked, and ``4_clock_shares_built.rpt`` gives the same before the tree stage's repair, without stopping. ``make test-clock-shares`` shows the partition's report stopping on a port leaf put behind two delay buffers. The top's report also gives each tap's offset, its arrival plus its L (a partition's from its views) against the mean of the top's registers, which is the sum that the clock check across the levels judges for a group's mean.
 
-Routing and extraction vary each hop's delay by 2.65 ps rms at SS (r49), so the chains that the tree stage built alike arrive apart once routed: 40.1 ps of spread at SS in the slice's port registers and 59.7 ps in the limiter's, where the tree stage had 6.6 and 13.1 ps. The first ECO round therefore trims the distribution on the routed, extracted wires before it changes anything else (``flow/common/clock_trim.tcl``, ``flow/taimen/clock_trim.tcl``). It writes the shares as routed (``5_clock_shares_routed.rpt``), then swaps the threshold voltage (LVT, RVT or SLVT) of the buffers of each chain: in a partition each port chain against the mean of the port registers, at the top first each group's leaf chains against the group's mean and then each tap's trunk chain against the mean of the top's registers, a partition's tap counting its port registers at the pin's arrival plus the L of its views. A swap keeps the cell's outline and pins, so every wire and its extraction stay as they are and nothing is routed again. Each buffer's delay change at both corners is measured once for each threshold voltage; the trim then chooses for each chain the set that brings it nearest the target at its worse corner, keeping the set as it stands unless another gains more than 0.2 ps, and does so twice, the second time against the target measured again (``5_clock_trim.rpt``). A swap moves a BUFx12's delay about three times as much at SS as at FF (LVT to RVT about +9 and +3 ps), while the routed offsets stand near 1.4 times, so about 0.4 of a chain's offset stays at both corners with opposite signs. In scratch on r49's layouts (r50) the trim left the slice's port registers 12.2 ps apart at SS and 12.1 ps at FF, the limiter's 15.2 and 16.8 ps, and the top's taps with their L within -1.4 to +3.9 ps of its mean at SS and -5.9 to +2.7 ps at FF. The shares as trimmed are written to ``5_clock_shares.rpt`` and do not stop the round (``CLOCK_SHARES_ROUTED_STOP``, off by default), since the partitions' spread is still over its 8 ps share; the clock check across the levels judges the sum. A size change would part the corners' ratio (1.7 for the BUFx12 cell) and so take the rest, but it alters the outline and its wires are routed again; it is not part of the flow. The top's second ECO round leaves the distribution as it came and repairs hold. The threshold-voltage round after it may still swap the trunk's buffers in front of each partition's pin, one threshold voltage for another of the same outline, from flat timing at both corners.
+Routing and extraction vary each hop's delay by 2.65 ps rms at SS (r49), so the chains that the tree stage built alike arrive apart once routed: 40.1 ps of spread at SS in the slice's port registers and 59.7 ps in the limiter's, where the tree stage had 6.6 and 13.1 ps. The first ECO round therefore trims the distribution on the routed, extracted wires before it changes anything else (``flow/common/clock_trim.tcl``, ``flow/taimen/clock_trim.tcl``). It writes the shares as routed (``5_clock_shares_routed.rpt``), then swaps the threshold voltage (LVT, RVT or SLVT) of the buffers of each chain: in a partition each port chain against the mean of the port registers, at the top first each group's leaf chains against the group's mean and then each tap's trunk chain against the mean of the top's registers, a partition's tap counting its port registers at the pin's arrival plus the L of its views. A swap keeps the cell's outline and pins, so every wire and its extraction stay as they are and nothing is routed again. Each buffer's delay change at both corners is measured once for each threshold voltage; the trim then chooses for each chain the set that brings it nearest the target at its worse corner, keeping the set as it stands unless another gains more than 0.2 ps, and does so twice, the second time against the target measured again (``5_clock_trim.rpt``). A swap moves a BUFx12's delay about three times as much at SS as at FF (LVT to RVT about +9 and +3 ps), while the routed offsets stand near 1.4 times, so about 0.4 of a chain's offset stays at both corners with opposite signs. In scratch on r49's layouts (r50) the trim left the slice's port registers 12.2 ps apart at SS and 12.1 ps at FF, the limiter's 15.2 and 16.8 ps, and the top's taps with their L within -1.4 to +3.9 ps of its mean at SS and -5.9 to +2.7 ps at FF. A partition's tree stage runs the same trim on its estimated wires before repair (``4_clock_trim.rpt``), since the limiter's chains with a clock gate copy in their last hop come about 10 ps later at SS and 3 ps at FF than the others, an offset in the ratio of a swap (15.1 ps of spread at SS in the second clean run of release 1.1; on r48's tree stage the trim took the limiter from 13.1 to 3.7 ps and the slice from 6.6 to 2.2 ps, r50); a swap drops the estimated parasitics of the cell's nets, which the trim then estimates again. The shares as trimmed are written to ``5_clock_shares.rpt`` and do not stop the round (``CLOCK_SHARES_ROUTED_STOP``, off by default), since the partitions' spread is still over its 8 ps share; the clock check across the levels judges the sum. A size change would part the corners' ratio (1.7 for the BUFx12 cell) and so take the rest, but it alters the outline and its wires are routed again; it is not part of the flow. The top's second ECO round leaves the distribution as it came and repairs hold. The threshold-voltage round after it may still swap the trunk's buffers in front of each partition's pin, one threshold voltage for another of the same outline, from flat timing at both corners.
 
 The partitions route their clock nets from M3 up, so that no hop takes M2, the most resistive routing layer (46 ohm/um against M5's 19 as the flow estimates them). M3 stays open to the clock because the limiter's west edge, where its port trees leave the pin, ran out of vertical tracks in global routing with the clock from M4 up.
 
