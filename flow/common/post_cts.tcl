@@ -301,6 +301,10 @@ utl::info FLW 812 [format "Port registers' mean %.1f ps, partners' %.1f ps at SS
 # again on the extracted wires.
 source $::env(COMMON_DIR)/clock_trim.tcl
 clock_trim::partition $::env(REPORTS_DIR)/4_clock_trim.rpt "at the tree stage, on estimated wires" 1
+# The swapped nets' own estimates leave the estimator inconsistent for
+# repair (EST-0104 in the third clean run of release 1.1): every net is
+# estimated again
+estimate_parasitics -placement
 
 source $::env(COMMON_DIR)/port_registers.tcl
 report_port_registers $::env(REPORTS_DIR)/4_port_registers.rpt

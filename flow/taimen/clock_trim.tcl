@@ -15,6 +15,7 @@ proc clock_trim::top_mean {} {
 
 proc clock_trim::tap_units {} {
   variable corners
+  set bias [expr {[info exists ::env(CLOCK_TRIM_TAP_BIAS)] ? $::env(CLOCK_TRIM_TAP_BIAS) : {}}]
   set block [ord::get_db_block]
   set units {}
   dict for {index knobs} [chains clock_trunk] {
@@ -45,7 +46,19 @@ proc clock_trim::tap_units {} {
         }
         set at [arrival $pin]
         set mean [mean_arrival $pins]
-        lappend units [unit $group $knobs $pin [dict map {corner time} $mean {expr {$time - [dict get $at $corner]}}] [llength $pins]]
+        set offset [dict map {corner time} $mean {expr {$time - [dict get $at $corner]}}]
+        # A group with a bias in CLOCK_TRIM_TAP_BIAS ({group SS FF}, ps) is
+        # trimmed to the top's mean plus its bias: its unit counts the bias
+        # off its offset, and its report line gives the bias in its name
+        set name $group
+        foreach {biased slow fast} $bias {
+          if {$biased eq $group} {
+            dict set offset slow [expr {[dict get $offset slow] - $slow}]
+            dict set offset fast [expr {[dict get $offset fast] - $fast}]
+            set name [format "%s(%+g/%+g)" $group $slow $fast]
+          }
+        }
+        lappend units [unit $name $knobs $pin $offset [llength $pins]]
         incr found
       }
     }

@@ -60,3 +60,9 @@ export CLOCK_TRUNK_HOPS = 7
 # The planner keeps the trunk's and the groups' stages out of bins more than
 # half full of cells (flow/common/config.mk)
 export PORT_TREE_CROWD_LIMIT = 0.5
+# The first ECO round's clock trim takes the north group (the pixel input
+# registers) to the top's mean plus 9 ps at SS and 3 ps at FF, the ratio of
+# a threshold-voltage swap: their setup at SS and hold at FF left no room
+# for a whole hold buffer either way on the structure's longer latency
+# (specification, section Clock distribution, pixel input window; r50)
+export CLOCK_TRIM_TAP_BIAS = north 9 3

@@ -284,7 +284,38 @@ proc reference_shift {clock corner} {
 set setup_shift [reference_shift clk slow]
 set hold_shift [reference_shift clk fast]
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+# The pixel inputs keep a hold margin of their own. Their paths run from a
+# port to a register of the top, so flat timing reads them as sign-off does,
+# and the margin covers only this extraction against sign-off's (r43: the
+# top's hold 1.4 ps below this round's margin). With the structure's longer
+# latency their window at 5% derate leaves no room for the round's margin
+# and a whole hold buffer (about 20 ps at SS, 10 ps at FF; r50).
+set pixel_margin [expr {[info exists ::env(ECO_PIXEL_HOLD_MARGIN)] ? $::env(ECO_PIXEL_HOLD_MARGIN) : 4}]
 set surplus 0
+# The hold buffer nearest the register up its input's chain of buffers, each
+# with one load: returns {buffer load_instance load_pin}, or {}. The chain
+# can hold the input's own buffer (input*) among the hold buffers, which the
+# search passes: in r50's scratch round the loop stopped there, with up to
+# 31 ps of hold slack at FF left on inputs that missed setup by 36 ps.
+proc nearest_hold_buffer {inst_name pin_name} {
+  set block [ord::get_db_block]
+  while {1} {
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+      return {}
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      return {}
+    }
+    if {[string match hold* [$buffer getName]]} {
+      return [list $buffer $inst_name $pin_name]
+    }
+    set inst_name [$buffer getName]
+    set pin_name A
+  }
+}
 foreach cell [get_cells u_pixel_path/input_*] {
   set data_pin [lindex [lsearch -inline -exact -index 1 [lmap pin [get_pins -of_objects $cell] {list $pin [get_property $pin lib_pin_name]}] D] 0]
   if {$data_pin eq ""} {
@@ -292,17 +323,16 @@ foreach cell [get_cells u_pixel_path/input_*] {
   }
   set register [[sta::sta_to_db_inst $cell] getName]
   while {[get_property $data_pin slack_max] - $setup_shift < 15} {
-    set net [[sta::sta_to_db_pin $data_pin] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || ![string match hold* [[$driver getInst] getName]]} {
+    lassign [nearest_hold_buffer $register D] buffer load_name load_pin
+    if {$buffer eq ""} {
       break
     }
-    set buffer [$driver getInst]
     set undo [list [$buffer getName] [[$buffer getMaster] getName] {*}[$buffer getLocation]]
-    remove_delay $register D $buffer
-    if {[get_property $data_pin slack_min] + $hold_shift < $margin} {
+    remove_delay $load_name $load_pin $buffer
+    if {[get_property $data_pin slack_min] + $hold_shift < $pixel_margin} {
       lassign $undo name master x y
-      insert_buffer -buffer_cell $master -load_pins $data_pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      set load [get_pins $load_name/$load_pin]
+      insert_buffer -buffer_cell $master -load_pins $load -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name $name -net_name ${name}_net
       break
     }
@@ -323,10 +353,64 @@ if {[worst_slack -max -corner slow] < 0} {
   report_state setup
 }
 
+# The pixel inputs whose hold meets their own margin are kept out of the
+# hold repair at the round's margin: every net and buffer from the port to
+# the register is dont_touch until the repair has run
+proc pixel_input_chain {register} {
+  set block [ord::get_db_block]
+  set nets {}
+  set cells {}
+  set iterm [[$block findInst $register] findITerm D]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    lappend nets [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      break
+    }
+    lappend cells [$buffer getName]
+    set iterm [$buffer findITerm A]
+  }
+  return [list $nets $cells]
+}
+set kept_nets {}
+set kept_cells {}
+foreach cell [get_cells u_pixel_path/input_*] {
+  set data_pin [lindex [lsearch -inline -exact -index 1 [lmap pin [get_pins -of_objects $cell] {list $pin [get_property $pin lib_pin_name]}] D] 0]
+  if {$data_pin eq "" || [get_property $data_pin slack_min] + $hold_shift < $pixel_margin} {
+    continue
+  }
+  lassign [pixel_input_chain [[sta::sta_to_db_inst $cell] getName]] nets cells
+  lappend kept_nets {*}$nets
+  lappend kept_cells {*}$cells
+}
+if {[llength $kept_nets]} {
+  set_dont_touch [get_nets $kept_nets]
+}
+if {[llength $kept_cells]} {
+  set_dont_touch [get_cells $kept_cells]
+}
+set line "pixel inputs kept out of the hold repair at their own margin of $pixel_margin ps: [llength $kept_nets] nets, [llength $kept_cells] buffers"
+utl::info FLW 822 $line
+puts $report $line
+
 # Hold buffers, then legal places for them with every cell that was there
 # before locked. The locks come after the repair, which buffers no net of a
 # locked cell.
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+if {[llength $kept_nets]} {
+  unset_dont_touch [get_nets $kept_nets]
+}
+if {[llength $kept_cells]} {
+  unset_dont_touch [get_cells $kept_cells]
+}
 
 # Registers on a branch net
 #
