@@ -387,9 +387,9 @@ foreach cell [get_cells u_pixel_path/input_*] {
   if {$data_pin eq "" || [get_property $data_pin slack_min] + $hold_shift < $pixel_margin} {
     continue
   }
-  lassign [pixel_input_chain [[sta::sta_to_db_inst $cell] getName]] nets cells
-  lappend kept_nets {*}$nets
-  lappend kept_cells {*}$cells
+  lassign [pixel_input_chain [[sta::sta_to_db_inst $cell] getName]] chain_nets chain_cells
+  lappend kept_nets {*}$chain_nets
+  lappend kept_cells {*}$chain_cells
 }
 if {[llength $kept_nets]} {
   set_dont_touch [get_nets $kept_nets]
