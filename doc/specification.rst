@@ -510,7 +510,9 @@ The 5 ps are kept for the gap between the flow's extraction and sign-off's. The 
      - -2
      - -9 to +8
 
-An offset of cells is 1.6 times larger at SS than at FF, so a late register of that kind pays for its hold buffers almost entirely by its later capture, and only the early side of the window binds it (-9 ps at SS by the estimate). The north strip is a group on the same recipe as every other, so whatever offset it takes has the same sign at both corners, the case for which the window is widest. The shares still allow more than the window: a leaf spread of 8 ps, a tap 6 ps early and 5 ps from extraction would put a register 19 ps early at SS. So the north group's tap arrival and spread in the top's ``4_clock_shares.rpt`` are read against the window, and sign-off's port budgets at SS and FF decide.
+An offset of cells is 1.6 times larger at SS than at FF, so a late register of that kind pays for its hold buffers almost entirely by its later capture, and only the early side of the window binds it (-9 ps at SS by the estimate). The north strip is a group on the same recipe as every other, so whatever offset it takes has the same sign at both corners, the case for which the window is widest. The shares still allow more than the window: a leaf spread of 8 ps, a tap 6 ps early and 5 ps from extraction would put a register 19 ps early at SS. So the north group's tap arrival and spread in the top's ``4_clock_shares.rpt`` are read against the window, and sign-off's port budgets at SS and FF decide. 
+
+On the routed layout the window is narrower than the estimate, by the granularity of the hold buffers: a pixel input that carries a whole hold buffer too many misses setup by up to 36 ps at SS, and one buffer fewer takes about 10 ps of its hold at FF, more than the top's second ECO round kept as its margin (10 ps). In scratch on r49's top (r50) the round then removed 20 surplus hold buffers, left setup at -12.6 ps, and its setup repair sized up 292 cells of the pixel inputs, which found no room in the north strip. So the flow opens the window two ways. The first ECO round's trim takes the north group to the top's mean plus 9 ps at SS and 3 ps at FF (``CLOCK_TRIM_TAP_BIAS``), the ratio of a threshold-voltage swap, which is the case where a later clock pays least in hold; and the second ECO round gives the pixel inputs a hold margin of their own of 4 ps (``ECO_PIXEL_HOLD_MARGIN``) when it takes out surplus hold buffers, and keeps the pixel inputs that meet it out of its hold repair at the round's margin. Their paths run from a port to a register of the top, so flat timing reads them as sign-off does, and the margin only covers the gap between the flow's extraction and sign-off's (r43: the top's hold 1.4 ps below the round's margin). In scratch the round then removed 25 buffers, setup came to -0.8 ps and one resized cell took it to +1.9 ps, with hold at +2.4 ps at FF and no endpoint failing.
 
 Shares of the 30 ps
 ~~~~~~~~~~~~~~~~~~~

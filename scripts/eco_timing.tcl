@@ -192,8 +192,15 @@ if {$slew_violations} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 }
 # A level whose later round repairs setup sets ECO_SETUP to 0
+# Its buffering builds trees from the global routes, and in the fourth
+# clean run of release 1.1 it stopped on a slice net whose routes reached
+# one of its 38 pins (RSZ-0074); the repair then goes on without buffering
 if {$worst_setup < $setup_trigger && (![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP))} {
-  repair_timing -setup -setup_margin $setup_margin -verbose
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -verbose} message]} {
+    utl::warn FLW 823 "Setup repair stopped ($message); repairing again without buffering"
+    puts $report "setup repair stopped ($message) and ran again without buffering"
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
+  }
 }
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 # Registers over the leaf wire rule, or with a clock edge over

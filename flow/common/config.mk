@@ -80,6 +80,11 @@ export PORT_TREE_ROOT_LOADS = 48
 # the limiter in the first clean run of release 1.1 (FLW-0803); the top,
 # whose north strip it serves, sets 0.5.
 export PORT_TREE_CROWD_LIMIT ?= none
+# Each hop of a port tree keeps to a way along the free area no longer than
+# its straight wire, where the level routes its clock below its macros' top
+# (flow/common/port_tree.tcl); the top, which routes over its partitions on
+# M7, sets 0
+export PORT_TREE_DIRECT_HOPS ?= 1
 export PORT_TREE_GATE_CELL = ICGx4_ASAP7_75t_L
 export CLOCK_SHARES_STOP ?= 1
 # The first ECO round's shares after the trim by threshold voltage report

@@ -13,6 +13,7 @@ namespace eval port_tree {
   variable leaf_reach [expr {$::env(PORT_TREE_LEAF_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   variable root_loads $::env(PORT_TREE_ROOT_LOADS)
   variable crowd_limit $::env(PORT_TREE_CROWD_LIMIT)
+  variable direct_hops $::env(PORT_TREE_DIRECT_HOPS)
   variable used_area {}
   variable free_area {}
 }
@@ -211,6 +212,38 @@ proc port_tree::paths_to {end} {
   return $found
 }
 
+# Distance from a point to the free points near it, along the free area, up
+# to a limit: {cell distance}
+proc port_tree::reach_from {point limit} {
+  variable free_cells
+  variable dbu
+  set step [expr {2 * $dbu}]
+  set start [cell_of $point]
+  if {$start eq ""} {
+    return {}
+  }
+  set found [dict create $start 0]
+  set queue [list $start]
+  while {[llength $queue]} {
+    set next {}
+    foreach cell $queue {
+      lassign [split $cell ,] ix iy
+      set d [expr {[dict get $found $cell] + $step}]
+      if {$d > $limit} {
+        continue
+      }
+      foreach other [list [expr {$ix + 1}],$iy [expr {$ix - 1}],$iy $ix,[expr {$iy + 1}] $ix,[expr {$iy - 1}]] {
+        if {[dict exists $free_cells $other] && ![dict exists $found $other]} {
+          dict set found $other $d
+          lappend next $other
+        }
+      }
+    }
+    set queue $next
+  }
+  return $found
+}
+
 # Free points whose distance from a point lies in a range, on every fourth
 # row and every 2 um: {{x y} distance}
 proc port_tree::band {point shortest longest} {
@@ -262,9 +295,34 @@ proc port_tree::next_stages {here end used total after left_of} {
     set way [distance $here $end]
   }
   set target [expr {max(0.0, ($total - $used - $way) * $after / double($after + 1))}]
+  # Where the level's clock can't cross its macros (PORT_TREE_DIRECT_HOPS),
+  # each hop must have a way along the free area no longer than its straight
+  # wire: in the fourth clean run of release 1.1 a slice chain's hop across
+  # a state bank was routed over 135 um for its 45, and its leaf came 84 ps
+  # late at SS
+  set direct [expr {$port_tree::direct_hops}]
+  set slack [expr {6 * $dbu}]
+  if {$direct} {
+    set reach [reach_from $here [expr {$longest + $slack}]]
+    if {![dict size $reach]} {
+      set direct 0
+    }
+  }
   set found {}
   foreach entry [band $here $shortest $longest] {
     lassign $entry point length
+    if {$direct} {
+      set cell [cell_of $point]
+      if {$cell eq "" || ![dict exists $reach $cell] || [dict get $reach $cell] > $length + $slack} {
+        continue
+      }
+      if {$after == 1} {
+        set last [way $point $end $left_of]
+        if {$last eq "" || $last > [distance $point $end] + $slack} {
+          continue
+        }
+      }
+    }
     set rest [expr {$total - $used - $length}]
     if {$rest < $after * $shortest || $rest > $after * $longest} {
       continue

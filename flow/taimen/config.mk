@@ -60,6 +60,7 @@ export CLOCK_TRUNK_HOPS = 7
 # The planner keeps the trunk's and the groups' stages out of bins more than
 # half full of cells (flow/common/config.mk)
 export PORT_TREE_CROWD_LIMIT = 0.5
+export PORT_TREE_DIRECT_HOPS = 0
 # The first ECO round's clock trim takes the north group (the pixel input
 # registers) to the top's mean plus 9 ps at SS and 3 ps at FF, the ratio of
 # a threshold-voltage swap: their setup at SS and hold at FF left no room
