@@ -8,7 +8,7 @@ Taimen-SRL is the static-region detector and limiter of an 8K OLED display proce
 
 **Not signed off on the project's own terms, by one own check; every level in SIGNOFF PASS.** The newest release is 1.0.1: commit 2dc15d6, whose clean run of `make signoff` (r43: fresh clone, empty build folder and HOME, stopped by a landing in the top's detailed route and resumed at the same commit from its saved stages) ends in SIGNOFF PASS at `stripe_slice`, `limiter` and `taimen`, with `signoff run --release` passing at every level and `make handoff` building and reading back every view on the same databases (r45). Every own check passes in r43 but one: the clock arrival across the levels (`make check-clock-levels`), which fails by more and on more registers than in release 1.0 (+44.8 ps at FF against the specification's 30 ps, where r38 had +40.4 ps on one register). The row `clock_levels` of `signoff/pending` gives the figures, the causes and the five attempts. Release 1.0 (commit 689dad0, r38, r39) stays as it was and buildable from its commit; see both release sections below.
 
-Release 1.1 is in progress and not released. The head of `main` no longer balances the tree builder's tree after the fact, which the attempts of releases 1.0 and 1.0.1 did. It builds the core clock's distribution by structure at every level (specification, section Clock distribution): each partition's port registers and every `clk` register of the top hang on port trees of equal chains (a first hop at the root, then seven BUFx12 LVT hops with 315 um of wire in all), the top's trunk of the same hops reaches a tap beside each partition's pin and beside each group of its registers, and each level's tree stage and first ECO round report the shares of the 30 ps and stop on one over its budget. In scratch on r43's placement at the tree stage (r48), the slice's port registers spread 6.6 ps at SS (37.7 ps on r43's tree), the limiter's 13.1 ps (59.6 ps), the top's taps lie within 3.7 ps and no share of the top is over its budget; the top's mean latency is 72 ps longer at SS. Routed and extracted in scratch (r49), the partitions' port registers spread 40.1 ps (slice) and 59.7 ps (limiter) at SS again and the top's taps 24.7 ps, since routing and extraction vary each hop's delay, so the structure still needs a trim on the extracted wires before the clock check can pass (a trial of threshold voltages on the slice's port chains brought its leaves within -3.8 to +8.0 ps), and the top's first ECO round could not place its pixel inputs' buffers in that build; the partitions now route their clock on M5 and M6, which keeps them routable but did not change that spread. r47 found why the second ECO round had measured two slices 20 to 25 ps off flat timing. No clean run has built the head, and the figures of the table below are release 1.0.1's.
+Release 1.1 is in progress and not released. The head of `main` no longer balances the tree builder's tree after the fact, which the attempts of releases 1.0 and 1.0.1 did. It builds the core clock's distribution by structure at every level (specification, section Clock distribution): each partition's port registers and every `clk` register of the top hang on port trees of equal chains (a first hop at the root, then seven BUFx12 LVT hops with 315 um of wire in all), the top's trunk of the same hops reaches a tap beside each partition's pin and beside each group of its registers, and a clock trim by threshold voltage (LVT, RVT, SLVT on each chain's buffers, every wire kept) runs at the partitions' tree stage and in every level's first ECO round on the extracted wires (r50). The tree stage stops on a share of the 30 ps over its budget; the first ECO round reports the shares as routed and as trimmed without stopping (`CLOCK_SHARES_ROUTED_STOP`), since the trim leaves about 0.4 of each routed offset: in scratch on r49's layouts the slice's port registers went from 40.1 to 12.2 ps of spread at SS, the limiter's from 59.7 to 15.2 ps, and the top's taps with their L to within -1.4 to +3.6 ps of its mean (r50). The clean run of release 1.1 has not finished: five starts found and answered faults that no scratch run had reached (r51: the planner's crowding rule at the partitions, the limiter's gated chains at the tree stage, the estimator after a swap, the second ECO round's record of cells, a slice chain routed 90 um round a state bank, a setup repair stopped on a net's global routes); the fifth start put the limiter in SIGNOFF PASS (setup +44.7 ps, hold +0.3 ps). The sixth start, of commit c6e4b16, was running when this session ended and is to be resumed at that commit from its saved stages. The clock check across the levels has not run on the structure, and the figures of the table below are release 1.0.1's.
 
 Figures below are release 1.0.1's and come from r43 unless another run is named; runs/runs.csv lists every run with its commit, and runs/signoff.csv holds r43's recorded sign-off figures.
 
@@ -41,7 +41,7 @@ Routed cell counts are 19,611 per slice, 24,426 for the limiter and 8,555 for th
 
 ![Routed top of r43: the west strip, four slices and the limiter as bands](runs/pictures/taimen_routed_r43.png)
 
-Closed: one run of `make signoff` from a clean checkout with every level in SIGNOFF PASS (r38 for release 1.0, r43 for 1.0.1), `signoff run --release` passing at every level (r39, r45), hand-off views built and read back by `make handoff` (r39, r45), the leaf wire rule at every level with its report and the report's test (r40, r43), the tie cells of the ECO round restricted to the partitions' inputs (commit 379477c), the partitions' input edges, flat timing in three modes, the top's IR drop, the own checks inside `make signoff`, the testbench's runs under 40 s, the locked die-area goals, the SLVT share at every level, the integration notes (`doc/integration.rst`, with the top's registers at each partition's pins in its clock table) and routed pictures. Open: the clock arrival across the levels (row `clock_levels`), so the design is not signed off on the project's own terms in either release. What r43 shows as its causes: one leaf of the top that the tree builder fed over two wires of 155 and 180 um, already +82 ps (SS) and +94 ps (FF) late at the tree stage, which no step of the flow answers since the balancing can only delay a leaf; the south strip's leaves without a delay chain, which the second ECO round keeps as they came; and two slices that the second round measured within 30 ps on the partitions' views and flat timing found 55 ps late (runs/r43_make_signoff_closing_candidate.rst). A sixth attempt, the late-leaf step at the top's tree stage (r46), brought the top's registers at `u_slice0`'s pins within 25.0 ps in scratch and left the other causes; it is out of the head's flow, with every other step that balanced the tree builder's tree, since the structure of release 1.1 (the seventh attempt) replaces them. Open for release 1.1: a trim of the port chains and taps on the extracted wires (r49), room for the top's first ECO round in the north strip (r49), its clean run of `make signoff` with the clock check across the levels, the release runs and `make handoff` on its databases, a trim of the taps after routing that chooses size and threshold voltage together (the threshold-voltage round still swaps the trunk's buffers in front of each partition by threshold voltage alone), and reports of two shares that the flow does not measure (a partition's L in its views against flat timing, and the flow's extraction against sign-off's), which only the clock check sees in its sum.
+Closed: one run of `make signoff` from a clean checkout with every level in SIGNOFF PASS (r38 for release 1.0, r43 for 1.0.1), `signoff run --release` passing at every level (r39, r45), hand-off views built and read back by `make handoff` (r39, r45), the leaf wire rule at every level with its report and the report's test (r40, r43), the tie cells of the ECO round restricted to the partitions' inputs (commit 379477c), the partitions' input edges, flat timing in three modes, the top's IR drop, the own checks inside `make signoff`, the testbench's runs under 40 s, the locked die-area goals, the SLVT share at every level, the integration notes (`doc/integration.rst`, with the top's registers at each partition's pins in its clock table) and routed pictures. Open: the clock arrival across the levels (row `clock_levels`), so the design is not signed off on the project's own terms in either release. What r43 shows as its causes: one leaf of the top that the tree builder fed over two wires of 155 and 180 um, already +82 ps (SS) and +94 ps (FF) late at the tree stage, which no step of the flow answers since the balancing can only delay a leaf; the south strip's leaves without a delay chain, which the second ECO round keeps as they came; and two slices that the second round measured within 30 ps on the partitions' views and flat timing found 55 ps late (runs/r43_make_signoff_closing_candidate.rst). A sixth attempt, the late-leaf step at the top's tree stage (r46), brought the top's registers at `u_slice0`'s pins within 25.0 ps in scratch and left the other causes; it is out of the head's flow, with every other step that balanced the tree builder's tree, since the structure of release 1.1 (the seventh attempt) replaces them. Open for release 1.1: its clean run of `make signoff` (r51: the sixth start, of commit c6e4b16, to be resumed) with the clock check across the levels, the release runs and `make handoff` on its databases; the rest of each routed offset that the threshold-voltage trim leaves (spread 12 to 15 ps against the 8 ps share in scratch, r50), which needs a size change and a reroute; the routed share report's stop (off until then); the top's pixel inputs, whose window the first ECO round's north bias and the second round's own hold margin of 4 ps opened in scratch (setup +1.9 ps, hold +2.4 ps; r50) but no sign-off has judged; and reports of two shares that the flow does not measure (a partition's L in its views against flat timing, and the flow's extraction against sign-off's), which only the clock check sees in its sum. Closed in scratch and in the flow: the trim of the port chains and taps on the extracted wires, and room for the top's ECO rounds in the north strip (r50).
 
 ## Release 1.0.1
 
