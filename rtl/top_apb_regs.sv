@@ -99,7 +99,9 @@ module top_apb_regs (
   assign is_setting = (word[9:4] == 6'h04) & (index < 4'(CFG_SETTINGS));
   assign mapped = is_id | is_status | is_control | is_result_low | is_result_high | is_setting;
   assign core_backed = is_control | is_result_low | is_result_high | (is_setting & apb_write);
-  assign needs_crossing = apb_write & (is_setting | (is_control & apb_wdata[0]));
+  // An MBIST start written while STATUS reads running is ignored: it completes at
+  // once and never reaches the core
+  assign needs_crossing = apb_write & (is_setting | (is_control & apb_wdata[0] & !mbist_running));
 
   // Write value, cut to the setting's width and clamped for the geometry
   logic [15:0] setting_mask;

@@ -4,7 +4,12 @@
 // APB domain is stable. It is then copied into a holding register and
 // acknowledged. A setting or load command leaves the holding register on the
 // configuration bus as soon as no start of frame is in the top's pixel
-// registers, and an MBIST start goes to the controller at once.
+// registers, or after it has waited four cycles for that, and an MBIST start
+// goes to the controller at once. A start of frame spends three cycles in those
+// registers, and input that follows the geometry has its starts of frame at
+// least 4,096 cycles apart, so the wait decides only which frame a setting
+// applies to, and only for input off the geometry; no pixel input can hold the
+// crossing.
 module top_config_sink (
   input  logic        clk,
   input  logic        core_rst_n,
@@ -37,6 +42,9 @@ module top_config_sink (
   logic        held_is_start;
   logic        send_setting;
   logic        send_unload;
+  logic        send_wanted;
+  logic [2:0]  wait_cycles;
+  logic        clear_to_send;
 
   bit_sync u_request_sync (
     .clk(clk),
@@ -46,11 +54,24 @@ module top_config_sink (
 
   assign take = (request_sync != request_seen) & !held;
   assign held_is_start = held_address == MBIST_START_CODE;
-  assign send_setting = held & !held_is_start & !start_in_pipeline;
+  assign clear_to_send = !start_in_pipeline | (wait_cycles == 3'd4);
+  assign send_setting = held & !held_is_start & clear_to_send;
 
   // An APB reset alone unloads the partitions at once, so that they never run
   // on settings that the register file no longer holds
-  assign send_unload = !crossing_rst_n & loaded & !start_in_pipeline;
+  assign send_unload = !crossing_rst_n & loaded & clear_to_send;
+
+  // Cycles that a setting or the unload has waited for a start of frame to leave
+  assign send_wanted = (held & !held_is_start) | (!crossing_rst_n & loaded);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      wait_cycles <= '0;
+    else if (!send_wanted | send_setting | send_unload)
+      wait_cycles <= '0;
+    else
+      wait_cycles <= wait_cycles + 3'd1;
+  end
 
   // Handshake
   always_ff @(posedge clk) begin

@@ -112,7 +112,8 @@ module top_mbist_controller (
   end
 
   // A start that arrives while the end of a run is being reported is kept for
-  // the next run, because the APB side already shows the run as done
+  // the next run: the APB side launches a start only once STATUS shows the
+  // previous run as done, and from then on shows the new one as running
   always_ff @(posedge clk) begin
     if (!core_rst_n)
       start_pending <= 1'b0;

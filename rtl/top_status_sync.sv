@@ -19,10 +19,13 @@ module top_status_sync (
   logic running_sync;
   logic start_requested;
   logic finished_sync;
-  logic finished_seen;
   logic running_seen;
-  logic finish_event;
+  logic running_seen_2;
+  logic ended;
+  logic ended_seen;
+  logic end_event;
   logic run_event;
+  logic run_ending;
 
   bit_sync u_loaded_sync (
     .clk(pclk),
@@ -42,14 +45,22 @@ module top_status_sync (
     .data_out(finished_sync)
   );
 
-  assign finish_event = finished_sync & !finished_seen;
+  // The core lowers running and raises finished on one clk edge, and their
+  // synchronisers can pass the two changes one pclk cycle apart in either order.
+  // The end of a run is taken once both have arrived, and the run shows as
+  // running until then, so that running and done never read 1 together and
+  // STATUS never reads neither between them.
+  assign ended = finished_sync & !running_sync;
+  assign end_event = ended & !ended_seen;
   assign run_event = running_sync & !running_seen;
+  assign run_ending = (running_seen | running_seen_2) & !mbist_done;
 
   // The edge detectors have no reset and follow their inputs, so that a report
   // still in progress when a reset ends is not taken as a new one
   always_ff @(posedge pclk) begin
-    finished_seen <= finished_sync;
+    ended_seen <= ended;
     running_seen <= running_sync;
+    running_seen_2 <= running_seen;
   end
 
   // Result copy
@@ -58,13 +69,15 @@ module top_status_sync (
   always_ff @(posedge pclk) begin
     if (!crossing_rst_n)
       result_copy <= '0;
-    else if (finish_event)
+    else if (end_event)
       result_copy <= results;
   end
 
   // Run status
   // A start shows as running and clears the last done from the cycle it is
-  // written, before the core has seen it, so that a poll cannot read a stale done
+  // written, before the core has seen it, so that a poll cannot read a stale
+  // done. The register file takes a start only while the run status reads 0, so
+  // no start reaches the core before the previous run's done shows here.
   always_ff @(posedge pclk) begin
     if (!crossing_rst_n)
       start_requested <= 1'b0;
@@ -79,11 +92,11 @@ module top_status_sync (
       mbist_done <= 1'b0;
     else if (start_launch | run_event)
       mbist_done <= 1'b0;
-    else if (finish_event)
+    else if (end_event)
       mbist_done <= 1'b1;
   end
 
-  assign mbist_running = running_sync | start_requested;
+  assign mbist_running = running_sync | start_requested | run_ending;
 
   assign mbist_failed = |result_copy;
 
