@@ -58,6 +58,11 @@ module taimen_tb;
     end
   end
 
+  longint pclk_edges = 0;
+
+  always @(posedge pclk)
+    pclk_edges++;
+
   function automatic longint now_ps();
     return longint'($realtime * 1000.0 + 0.5);
   endfunction
@@ -164,6 +169,11 @@ module taimen_tb;
   int wake_frame;
   int wake_beat;
 
+  // A source whose start of frame comes every storm_period beats, with input valid in every cycle
+  int storm_period = 1;
+  int storm_left = 0;
+  int storm_phase = 0;
+
   int line_length;
   int frame_index;
   int beat_x;
@@ -173,38 +183,47 @@ module taimen_tb;
   // Inputs change at the falling edge, half a period from the edge that samples them
   always @(negedge clk) begin
     edge_index = edge_before(now_ps()) + 1;
-    if (!in_frame && frames_requested > frames_sent && edge_index >= start_edge) begin
-      in_frame = 1;
-      frame_index = frames_sent;
-      line_length = CELL * stimulus_columns;
-      driver_size = (truncate_beats > 0) ? truncate_beats : line_length * CELL * stimulus_rows;
-      truncate_beats = 0;
-      driver_frame = frame_index;
-      driver_beat = -1;
-    end
-    if (in_frame && !(driver_beat >= 0 && gap_percent > 0 && $urandom_range(99) < gap_percent)) begin
-      driver_edge = edge_index;
-      driver_beat++;
-      if (driver_beat == 0) begin
-        beat_x = 0;
-        beat_y = 0;
-      end else if (beat_x == line_length - 1) begin
-        beat_x = 0;
-        beat_y++;
-      end else
-        beat_x++;
+    if (storm_left > 0 && !in_frame) begin
       pix_in_valid <= 1'b1;
-      pix_in_sof <= (driver_beat == 0);
-      pix_in_eol <= eol_noise ? ($urandom_range(31) == 0) : (beat_x == line_length - 1);
-      pix_in_data <= picture.beat(line_length, beat_x, beat_y, frame_index);
-      if (driver_beat == driver_size - 1) begin
-        in_frame = 0;
-        frames_sent++;
-      end
+      pix_in_sof <= (storm_phase == 0);
+      pix_in_eol <= (storm_phase == storm_period - 1);
+      pix_in_data <= 120'({$urandom(), $urandom(), $urandom(), $urandom()});
+      storm_phase = (storm_phase + 1) % storm_period;
+      storm_left--;
     end else begin
-      pix_in_valid <= 1'b0;
-      pix_in_sof <= 1'b0;
-      pix_in_eol <= 1'b0;
+      if (!in_frame && frames_requested > frames_sent && edge_index >= start_edge) begin
+        in_frame = 1;
+        frame_index = frames_sent;
+        line_length = CELL * stimulus_columns;
+        driver_size = (truncate_beats > 0) ? truncate_beats : line_length * CELL * stimulus_rows;
+        truncate_beats = 0;
+        driver_frame = frame_index;
+        driver_beat = -1;
+      end
+      if (in_frame && !(driver_beat >= 0 && gap_percent > 0 && $urandom_range(99) < gap_percent)) begin
+        driver_edge = edge_index;
+        driver_beat++;
+        if (driver_beat == 0) begin
+          beat_x = 0;
+          beat_y = 0;
+        end else if (beat_x == line_length - 1) begin
+          beat_x = 0;
+          beat_y++;
+        end else
+          beat_x++;
+        pix_in_valid <= 1'b1;
+        pix_in_sof <= (driver_beat == 0);
+        pix_in_eol <= eol_noise ? ($urandom_range(31) == 0) : (beat_x == line_length - 1);
+        pix_in_data <= picture.beat(line_length, beat_x, beat_y, frame_index);
+        if (driver_beat == driver_size - 1) begin
+          in_frame = 0;
+          frames_sent++;
+        end
+      end else begin
+        pix_in_valid <= 1'b0;
+        pix_in_sof <= 1'b0;
+        pix_in_eol <= 1'b0;
+      end
     end
     if (waking && beat_sent(wake_frame, wake_beat)) begin
       waking = 0;
@@ -901,6 +920,99 @@ module taimen_tb;
     set_stimulus(2, 2, flat_logo(2, 2, 0, 1000));
     request_frames(6);
     wait_frames();
+
+    // Starts of frame in every cycle, every second and every third cycle
+    sof_storm(1, 0);
+    sof_storm(2, 0);
+    sof_storm(3, 0);
+    sof_storm(1, 1);
+
+    // A new geometry, judged again from its clearing frame
+    settings = lively_settings(3, 2);
+    program_settings(settings);
+    wait_cycles(128);
+    sb.judge_again();
+    set_stimulus(3, 2, flat_logo(3, 2, 0, 1000));
+    request_frames(6);
+    wait_frames();
+  endtask
+
+  // Gains are undefined while the input is off the geometry, so the scoreboard only checks that
+  // every beat comes out with its flags. A setting write may wait a few pclk cycles for the
+  // crossing, and the reload after presetn takes about 16 handshakes.
+  localparam int STORM_CYCLES = 6000;
+  localparam int STORM_WRITE_WAIT = 8;
+  localparam int STORM_RELOAD_PCLK = 150;
+
+  task automatic sof_storm(int period, bit apb_reset);
+    int addresses[4] = '{GAIN_STEP, GAIN_FLOOR, EDGE_MIN, LEAVE_FRAMES};
+    int values[4];
+    string storm;
+    string waits;
+    logic [31:0] status;
+    logic [31:0] data;
+    bit error;
+    longint beats_in;
+    longint beats_out;
+    longint released;
+
+    values = '{6 + period, 8 + period, period, 2 + period};
+    storm = (period == 1) ? "start of frame in every cycle" : $sformatf("start of frame every %0d cycles", period);
+    wait_cycles(2);
+    sb.judging = 0;
+    beats_in = sb.unjudged_in;
+    beats_out = sb.unjudged_out;
+    storm_period = period;
+    storm_phase = 0;
+    storm_left = STORM_CYCLES;
+    wait_cycles(100);
+
+    // Four writes back to back, then read back
+    if (!apb_reset) begin
+      waits = "";
+      foreach (addresses[k]) begin
+        expect_setting_write(addresses[k], values[k]);
+        waits = {waits, $sformatf(" %0d", apb.wait_cycles)};
+        if (apb.wait_cycles > STORM_WRITE_WAIT)
+          fail($sformatf("%s: write %0d of 4 (%s = %0d) held %0d pclk cycles", storm, k + 1,
+                         setting_name(addresses[k]), values[k], apb.wait_cycles));
+      end
+      foreach (addresses[k]) begin
+        read_register(SETTINGS_ADDRESS + 12'(4 * addresses[k]), data, error);
+        if (error || data != values[k])
+          fail($sformatf("%s: %s reads %0d, slverr %0d, after writing %0d", storm, setting_name(addresses[k]),
+                         data, error, values[k]));
+      end
+      sb.note($sformatf("%s: four setting writes waited%s pclk cycles", storm, waits));
+    end
+
+    // APB reset, and the reload that must follow it while the storm goes on
+    if (apb_reset) begin
+      set_resets(0, 1, 0);
+      #(RESET_PS * 1ps);
+      set_resets(0, 1, 1);
+      released = pclk_edges;
+      read_status(status);
+      if (status[1])
+        fail($sformatf("%s: STATUS 0x%02h in the first read after presetn, so the partitions were not unloaded",
+                       storm, status));
+      while (!status[1] && pclk_edges - released < STORM_RELOAD_PCLK)
+        read_status(status);
+      if (!status[1])
+        fail($sformatf("%s: the settings not loaded %0d pclk cycles after presetn rose", storm,
+                       pclk_edges - released));
+      sb.note($sformatf("%s: settings loaded %0d pclk cycles after presetn rose", storm, pclk_edges - released));
+    end
+
+    if (storm_left == 0)
+      fail($sformatf("%s: the APB accesses outlasted the %0d cycles of input", storm, STORM_CYCLES));
+    wait (storm_left == 0);
+    wait_cycles(32);
+    beats_in = sb.unjudged_in - beats_in;
+    beats_out = sb.unjudged_out - beats_out;
+    if (beats_in != STORM_CYCLES || beats_out != beats_in)
+      fail($sformatf("%s: %0d beats driven, %0d accepted, %0d out", storm, STORM_CYCLES, beats_in,
+                     beats_out));
   endtask
 
   task automatic test_mbist();

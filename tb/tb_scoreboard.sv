@@ -27,6 +27,7 @@ module tb_scoreboard
     bit sof;
     bit eol;
     bit optional;
+    bit judged;
     logic [119:0] data;
   } beat_t;
 
@@ -61,6 +62,12 @@ module tb_scoreboard
   int latency_max = -1;
   int frames_checked = 0;
   int latency_errors = 0;
+
+  // Input off the geometry gives undefined gains, so while judging is off only the flags and the
+  // latency of each beat are checked
+  bit judging = 1;
+  longint unjudged_in = 0;
+  longint unjudged_out = 0;
 
   // Reference case
   int case_words[];
@@ -205,6 +212,21 @@ module tb_scoreboard
       candidates[i].mbist_blocking = 0;
   endfunction
 
+  // Gains are judged again from the next start of frame, which must change the geometry, with the
+  // settings that the register file holds by then
+  function automatic void judge_again();
+    tb_candidate fresh;
+    fresh = new();
+    fresh.pending = registers;
+    fresh.pending_loaded = 1;
+    fresh.applied = events.size();
+    fresh.last_columns = 0;
+    fresh.last_rows = 0;
+    candidates.delete();
+    candidates.push_back(fresh);
+    judging = 1;
+  endfunction
+
   // Reference case
   function automatic void load_case(string name, int words[]);
     if (case_base >= 0)
@@ -319,7 +341,21 @@ module tb_scoreboard
     beat_t b;
     bit accept;
 
-    if (pix_in_valid) begin
+    if (pix_in_valid && !judging) begin
+      if (core_edges >= 4 && (!waiting_start || pix_in_sof)) begin
+        waiting_start = 0;
+        b.cycle = cycle;
+        b.frame = frame_number;
+        b.beat = int'(unjudged_in);
+        b.sof = pix_in_sof;
+        b.eol = pix_in_eol;
+        b.optional = 0;
+        b.judged = 0;
+        b.data = pix_in_data;
+        beats.push_back(b);
+        unjudged_in++;
+      end
+    end else if (pix_in_valid) begin
       if (pix_in_sof)
         frame_number++;
       accept = core_edges >= 4 && (!waiting_start || pix_in_sof);
@@ -337,6 +373,7 @@ module tb_scoreboard
         b.sof = pix_in_sof;
         b.eol = pix_in_eol;
         b.optional = 0;
+        b.judged = 1;
         b.data = pix_in_data;
         beats.push_back(b);
         if (frame_accepted)
@@ -355,6 +392,12 @@ module tb_scoreboard
   endfunction
 
   // Output monitor
+  function automatic string beat_name(beat_t b);
+    if (!b.judged)
+      return $sformatf("unjudged beat %0d", b.beat);
+    return $sformatf("frame %0d beat %0d", b.frame, b.beat);
+  endfunction
+
   function automatic string beat_place(beat_t b, tb_candidate c);
     int line_length;
     line_length = CELL * c.frame_settings[CELL_COLUMNS];
@@ -422,7 +465,9 @@ module tb_scoreboard
         fail($sformatf("output beat at cycle %0d with no input beat left to match", cycle));
       else begin
         b = beats.pop_front();
-        if (b.frame != out_frame) begin
+        if (!b.judged)
+          frame_summary();
+        else if (b.frame != out_frame) begin
           frame_summary();
           out_frame = b.frame;
           out_checked = 0;
@@ -438,15 +483,19 @@ module tb_scoreboard
         if (latency != LATENCY) begin
           latency_errors++;
           if (latency_errors <= 4)
-            fail($sformatf("frame %0d beat %0d: latency %0d cycles, specified %0d", b.frame, b.beat, latency, LATENCY));
+            fail($sformatf("%s: latency %0d cycles, specified %0d", beat_name(b), latency, LATENCY));
         end
         if (pix_out_sof != b.sof || pix_out_eol != b.eol)
-          fail($sformatf("frame %0d beat %0d: sof %0d eol %0d at the output, %0d %0d at the input", b.frame, b.beat,
-                         pix_out_sof, pix_out_eol, b.sof, b.eol));
+          fail($sformatf("%s: sof %0d eol %0d at the output, %0d %0d at the input", beat_name(b), pix_out_sof,
+                         pix_out_eol, b.sof, b.eol));
         if (first_out_cycle < 0)
           first_out_cycle = cycle;
         last_out_cycle = cycle;
         out_beats++;
+        if (!b.judged) begin
+          unjudged_out++;
+          return;
+        end
         out_checked++;
 
         // One reading is the usual case, and needs no survivor queue
@@ -479,15 +528,17 @@ module tb_scoreboard
                        pix_out_eol));
       if (beats.size() != 0 && beats[0].optional && beats[0].cycle + LATENCY <= cycle + 1)
         while (beats.size() != 0 && beats[0].optional) begin
-          void'(beats.pop_front());
-          foreach (candidates[i])
-            void'(candidates[i].expected.pop_front());
+          b = beats.pop_front();
+          if (b.judged)
+            foreach (candidates[i])
+              void'(candidates[i].expected.pop_front());
         end
       if (beats.size() != 0 && beats[0].cycle + LATE_LIMIT < cycle + 1) begin
         b = beats.pop_front();
-        foreach (candidates[i])
-          void'(candidates[i].expected.pop_front());
-        fail($sformatf("frame %0d beat %0d: no output beat %0d cycles after the input", b.frame, b.beat, LATE_LIMIT));
+        if (b.judged)
+          foreach (candidates[i])
+            void'(candidates[i].expected.pop_front());
+        fail($sformatf("%s: no output beat %0d cycles after the input", beat_name(b), LATE_LIMIT));
       end
     end
   endfunction
