@@ -1020,6 +1020,8 @@ module taimen_tb;
     longint first_cycles;
     longint second_cycles;
     int size;
+    int outcome;
+    int outcomes[3];
 
     // Clean run
     start_mbist();
@@ -1042,6 +1044,15 @@ module taimen_tb;
     if (second_cycles > first_cycles + 200 || results != 0)
       fail($sformatf("MBIST with a second start: %0d cycles against %0d, results 0x%013h", second_cycles,
                      first_cycles, results));
+
+    // A second start written as the run ends
+    outcomes = '{0, 0, 0};
+    for (int offset = LATE_START_FIRST; offset <= LATE_START_LAST; offset++) begin
+      mbist_start_as_run_ends(offset, first_cycles, outcome);
+      outcomes[outcome]++;
+    end
+    sb.note($sformatf("MBIST start as a run ends: %0d ignored, %0d started a run, %0d broken", outcomes[0],
+                      outcomes[1], outcomes[2]));
 
     // MBIST in mid-traffic, then frames checked against the scoreboard
     settings = lively_settings(2, 2);
@@ -1082,6 +1093,116 @@ module taimen_tb;
     set_stimulus(2, 2, black_logo(0, STRIPES * CELL * 2, 0, CELL));
     mbist_in_clear();
     wait_frames();
+  endtask
+
+  // Offsets count pclk edges from the one that completes the first write to the second write's
+  // setup phase. They span the controller's report state and the pclk cycles in which the end of
+  // the run crosses to STATUS. The clk phase moves by a quarter cycle from one pclk edge to the
+  // next, so neighbouring offsets meet the synchronisers at different phases.
+  localparam int LATE_START_FIRST = 224;
+  localparam int LATE_START_LAST = 237;
+  localparam int LATE_START_QUIET = 3000;
+
+  // Either the second start is ignored and STATUS keeps the first run's done, or it starts a run
+  // that shows as running from its write until its own done. STATUS never reads running and done
+  // together, never neither once a run was started, and never running again after done.
+  task automatic mbist_start_as_run_ends(int offset, longint run_cycles, output int outcome);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    bit error;
+    longint first_write;
+    longint second_write;
+    longint done_edge;
+    longint steady_edge;
+    bit [1:0] code;
+    bit [1:0] previous;
+    int repeats;
+    string readings;
+    bit broken;
+    bit written;
+    bit must_start;
+    bit ignored;
+    string verdict;
+
+    sb.mbist_begin();
+    write_register(MBIST_CONTROL_ADDRESS, 32'h1, error);
+    first_write = pclk_edges;
+    sb.mbist_sure();
+    readings = "";
+    previous = 2'b10;
+    repeats = 0;
+    broken = error;
+    written = 0;
+    must_start = 0;
+    done_edge = -1;
+    steady_edge = -1;
+
+    // Back to back reads, with the second start placed at its offset among them
+    forever begin
+      if (!written && pclk_edges + 3 > first_write + offset - 2) begin
+        repeat (first_write + offset - 2 - pclk_edges) @(negedge pclk);
+        write_register(MBIST_CONTROL_ADDRESS, 32'h1, error);
+        second_write = edge_before(now_ps());
+        written = 1;
+        if (error)
+          broken = 1;
+        readings = {readings, $sformatf("%02b x%0d | ", previous, repeats)};
+        repeats = 0;
+        // A start written while STATUS read done must show as running
+        must_start = previous == 2'b01;
+        if (must_start)
+          previous = 2'b10;
+        continue;
+      end
+      read_status(status);
+      code = {status[STATUS_RUNNING], status[STATUS_DONE]};
+      if (code == 2'b11 || code == 2'b00 || (previous == 2'b01 && code != 2'b01))
+        broken = 1;
+      if (code != previous && repeats != 0) begin
+        readings = {readings, $sformatf("%02b x%0d, ", previous, repeats)};
+        repeats = 0;
+      end
+      if (code != previous || steady_edge < 0)
+        steady_edge = edge_before(now_ps());
+      repeats++;
+      if (written && code == 2'b01 && done_edge < 0)
+        done_edge = edge_before(now_ps());
+      previous = code;
+      if (written && code == 2'b01 && edge_before(now_ps()) - steady_edge >= LATE_START_QUIET)
+        break;
+      if (written && edge_before(now_ps()) - second_write > 2 * run_cycles + LATE_START_QUIET) begin
+        broken = 1;
+        break;
+      end
+    end
+    readings = {readings, $sformatf("%02b x%0d", previous, repeats)};
+
+    // The first run's done follows the second write within a few hundred cycles, a new run's
+    // about a run's length later
+    ignored = done_edge >= 0 && done_edge - second_write < run_cycles / 2;
+    if (ignored && must_start)
+      broken = 1;
+    if (!ignored && (done_edge < second_write + MBIST_LENGTH || done_edge > second_write + run_cycles + 100))
+      broken = 1;
+    read_register(RESULT_LOW_ADDRESS, low, error);
+    if (error || low != 0)
+      broken = 1;
+    read_register(RESULT_HIGH_ADDRESS, high, error);
+    if (error || high != 0)
+      broken = 1;
+    outcome = broken ? 2 : ignored ? 0 : 1;
+    if (ignored)
+      verdict = "ignored";
+    else
+      verdict = "a new run";
+    if (broken)
+      fail($sformatf("MBIST start %0d pclk cycles after the first: STATUS running and done read %s, done %0d clk cycles after the write, results 0x%05h%08h",
+                     offset, readings, done_edge - second_write, high, low));
+    else
+      sb.note($sformatf("MBIST start %0d pclk cycles after the first: STATUS running and done read %s, %s, done %0d clk cycles after the write",
+                        offset, readings, verdict, done_edge - second_write));
+    sb.mbist_end();
   endtask
 
   // The start of frame that changes the geometry is placed MBIST_CLEAR_OFFSET clk cycles before the
@@ -1354,6 +1475,7 @@ module taimen_tb;
       "heights": watchdog_us = 2400.0;
       "mbist_faults": watchdog_us = 400.0;
       "resets": watchdog_us = 500.0;
+      "mbist": watchdog_us = 400.0;
       default: watchdog_us = 300.0;
     endcase
     $display("test %s, seed %0d, clk period %0d ps", test_name, seed, period_ps);
