@@ -57,9 +57,11 @@ Address   Register               Access  Backed by   Description
 0x100+4a  settings, a = 0..13    RW      pclk / clk  see Settings
 ========  =====================  ======  ==========  ==========================================================
 
-An access to any other address completes with ``apb_slverr`` and changes nothing. A read or write of a register backed by ``clk`` while the core domain is in reset completes with ``apb_slverr``, and a write then changes nothing. A setting is read from the ``pclk`` copy at any time, but written through to the core, so a write to it while the core is in reset also completes with ``apb_slverr`` and is not stored.
+An access to any other address completes with ``apb_slverr`` and changes nothing. A read or write of a register backed by ``clk`` while the core domain is in reset completes with ``apb_slverr``, and a write then changes nothing. A write to a read-only register changes nothing and completes without ``apb_slverr``, unless the register is backed by ``clk`` and the core is in reset. A setting is read from the ``pclk`` copy at any time, but written through to the core, so a write to it while the core is in reset also completes with ``apb_slverr`` and is not stored.
 
-Accesses to ``pclk`` registers complete in the first access-phase cycle. A write to a setting completes once the handshake to the core has taken it, so a write that follows another at once is held with ``apb_ready`` low for at least one cycle while the previous write is still crossing. A start written to ``MBIST_CONTROL`` while MBIST runs is ignored. The MBIST results are copied into the ``pclk`` domain when a run ends, and read 0 after either reset until the next run ends.
+Accesses to ``pclk`` registers complete in the first access-phase cycle. A write to a setting completes as it enters the handshake to the core, so a write that follows another at once is held with ``apb_ready`` low for at least one cycle while the previous write is still crossing. On the core side a setting waits while a start of frame is in the top's pixel registers, but never more than four ``clk`` cycles. So the pixel input never holds a write, and every write completes within a few ``pclk`` cycles. Input that follows the geometry has its starts of frame at least 4,096 cycles apart and never makes a setting wait that long, so only input off the geometry can see a setting applied one frame early or late in some partitions, and its gains are undefined anyway.
+
+A start written to ``MBIST_CONTROL`` while ``STATUS`` bit 2 (running) reads 1 is ignored and completes at once. The register file samples bit 2 in the write's setup phase, as a ``STATUS`` read in the same cycle would. ``STATUS`` shows the end of a run in one step. Bit 2 falls in the same ``pclk`` cycle in which bit 3 (done) is set, so the two never read 1 together and never both read 0 between them. A run stopped by a core reset shows neither running nor done afterwards (bit 2 falls about two ``pclk`` cycles after bit 0, and bit 3 stays 0). The MBIST results are copied into the ``pclk`` domain when a run ends, and read 0 after either reset until the next run ends.
 
 Settings
 --------
@@ -83,7 +85,9 @@ a   Setting                  Width  Default  Use
 13  ``GAIN_STEP``            8      1        gain codes per tick frame
 ==  =======================  =====  =======  ========================================================
 
-A setting written over APB applies from the next frame whose start of frame reaches the partitions after the write has crossed, and in every partition to the same frame. Within one frame the last write wins. A write to ``CELL_COLUMNS`` or ``CELL_ROWS`` that changes the geometry restarts the statistics: that frame passes at unity while the banks clear, and statistics start again in the frame after.
+The defaults take only nearly flat cells as static. A cell enters only when 896 of its 1,024 pixels lie within 4 luma levels of its reference, which follows the cell mean, and a logo of bright strokes on a dark ground has almost no such pixels. A 1-pixel line of grey 1000 on 200, for example, has luma 250 on 50 and a cell mean of 56.25, so no pixel of its cell is near. To find logos, a driver writes 0 to ``NEAR_ENTER`` and ``NEAR_LEAVE`` and 4 to ``NEAR_TOLERANCE``, and leaves the other settings at their defaults. A cell then counts as static while its mean stays within one luma level of its reference and its edge density within ``DENSITY_TOLERANCE`` of its own, as a still, opaque logo does. The reference settles up to 3 below a steady mean (8.2 fixed point, ``FILTER_SHIFT`` 2), so a tolerance of 4 holds every still cell with one step to spare, and a larger one takes more moving video as static. Cell statistics cannot tell a static region from a cell whose luma sum and edge count stay steady while its pixels change, such as steady noise or a smooth area that pans by a pixel or so a frame, so such a cell also counts as static under these settings.
+
+A setting written over APB applies from the next frame whose start of frame reaches the partitions after the write has crossed, and for input that follows the geometry in every partition to the same frame. Within one frame the last write wins. A write to ``CELL_COLUMNS`` or ``CELL_ROWS`` that changes the geometry restarts the statistics: that frame passes at unity while the banks clear, and statistics start again in the frame after.
 
 Requests that meet
 ------------------
@@ -92,8 +96,10 @@ Requests that meet
 Case                                                       Outcome
 =========================================================  ================================================================
 APB write to a setting and a start of frame together       The write applies to the frame whose start reaches the
-                                                           partitions after it; the top holds the write back while a start
-                                                           of frame is in its pipeline, so all partitions agree.
+                                                           partitions after it. The top holds the write back while a start
+                                                           of frame is in its pixel registers, within the bound given under
+                                                           APB registers, so all partitions agree for input that follows
+                                                           the geometry.
 Two APB writes to one setting in one frame                 The last one applies.
 APB write during the reload after a reset                  Queued behind the reload in the handshake; the later value wins.
 Settings against the statistics path                       The path uses the set captured at the input's start of frame,
@@ -105,7 +111,11 @@ Accumulator read and write of one entry                    Read at a segment's s
 Row buffer write and reads in the limiter                  Fixed phases of each 32-pixel interval; never in one cycle.
 MBIST start during pixel traffic                           Statistics stop at once and the limiter passes at unity; the
                                                            pixel stream continues unchanged.
-MBIST start while MBIST runs                               Ignored.
+MBIST start while MBIST runs                               Ignored if ``STATUS`` bit 2 reads 1 in the write's setup phase.
+                                                           A start written once done shows, while the core is still
+                                                           reporting the previous run's end (up to 64 ``clk`` cycles after
+                                                           done), starts a new run after that report. From the write on,
+                                                           ``STATUS`` reads running 1 and done 0 until that run ends.
 APB access in the first cycle after ``presetn`` rises      Held with ``apb_ready`` low until the APB domain is out of reset,
                                                            then completed.
 Pixels in the first cycles after ``rst_n`` rises           Discarded until the fourth ``clk`` edge; then the path waits for
