@@ -29,7 +29,7 @@ All four stripes share one timing. ``pix_in_valid`` qualifies a beat, ``pix_in_s
 
 The geometry is programmed in cells: W cells per stripe row (2 to 60) and R cell rows (2 to 135). A stripe line is then L = 32W pixels and a frame is 32R lines. The lower bounds exist because an accumulator entry must not be read again before its write (one cell per row), and the next frame's first gain row must not be needed before it is updated (one cell row). The full 8K picture is W = 60 and R = 135.
 
-Column and line counters restart at every accepted ``pix_in_sof``. The block counts columns and lines from the programmed geometry and does not use ``pix_in_eol`` to end a line. It passes ``pix_in_eol`` through to ``pix_out_eol``. Input that does not follow the programmed geometry gives undefined gains until the next frame that does, but never stops the pixel stream.
+Column and line counters restart at every accepted ``pix_in_sof``. The block counts columns and lines from the programmed geometry and does not use ``pix_in_eol`` to end a line. It passes ``pix_in_eol`` through to ``pix_out_eol``. Input that does not follow the programmed geometry gives undefined gains until the statistics restart (a core reset, MBIST or a change of geometry), but never stops the pixel stream.
 
 Pixel path and latency
 ----------------------
@@ -154,7 +154,7 @@ The update of one cell uses only its old state, its sums S, E and N, the setting
 Frame divider
 ~~~~~~~~~~~~~
 
-A still film shot of two seconds must not be taken for a logo, so the counter and the gain can advance more slowly than the frame rate. Every slice keeps a frame phase that counts active statistics frames modulo ``FRAME_DIVIDER`` (0 counts as 1). A frame is a tick frame when its phase is 0, and the phase advances at the start of each active statistics frame. When ``FRAME_DIVIDER`` is lowered to the current phase or below, the phase returns to 0. Changes are still detected on every frame, so the counter clears on the first changed frame whatever the phase. With ``FRAME_DIVIDER`` = 8 at 120 Hz the counter spans 4.2 s and a full gain ramp of 64 steps takes 4.3 s. The phase restarts at 0 after a reset, MBIST or a change of geometry.
+The counter and the gain can advance more slowly than the frame rate, so that a still film shot is not taken for a logo. At 120 Hz with ``ENTER_FRAMES`` 30, a shot of two seconds needs ``FRAME_DIVIDER`` 8 or more. Every slice keeps a frame phase that counts active statistics frames modulo ``FRAME_DIVIDER`` (0 counts as 1). A frame is a tick frame when the phase at its start is 0. At each active statistics frame the phase then advances by one, and returns to 0 where it would reach ``FRAME_DIVIDER``. So after the divider is lowered to the phase or below, the next active frame does not tick and the one after it does. Changes are still detected on every frame, so the counter clears on the first changed frame whatever the phase. With ``FRAME_DIVIDER`` = 8 at 120 Hz the counter spans 4.2 s and a full gain ramp of 64 steps takes 4.3 s. The phase restarts at 0 after a core reset, MBIST or a change of geometry.
 
 Gain sender
 ~~~~~~~~~~~
@@ -199,7 +199,7 @@ The limiter applies gains to frame F only when it has received row 0 (``gain_fir
 Settings and the configuration bus
 ----------------------------------
 
-The settings live in the APB register file in the ``pclk`` domain. An APB write to a setting crosses to the core domain by a request and acknowledge handshake with the data held stable. The core side forwards it on the registered configuration bus (``cfg_valid``, ``cfg_addr``, ``cfg_data``) to all five partitions at once. Each partition keeps a pending copy. At the input's start of frame every partition copies its pending settings into its frame settings, and the statistics path takes that same set at its own frame boundary one line later. A write therefore applies to the same frame in every partition. The top holds back a configuration write while a start of frame is inside its own pipeline registers, so no write can reach the partitions in the cycles in which they capture.
+The settings live in the APB register file in the ``pclk`` domain. An APB write to a setting crosses to the core domain by a request and acknowledge handshake with the data held stable. The core side forwards it on the registered configuration bus (``cfg_valid``, ``cfg_addr``, ``cfg_data``) to all five partitions at once. Each partition keeps a pending copy. At the input's start of frame every partition copies its pending settings into its frame settings, and the statistics path takes that same set at its own frame boundary one line later. A write therefore applies to the same frame in every partition. The top holds back a configuration write while a start of frame is inside its own pipeline registers, for a few cycles at most (interface description, APB registers), so that for input that follows the geometry no write can reach the partitions in the cycles in which they capture.
 
 After either reset ends, and once the core side is out of reset, the top sends the whole register file: ``CFG_LOAD_START``, every setting, then ``CFG_LOAD_DONE``. Between the two a partition counts as not loaded, and a frame that starts while it is not loaded is neither used for statistics nor limited. A reset of the APB domain alone unloads the partitions while it is asserted, so they count as not loaded from then until the reload's ``CFG_LOAD_DONE``. So the register values and the settings in use always agree.
 
@@ -223,13 +223,17 @@ Resets
 =========  ==============  ===================================================================================
 Reset      Minimum length  Effect of this reset alone
 =========  ==============  ===================================================================================
-rst_n      40 ns           Core domain: the pixel path discards its contents and input until the next accepted
-                           ``pix_in_sof``; partition settings return to defaults and count as not loaded; the
-                           slices clear their banks; MBIST stops and its results clear. The register file keeps
-                           its values and reloads them into the partitions; the APB handshake restarts.
+rst_n      40 ns           Core domain: the pixel path discards its contents (beats in its last stages can still
+                           leave, with their flags, in the first three ``clk`` cycles after ``rst_n`` falls) and
+                           input until the next accepted ``pix_in_sof``; partition settings return to defaults
+                           and count as not loaded; the slices clear their banks; MBIST stops and its results
+                           clear. The register file keeps its values and reloads them into the partitions; the
+                           APB handshake restarts.
 presetn    40 ns           APB domain: the register file returns to its defaults and is reloaded into the
                            partitions; MBIST result copies read 0. The pixel stream continues; frames that
-                           start during the reload pass at unity and are not used for statistics.
+                           start during the reload pass at unity and are not used for statistics. A running
+                           MBIST goes on. ``STATUS`` shows it running and then done, with its results, unless it
+                           ends while ``presetn`` is low.
 =========  ==============  ===================================================================================
 
 40 ns is four ``pclk`` periods: the other domain must see a reset of either domain through a two-stage synchroniser, to clear its half of the handshake. Pixels are accepted from the fourth ``clk`` edge after ``rst_n`` rises, and an APB access that starts in the cycle after ``presetn`` rises is held with ``apb_ready`` low until the domain's internal reset has ended. No port accepts a transfer while the logic behind it is in reset. An APB access to a register backed by the core domain while the core is in reset completes with ``apb_slverr``.
