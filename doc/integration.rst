@@ -708,8 +708,8 @@ MBIST runs in the mbist mode, with ``test_mode`` and ``scan_en`` at 0 and ``clk`
 A run over APB goes as follows:
 
 1. Check that ``STATUS`` (0x004) reads bit 0 set (core out of reset). ``MBIST_CONTROL`` is backed by the core domain, so a write to it during a core reset completes with ``apb_slverr``.
-2. Write 1 to bit 0 of ``MBIST_CONTROL`` (0x008). From this write on, ``STATUS`` bit 2 (running) reads 1 and bit 3 (done) reads 0, so a poll cannot see the previous run's done. A start written while a run is going on is ignored.
-3. Poll ``STATUS`` until bit 3 (done) is set. The testbench measures 2,666 ``clk`` cycles from the start write to done (r43).
+2. Write 1 to bit 0 of ``MBIST_CONTROL`` (0x008). From this write on, ``STATUS`` bit 2 (running) reads 1 and bit 3 (done) reads 0 until the run ends, so a poll cannot see the previous run's done. A start written while bit 2 reads 1 is ignored. A start written as soon as done shows is kept until the core has finished reporting the previous run, and then runs.
+3. Poll ``STATUS`` until bit 3 (done) is set. At the end of a run bit 2 falls in the same ``pclk`` cycle in which bit 3 is set, so from the start write on every poll reads one of the two bits as 1, never both. A run stopped by a core reset shows neither afterwards. The testbench measures 2,666 ``clk`` cycles from the start write to done (r43).
 4. ``STATUS`` bit 4 is set if any macro failed. ``MBIST_RESULT_LOW`` (0x010) holds status bits 31:0 and ``MBIST_RESULT_HIGH`` (0x014) status bits 49:32 in its bits 17:0. A set bit names the failing macro.
 
 The results read 0 after either reset until the next run ends. The status bits map to the macros as below, and the MBIST status map lists every instance with its register and bit. The names ``u_bank<b>``, ``u_line0`` and so on are collars, and the macro inside each is ``u_macro``.
