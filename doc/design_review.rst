@@ -31,7 +31,7 @@ The plan was reviewed before design work by working concrete cases through it wi
      - No top-level wire can cross a partition from east to west, because M7 is vertical and M8 and M9 carry power. About 294 wires had to pass a 10 um strip at the north edge with about 180 usable tracks.
      - serious
      - The die is turned so that its long side runs west to east and the partitions are bands from north to south. All top logic is placed in a west strip beside the APB and test pins, and the pixel path runs north to south on M7.
-     - Global route overflow, and the floorplan check script for channel widths and pin sides (top level not placed yet)
+     - The top's global route, with no overflow in r43, and ``make check-floorplan-taimen`` (outline, bands, channels of at most 12 um, pin sides and layers), which passed in r43
    * - 5
      - With 9, 10 or 130 rows, the gain sender reads row 0 at the frame wrap in the same cycle as a fetch or write-back of another row in that single-port bank.
      - minor
@@ -51,12 +51,12 @@ The plan was reviewed before design work by working concrete cases through it wi
      - A synchronously reset register behind a clock gate whose enable is low during reset sees no edge and leaves reset with its power-up value.
      - minor
      - The clock-gate wrapper holds the gate open while its domain is in reset.
-     - ``+test=resets`` and the four-state reset simulation (not written yet)
+     - ``+test=resets``, and the four-state reset simulation ``make check-reset-x`` (``tests/reset_x_tb.sv`` under Icarus, with the kit's clock-gate cell), which runs in CI and passed in r43
    * - 9
      - The scan ports of the chains on ``pclk`` are timed against ``clk``, which is asynchronous, so their port paths are cut and never checked.
      - minor
      - In shift mode the scan ports of the ``pclk`` chains (bits 103 to 101) are timed against ``pclk``.
-     - Signoff timing in shift mode (not run yet: nothing is routed)
+     - The top's sign-off slack check in shift mode at SS and FF, with the ``pclk`` chains' ports timed against ``pclk`` (``constraints/taimen/ports.sdc``), which passed in r43
    * - 10
      - Case analysis holds the collar select in both func and mbist, so its own transition is never timed. A slow select net makes far macros miss the first writes and flag a fault.
      - minor
@@ -66,11 +66,11 @@ The plan was reviewed before design work by working concrete cases through it wi
      - The pixel output budget was counted from the clock port, while signoff counts port budgets from the mean clock arrival at the registers.
      - not a fault
      - No design change is needed. The specification states the convention, ``clk`` enters on the west edge at the limiter's height, and the port registers are kept within 30 ps of the mean arrival.
-     - Signoff clocks and sdc checks (the sdc check runs in CI; clocks need a built tree)
+     - Sign-off's sdc and clocks checks at every level, which passed in r43 (port skew 38.5 ps at the top, against sign-off's 44.4 ps). The 30 ps rule itself is checked by ``make check-clock-levels``, which failed in r43 (+44.8 ps at FF, -38.5 ps at SS), as in r38, and stands open in ``signoff/pending``.
    * - 12
      - A geometry write that arrives during input line 0 reaches the slices before their statistics boundary but the limiter after its start of frame. The slices then use the new geometry one frame earlier than the limiter.
      - serious
-     - Every partition captures its pending settings at the input's start of frame, and the statistics path takes that captured set one line later. The top holds back configuration writes while a start of frame is in its pipeline registers, so all partitions capture the same set.
+     - Every partition captures its pending settings at the input's start of frame, and the statistics path takes that captured set one line later. The top holds back configuration writes while a start of frame is in its pipeline registers, for a few cycles at most, so all partitions capture the same set when the input follows the geometry.
      - ``+test=settings``, writes near a start of frame and a geometry change
    * - 13
      - The idle cycles of case 10 do not cover the collar select's return to the functional side. The first clearing write to address 0 can meet the select change and leave gain code 0 in word 0.
