@@ -156,27 +156,27 @@ At the limiter the four slices' buses are concatenated, stripe s in the bits of 
 MBIST bus and status map
 ------------------------
 
-===================  =====  =============================================================
-Signal               Width  Meaning
-===================  =====  =============================================================
-``mbist_active``     1      collars select the BIST side one cycle later
-``mbist_cmd[7:0]``   8      word address; a macro ignores addresses beyond its depth
-``mbist_cmd[8]``     1      read; the collar compares the read data in the next cycle
-``mbist_cmd[9]``     1      write
-``mbist_cmd[10]``    1      data background: every bit of the written or expected word
-``mbist_cmd[15:11]`` 5      0
-``mbist_fail``       12/2   sticky fail bits of the partition, cleared as ``mbist_active``
-                            rises and by reset
-===================  =====  =============================================================
+====================  =====  =============================================================
+Signal                Width  Meaning
+====================  =====  =============================================================
+``mbist_active``      1      collars select the BIST side one cycle later
+``mbist_cmd[7:0]``    8      word address; a macro ignores addresses beyond its depth
+``mbist_cmd[8]``      1      read; the collar compares the read data in the next cycle
+``mbist_cmd[9]``      1      write
+``mbist_cmd[10]``     1      data background: every bit of the written or expected word
+``mbist_cmd[15:11]``  5      0
+``mbist_fail``        12/2   sticky fail bits of the partition, cleared as ``mbist_active``
+                             rises and by reset
+====================  =====  =============================================================
 
-===============  =======================================
-Status bit       Macro
-===============  =======================================
-12s + b, b 0..7  ``u_slice<s>.u_bank<b>`` state bank b
-12s + 8, 12s + 9 ``u_slice<s>.u_line0``, ``u_line1``
-12s + 10, 12s+11 ``u_slice<s>.u_acc0`` (even), ``u_acc1`` (odd)
-48, 49           ``u_limiter.u_row0`` (even), ``u_row1`` (odd)
-===============  =======================================
+==================  =======================================
+Status bit          Macro
+==================  =======================================
+12s + b, b 0..7     ``u_slice<s>.u_bank<b>`` state bank b
+12s + 8, 12s + 9    ``u_slice<s>.u_line0``, ``u_line1``
+12s + 10, 12s+11    ``u_slice<s>.u_acc0`` (even), ``u_acc1`` (odd)
+48, 49              ``u_limiter.u_row0`` (even), ``u_row1`` (odd)
+==================  =======================================
 
 Each name above is a collar; the macro inside it is ``u_macro``.
 
