@@ -34,6 +34,13 @@ export PARTITION_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The line of hops ahead of the core tree loops back to the clock pin at the
+# west edge, beside the row buffers, where no hop has a way along the free
+# area as short as its straight wire (FLW-0803 at the tree stage of the
+# clean run of e3d4493). The limiter's clock runs on M5 and M6 over its
+# macros, and its chains routed without detours before the rule existed
+# (r51), so it plans its hops without the rule.
+export PORT_TREE_DIRECT_HOPS = 0
 
 # Global routing with the clock on M5 and M6
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route.tcl
