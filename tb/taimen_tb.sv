@@ -707,7 +707,8 @@ module taimen_tb;
     wait_frames();
   endtask
 
-  // Settings in mid-frame, near a start of frame, twice in one frame, and a geometry change
+  // Settings in mid-frame, near a start of frame, twice in one frame, and geometry changes, the
+  // last of them swept across a start of frame
   task automatic test_settings();
     int size;
     settings = lively_settings(3, 2);
@@ -754,6 +755,75 @@ module taimen_tb;
     set_stimulus(2, 3, black_logo(96, 160, 32, 96));
     request_frames(5);
     wait_frames();
+
+    // Geometry writes that meet a start of frame
+    for (int lead = MEET_LEAD_FIRST; lead >= MEET_LEAD_LAST; lead--)
+      geometry_meets_start(lead, (lead % 2 == 0) ? 2 : 3);
+  endtask
+
+  // The start of frame is placed lead clk edges after the first clk edge that follows the pclk
+  // edge on which the write completes. The leads cover every cycle in which the crossing can
+  // reach the partitions around their capture of the frame settings, and the pclk edge of each
+  // write takes a new phase against clk. The input has the new geometry from that frame on, so a
+  // reading in which the write applies a frame later sees one frame off its geometry, which the
+  // scoreboard leaves unjudged. Four frames tell the readings apart: only the reading that
+  // restarts first scales the fourth frame below unity.
+  //
+  // The logo covers cell row 0, whose gains reach the limiter during the frame before. A limiter
+  // that kept the old geometry while the slices clear would therefore scale the changing frame
+  // with fresh gains, whereas rows sent during that frame never come from clearing slices.
+  localparam int MEET_LEAD_FIRST = 12;
+  localparam int MEET_LEAD_LAST = -4;
+  localparam int MEET_FRAMES = 4;
+
+  task automatic geometry_meets_start(int lead, int rows);
+    longint completion;
+    int first;
+    bit from_first;
+    bit from_next;
+    string outcome;
+    string place;
+
+    completion = (now_ps() + 40000 - PCLK_FIRST_EDGE_PS + PCLK_PS - 1) / PCLK_PS * PCLK_PS + PCLK_FIRST_EDGE_PS;
+    if ((completion - low_ps) % period_ps == 0)
+      completion += PCLK_PS;
+    first = sb.frame_number + 1;
+    start_edge = edge_before(completion) + 1 + lead;
+    set_stimulus(2, rows, black_logo(96, 160, 0, 64));
+    sb.input_follows(2, rows);
+    request_frames(MEET_FRAMES);
+
+    // The setup phase begins on the first falling pclk edge after the call, 15 ns before completion
+    #((completion - 17000 - now_ps()) * 1ps);
+    expect_setting_write(CELL_ROWS, rows);
+    if (apb.wait_cycles != 0)
+      fail($sformatf("CELL_ROWS = %0d for lead %0d: %0d wait cycles move the completion", rows, lead,
+                     apb.wait_cycles));
+    wait_frames();
+    wait_cycles(16);
+
+    from_first = 0;
+    from_next = 0;
+    foreach (sb.candidates[i]) begin
+      if (sb.candidates[i].restart_frame == first)
+        from_first = 1;
+      if (sb.candidates[i].restart_frame == first + 1)
+        from_next = 1;
+    end
+    if (from_first && from_next)
+      fail($sformatf("CELL_ROWS = %0d for lead %0d: frames %0d to %0d fit a change in either frame", rows, lead,
+                     first, first + MEET_FRAMES - 1));
+    if (from_first)
+      outcome = "applied from that frame";
+    else if (from_next)
+      outcome = "applied from the next frame";
+    else
+      outcome = "applied from neither";
+    if (lead < 0)
+      place = $sformatf("%0d clk edges after", -lead);
+    else
+      place = $sformatf("%0d clk edges before", lead);
+    sb.note($sformatf("CELL_ROWS = %0d completed %s the start of frame %0d: %s", rows, place, first, outcome));
   endtask
 
   task automatic test_apb();
@@ -1476,6 +1546,7 @@ module taimen_tb;
       "mbist_faults": watchdog_us = 400.0;
       "resets": watchdog_us = 500.0;
       "mbist": watchdog_us = 400.0;
+      "settings": watchdog_us = 600.0;
       default: watchdog_us = 300.0;
     endcase
     $display("test %s, seed %0d, clk period %0d ps", test_name, seed, period_ps);

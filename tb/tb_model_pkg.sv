@@ -471,6 +471,7 @@ package tb_model_pkg;
     logic [119:0] limited;
     bit armed;
     bit either;
+    bit free;
   } expectation_t;
 
   // One reading of the timing freedom that the specification leaves, namely which configuration
@@ -492,6 +493,8 @@ package tb_model_pkg;
     bit armed;
     bit either;
     bit dropped;
+    bit undefined;
+    int restart_frame;
     int frame_beats;
     int frame_index;
     bit frame_open;
@@ -519,6 +522,7 @@ package tb_model_pkg;
       armed = 0;
       either = 0;
       dropped = 0;
+      restart_frame = -1;
       mbist_blocking = 0;
       verdict = "none";
       core_reset();
@@ -543,6 +547,8 @@ package tb_model_pkg;
       other.armed = armed;
       other.either = either;
       other.dropped = dropped;
+      other.undefined = undefined;
+      other.restart_frame = restart_frame;
       other.frame_beats = frame_beats;
       other.frame_index = frame_index;
       other.frame_open = frame_open;
@@ -560,7 +566,8 @@ package tb_model_pkg;
           || last_columns != other.last_columns || last_rows != other.last_rows || phase != other.phase
           || mbist_blocking != other.mbist_blocking || gains_sent != other.gains_sent
           || active != other.active || armed != other.armed || either != other.either
-          || dropped != other.dropped || frame_beats != other.frame_beats || frame_open != other.frame_open
+          || dropped != other.dropped || undefined != other.undefined || frame_beats != other.frame_beats
+          || frame_open != other.frame_open
           || expected.size() != other.expected.size())
         return 0;
       foreach (expected[i])
@@ -577,6 +584,7 @@ package tb_model_pkg;
         cells[i] = STATE_RESET;
       phase = 0;
       gains_sent = 0;
+      undefined = 0;
       band_row = -2;
     endfunction
 
@@ -664,6 +672,7 @@ package tb_model_pkg;
         last_columns = columns;
         last_rows = rows;
         clear_cells();
+        restart_frame = index;
       end else if (mbist_blocking)
         verdict = "MBIST";
       else begin
@@ -672,6 +681,16 @@ package tb_model_pkg;
         verdict = armed ? $sformatf("statistics, limited with codes %0d to %0d", lowest_code(), highest_code())
                         : "statistics, unity";
       end
+    endfunction
+
+    // Input off the frame's geometry leaves every output and the cell states undefined until
+    // the statistics restart
+    function void leave_geometry();
+      undefined = 1;
+      active = 0;
+      armed = 0;
+      either = 0;
+      verdict = "input off the geometry, unjudged";
     endfunction
 
     // Gain rows (y - 16) / 32 and the next, clamped, interpolated across every column of the line
@@ -714,6 +733,7 @@ package tb_model_pkg;
       int yf;
       e.armed = armed;
       e.either = either;
+      e.free = undefined;
       e.limited = data;
       if (armed && frame_open) begin
         line_length = CELL * frame_settings[CELL_COLUMNS];

@@ -69,6 +69,17 @@ module tb_scoreboard
   longint unjudged_in = 0;
   longint unjudged_out = 0;
 
+  // Geometry of the next frame's input, where the testbench vouches for it
+  bit geometry_known = 0;
+  int input_columns;
+  int input_rows;
+
+  function automatic void input_follows(int columns, int rows);
+    geometry_known = 1;
+    input_columns = columns;
+    input_rows = rows;
+  endfunction
+
   // Reference case
   int case_words[];
   string case_name = "";
@@ -317,6 +328,9 @@ module tb_scoreboard
         end
         child.applied = p;
         child.start_frame(index);
+        if (geometry_known && child.frame_loaded
+            && (child.frame_settings[CELL_COLUMNS] != input_columns || child.frame_settings[CELL_ROWS] != input_rows))
+          child.leave_geometry();
         duplicate = 0;
         foreach (next[j])
           if (!duplicate && next[j].same(child))
@@ -326,6 +340,7 @@ module tb_scoreboard
       end
     end
     candidates = next;
+    geometry_known = 0;
     if (candidates.size() > MAX_CANDIDATES)
       fail($sformatf("frame %0d: %0d readings of the configuration timing are open", index, candidates.size()));
 
@@ -438,6 +453,8 @@ module tb_scoreboard
   endfunction
 
   function automatic bit beat_matches(expectation_t e, tb_candidate c, logic [119:0] input_data);
+    if (e.free)
+      return 1;
     if (!e.either)
       return pix_out_data == e.limited;
     if (pix_out_data == e.limited && !c.dropped)
