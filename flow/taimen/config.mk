@@ -45,6 +45,11 @@ export PARTITION_GRID_HALO = 1.08
 
 # Placement, then the top's own scan chains
 export PLACE_DENSITY = 0.55
+# The timing-driven passes of global placement weight nets but keep none of
+# their buffering, which repair_design does after placement anyway. Kept at
+# an overflow of 0.19, one pass removed 1,062 buffers and inserted 842 on
+# the top of 1d2155f, and the placement diverged from there (GPL-0305).
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_chains.tcl
 
 # Repair margins, as in the partitions, whose routed hold came out up to
