@@ -6,13 +6,15 @@ Taimen-SRL is the static-region detector and limiter of an 8K OLED display proce
 
 ## Status
 
-**Not signed off on the project's own terms, by one own check; every level in SIGNOFF PASS.** The newest release is 1.0.1: commit 2dc15d6, whose clean run of `make signoff` (r43: fresh clone, empty build folder and HOME, stopped by a landing in the top's detailed route and resumed at the same commit from its saved stages) ends in SIGNOFF PASS at `stripe_slice`, `limiter` and `taimen`, with `signoff run --release` passing at every level and `make handoff` building and reading back every view on the same databases (r45). Every own check passes in r43 but one: the clock arrival across the levels (`make check-clock-levels`), which fails by more and on more registers than in release 1.0 (+44.8 ps at FF against the specification's 30 ps, where r38 had +40.4 ps on one register). The row `clock_levels` of `signoff/pending` gives the figures, the causes and the five attempts. Release 1.0 (commit 689dad0, r38, r39) stays as it was and buildable from its commit; see both release sections below.
+**Not signed off. The head's RTL has no layout yet.** Commit 1d2155f mends two faults in the top's crossings (runs/r52_top_crossings.rst): a setting write that starts of frame close together held with `apb_ready` low for as long as they went on, and an MBIST start written as a run ended that was run again while `STATUS` showed the previous run's done. Both lie in the top's own logic; the partitions do not change. Every released layout (1.0 and 1.0.1 below) was built from the RTL before the mends and has both faults. The testbench has a case for each, and a third for the rule that a setting write near a start of frame applies to the same frame in every partition, and each fails on the RTL before the mends.
 
-Release 1.1 is in progress and not released. The head of `main` no longer balances the tree builder's tree after the fact, which the attempts of releases 1.0 and 1.0.1 did. It builds the core clock's distribution by structure at every level (specification, section Clock distribution): each partition's port registers and every `clk` register of the top hang on port trees of equal chains (a first hop at the root, then seven BUFx12 LVT hops with 315 um of wire in all), the top's trunk of the same hops reaches a tap beside each partition's pin and beside each group of its registers, and a clock trim by threshold voltage (LVT, RVT, SLVT on each chain's buffers, every wire kept) runs at the partitions' tree stage and in every level's first ECO round on the extracted wires (r50). The tree stage stops on a share of the 30 ps over its budget; the first ECO round reports the shares as routed and as trimmed without stopping (`CLOCK_SHARES_ROUTED_STOP`), since the trim leaves about 0.4 of each routed offset: in scratch on r49's layouts the slice's port registers went from 40.1 to 12.2 ps of spread at SS, the limiter's from 59.7 to 15.2 ps, and the top's taps with their L to within -1.4 to +3.6 ps of its mean (r50). The clean run of release 1.1 has not finished: five starts found and answered faults that no scratch run had reached (r51: the planner's crowding rule at the partitions, the limiter's gated chains at the tree stage, the estimator after a swap, the second ECO round's record of cells, a slice chain routed 90 um round a state bank, a setup repair stopped on a net's global routes); the fifth start put the limiter in SIGNOFF PASS (setup +44.7 ps, hold +0.3 ps). The sixth start, of commit c6e4b16, was running when this session ended and is to be resumed at that commit from its saved stages. The clock check across the levels has not run on the structure, and the figures of the table below are release 1.0.1's.
+The clean run of `make signoff` for release 1.1, with the mends and the clock distribution by structure, has built both partitions, and their sign-off runs end in SIGNOFF PASS (r53, commit 1c14669: `stripe_slice` setup +16.3 ps and hold +3.9 ps, `limiter` +44.7 ps and +0.3 ps). The top's global placement diverged in that run (GPL-0305). Commit 8d085b1 keeps none of the timing-driven passes' buffering, and the top's run of that commit was running when this status was written; it is to be resumed at that commit from its saved stages. Until the top is built and signed off, and the clock check across the levels has run on it, the release has no verdict at the top, no release runs and no hand-off views.
+
+Release 1.1 builds the core clock's distribution by structure at every level (specification, section Clock distribution): each partition's port registers and every `clk` register of the top hang on port trees of equal chains (a first hop at the root, then seven BUFx12 LVT hops with 315 um of wire in all), the top's trunk of the same hops reaches a tap beside each partition's pin and beside each group of its registers, and a clock trim by threshold voltage (LVT, RVT, SLVT on each chain's buffers, every wire kept) runs at the partitions' tree stage and in every level's first ECO round on the extracted wires (r50). The tree stage stops on a share of the 30 ps over its budget; the first ECO round reports the shares as routed and as trimmed without stopping (`CLOCK_SHARES_ROUTED_STOP`), since the trim leaves about 0.4 of each routed offset: in r53 the slice's port registers spread 12.2 ps at SS after the trim (50.3 ps as routed) and the limiter's 20.7 ps (64.4 ps).
 
 Figures below are release 1.0.1's and come from r43 unless another run is named; runs/runs.csv lists every run with its commit, and runs/signoff.csv holds r43's recorded sign-off figures.
 
-The RTL is frozen at commit 439e4f9. Since then one change has gone into `rtl/`, at commit 81602d2: the collars' idle-window assertions, which only the testbench sees, read shift registers instead of `$past` (runs/r22_testbench_time.rst). From here an RTL change needs a reason from a report, a review or a failing test, named in its commit. Each level's die area at the freeze is a goal of the locked limits.
+The RTL was frozen at commit 439e4f9. Since then two changes have gone into `rtl/`: the collars' idle-window assertions, which only the testbench sees, read shift registers instead of `$past` (commit 81602d2, runs/r22_testbench_time.rst), and the top's crossings (commit 1d2155f, r52). An RTL change needs a reason from a report, a review or a failing test, named in its commit. Each level's die area at the freeze is a goal of the locked limits.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,13 +37,15 @@ The RTL is frozen at commit 439e4f9. Since then one change has gone into `rtl/`,
 | BIST collars | one mux level on inputs, none on read data | both partitions pass the collar check | r43 |
 | Testbench mutants | 85% of 30, 70% of 20 in control | slice 90% and 100%, limiter 93% and 80%, top 90% and 90% | r43 |
 | RTL coverage | 90% of lines and branches | at least 97.9% at every level | r43 |
-| Testbench runs | at most 12, under 40 s together | 11 runs, 32.3 s (machine loaded) | r22 |
+| Testbench runs | at most 12, under 40 s together | **missed**: 11 runs, 62.8 s one after another on one CPU (57.6 s before the head's new cases, 44.5 s at e3d4493 beside layout runs); r22's 32.3 s is not reproduced on this machine | r52 |
 
 Routed cell counts are 19,611 per slice, 24,426 for the limiter and 8,555 for the top's own logic: 111,425 cells in all, against the first estimate of 124,000 (runs/r01_first_synthesis.rst).
 
 ![Routed top of r43: the west strip, four slices and the limiter as bands](runs/pictures/taimen_routed_r43.png)
 
-Closed: one run of `make signoff` from a clean checkout with every level in SIGNOFF PASS (r38 for release 1.0, r43 for 1.0.1), `signoff run --release` passing at every level (r39, r45), hand-off views built and read back by `make handoff` (r39, r45), the leaf wire rule at every level with its report and the report's test (r40, r43), the tie cells of the ECO round restricted to the partitions' inputs (commit 379477c), the partitions' input edges, flat timing in three modes, the top's IR drop, the own checks inside `make signoff`, the testbench's runs under 40 s, the locked die-area goals, the SLVT share at every level, the integration notes (`doc/integration.rst`, with the top's registers at each partition's pins in its clock table) and routed pictures. Open: the clock arrival across the levels (row `clock_levels`), so the design is not signed off on the project's own terms in either release. What r43 shows as its causes: one leaf of the top that the tree builder fed over two wires of 155 and 180 um, already +82 ps (SS) and +94 ps (FF) late at the tree stage, which no step of the flow answers since the balancing can only delay a leaf; the south strip's leaves without a delay chain, which the second ECO round keeps as they came; and two slices that the second round measured within 30 ps on the partitions' views and flat timing found 55 ps late (runs/r43_make_signoff_closing_candidate.rst). A sixth attempt, the late-leaf step at the top's tree stage (r46), brought the top's registers at `u_slice0`'s pins within 25.0 ps in scratch and left the other causes; it is out of the head's flow, with every other step that balanced the tree builder's tree, since the structure of release 1.1 (the seventh attempt) replaces them. Open for release 1.1: its clean run of `make signoff` (r51: the sixth start, of commit c6e4b16, to be resumed) with the clock check across the levels, the release runs and `make handoff` on its databases; the rest of each routed offset that the threshold-voltage trim leaves (spread 12 to 15 ps against the 8 ps share in scratch, r50), which needs a size change and a reroute; the routed share report's stop (off until then); the top's pixel inputs, whose window the first ECO round's north bias and the second round's own hold margin of 4 ps opened in scratch (setup +1.9 ps, hold +2.4 ps; r50) but no sign-off has judged; and reports of two shares that the flow does not measure (a partition's L in its views against flat timing, and the flow's extraction against sign-off's), which only the clock check sees in its sum. Closed in scratch and in the flow: the trim of the port chains and taps on the extracted wires, and room for the top's ECO rounds in the north strip (r50).
+Closed in releases 1.0 and 1.0.1: one run of `make signoff` from a clean checkout with every level in SIGNOFF PASS (r38, r43), `signoff run --release` passing at every level (r39, r45), hand-off views built and read back by `make handoff` (r39, r45), the leaf wire rule at every level with its report and the report's test (r40, r43), the partitions' input edges, flat timing in three modes, the top's IR drop, the own checks inside `make signoff`, the locked die-area goals, the SLVT share at every level, the integration notes and routed pictures. Closed at the head: the two crossing faults in the RTL, with a testbench case for each and one for a write near a start of frame (r52); the documents' corrections of the settings that find a logo, the frame divider, input off the geometry, the resets, the APB registers and the MBIST steps; both partitions of release 1.1 in SIGNOFF PASS (r53).
+
+Open: the top of release 1.1 (its run of 8d085b1, to be resumed), then the own checks with the clock check across the levels, the release runs, `make handoff` and the README's release section on those databases; until then the design is not signed off, and no layout has the crossing mends. The clock arrival across the levels (row `clock_levels` of `signoff/pending`) failed in both releases (+40.4 ps in r38, +44.8 ps in r43, against 30 ps); the structure of release 1.1 is the seventh attempt, and the rest of each routed offset that its trim leaves (spread 12.2 and 20.7 ps at SS in the partitions of r53, against the 8 ps share) needs a size change and a reroute, so the routed share report does not stop. The top's pixel inputs, whose window the first ECO round's north bias and the second round's own hold margin of 4 ps opened in scratch (r50), have not been judged by sign-off. Two shares that the flow does not measure (a partition's L in its views against flat timing, and the flow's extraction against sign-off's) are seen only in the clock check's sum. The testbench's runs take longer than the 40 s allowed (table above). In the testbench, two guards of the status crossing cannot be reached in RTL simulation and their mutants survive (r52).
 
 ## Release 1.0.1
 
@@ -73,7 +77,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 
     make ci
 
-`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit 0bf399d (the head's flow; the commits after it change records and documents only), with an empty HOME, passed in 24 min 31 s on 15 cores beside a scratch build (for commit 2a5f4f9: 24 min 47 s; for commit 7159569: 14 min 41 s; for commit 689dad0: 15 min 23 s, r39). The eleven testbench runs take 32.3 s together on a loaded machine (45.3 s in r19), under the 40 s that the statement of work allows (runs/r22_testbench_time.rst). It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
+`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit 0bf399d (the head's flow; the commits after it change records and documents only), with an empty HOME, passed in 24 min 31 s on 15 cores beside a scratch build (for commit 2a5f4f9: 24 min 47 s; for commit 7159569: 14 min 41 s; for commit 689dad0: 15 min 23 s, r39). The eleven testbench runs took 32.3 s together in r22 (runs/r22_testbench_time.rst); on this machine they take 62.8 s one after another on one CPU at the head, over the 40 s that the statement of work allows (r52). It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
 
 ## Layout of the repository
 
@@ -88,7 +92,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 | `scripts/` | flow helpers and the project's own checks |
 | `signoff/` | sign-off configuration per level, with the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, MBIST status map, design review |
-| `runs/` | table of runs, run records and layout pictures |
+| `runs/` | table of runs, run records and layout pictures; the trial scripts of scratch runs, outside the build and CI, which ran at the commits that their records name (`runs/r47/` at bf4affa, `runs/r49/` at 2a5f4f9, `runs/r50/` at 9c5d5e3) |
 
 ## Main targets
 
