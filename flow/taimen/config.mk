@@ -45,11 +45,13 @@ export PARTITION_GRID_HALO = 1.08
 
 # Placement, then the top's own scan chains
 export PLACE_DENSITY = 0.55
-# The timing-driven passes of global placement weight nets but keep none of
-# their buffering, which repair_design does after placement anyway. Kept at
-# an overflow of 0.19, one pass removed 1,062 buffers and inserted 842 on
-# the top of 1d2155f, and the placement diverged from there (GPL-0305).
-export GPL_KEEP_OVERFLOW = 0
+# Global placement without routability inflation. Only 725 um2 of the top's
+# cells join no band, and the routability passes inflated them by 378 to
+# 561% against a congestion estimate that stayed over 1.07 whatever they did;
+# the placement then diverged after the timing-driven passes (GPL-0305 in two
+# clean runs of the top of 1d2155f). Without them it converges at iteration
+# 359 on the same floorplan.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_chains.tcl
 
 # Repair margins, as in the partitions, whose routed hold came out up to
