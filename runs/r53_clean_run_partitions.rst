@@ -12,7 +12,8 @@ Time       Commit      Event
 22:23      1c14669     slice built (same tree as 02ad023 for every partition input)
 22:53      1c14669     limiter built, ``make -j 3 signoff`` started
 23:11      1c14669     the top's global placement diverged (GPL-0305); the partitions' sign-off runs ended in SIGNOFF PASS
-01:12      8d085b1     the top again from synthesis with ``GPL_KEEP_OVERFLOW 0``
+01:12      8d085b1     the top again from synthesis with ``GPL_KEEP_OVERFLOW 0``; diverged again at 01:26
+01:28      cc56821     the top again from synthesis with ``GPL_ROUTABILITY_DRIVEN 0``
 =========  ==========  ==============================================================================
 
 The limiter's line of hops
@@ -59,11 +60,22 @@ The top's timing-driven global placement ran its second timing pass at an overfl
          6380 |   0.9805 |  2.311269e+06 |   -0.75% |  9.32e+30 |
     [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
 
-The top's placement had diverged before, on views with a slew limit on the partitions' inputs (r21, r25); this time it diverged on the same views as r43's. The top now keeps none of the timing passes' buffering (``GPL_KEEP_OVERFLOW 0``), so those passes only weight nets, and ``repair_design`` after global placement buffers as before. A scratch placement of the same floorplan without timing-driven passes ran beside it as a fallback.
+The top's placement had diverged before, on views with a slew limit on the partitions' inputs (r21, r25); this time it diverged on the same views as r43's. A first answer kept none of the timing passes' buffering (``GPL_KEEP_OVERFLOW 0``, commit 8d085b1); the clean run of that commit diverged the same way, at iteration 4,410, after a virtual timing pass at an overflow of 0.189. Both runs show the same course before it: the routability passes never brought the congestion estimate under 1.07, reverted to their least congested snapshot, and left the cells outside the bands, only 725 um2, inflated by 561% and 378%, at an overflow of 0.83. Scratch placements of the same floorplan (``3_2_place_iop.odb`` of the clean run, 8 threads) then showed:
+
+================================================  ===========================================
+Global placement of the top                        Result
+================================================  ===========================================
+routability and timing passes (1c14669)            GPL-0305 at iteration 6,380
+as above, timing passes keep no buffering          GPL-0305 at iteration 4,410
+routability passes only (4 threads)                converged at iteration 599
+timing passes only (cc56821)                       converged at iteration 359
+================================================  ===========================================
+
+The top now places without routability inflation (``GPL_ROUTABILITY_DRIVEN 0``, commit cc56821), which also drops the first answer. Whether its global route stays without overflow, as it was in every top run with the inflation, is judged at the top's global route of this run.
 
 What is open
 ------------
 
-The top's run of 8d085b1 was running when the session ended, so the top has no layout with the mends yet, the own checks and the clock check across the levels have not run, and there are no release runs or hand-off views. It is to be resumed at 8d085b1 or a later commit with the same flow, from its saved stages.
+The top's run of cc56821 was running when the session ended, so the top has no layout with the mends yet, the own checks and the clock check across the levels have not run, and there are no release runs or hand-off views. It is to be resumed at cc56821 or a later commit with the same flow, from its saved stages.
 
 The routed partitions are drawn in ``runs/pictures/stripe_slice_routed_r53.png`` and ``runs/pictures/limiter_routed_r53.png`` (``make picture-<level>`` on r53's GDS).
