@@ -13,7 +13,8 @@ Time       Commit      Event
 22:53      1c14669     limiter built, ``make -j 3 signoff`` started
 23:11      1c14669     the top's global placement diverged (GPL-0305); the partitions' sign-off runs ended in SIGNOFF PASS
 01:12      8d085b1     the top again from synthesis with ``GPL_KEEP_OVERFLOW 0``; diverged again at 01:26
-01:28      cc56821     the top again from synthesis with ``GPL_ROUTABILITY_DRIVEN 0``
+01:28      cc56821     the top again from synthesis with ``GPL_ROUTABILITY_DRIVEN 0``; placed at 01:40 (iteration 359, as in scratch)
+01:49      cc56821     the top's tree stage stopped on its clock shares (FLW-0811)
 =========  ==========  ==============================================================================
 
 The limiter's line of hops
@@ -71,11 +72,23 @@ routability passes only (4 threads)                converged at iteration 599
 timing passes only (cc56821)                       converged at iteration 359
 ================================================  ===========================================
 
-The top now places without routability inflation (``GPL_ROUTABILITY_DRIVEN 0``, commit cc56821), which also drops the first answer. Whether its global route stays without overflow, as it was in every top run with the inflation, is judged at the top's global route of this run.
+The top now places without routability inflation (``GPL_ROUTABILITY_DRIVEN 0``, commit cc56821), which also drops the first answer. Whether its global route stays without overflow, as it was in every top run with the inflation, is still to be judged at the top's global route. The placed top is drawn in ``runs/pictures/taimen_placed_r53.png``.
+
+The top's tree stage
+--------------------
+
+The top's clock distribution was built by structure (13 taps within 2.9 ps at SS, 56 leaves, the groups' spreads 0.1 to 5.0 ps), and the stage then stopped on its shares (``4_clock_shares.rpt``)::
+
+    tap                    kind       arrival        L   spread   L view   offset
+    u_limiter              partition    322.4              20.9    337.3    +17.4
+    u_slice0               partition    324.0              12.2    329.7    +11.4
+    west_u_slice1          group        323.3    319.3      2.5              +0.3
+    north                  group        324.8    316.1      4.7              -1.4
+    [ERROR FLW-0811] Clock share over its budget at tree: copy of L in west_u_slice1 -17.9 ps against limiter at slow, ...
+
+Every group's copy of L stands 10.3 to 13.6 ps short of the slice's L in its views and 17.8 to 21.1 ps short of the limiter's at SS (9.5 to 14.6 ps at FF), all 32 comparisons over the budget, and the offsets differ between groups by under 3.5 ps. The views now come from the routed, extracted partitions, whose L routing lengthened: the partitions' own reports give 338.4 to 345.6 ps (slice) and 339.7 to 353.1 ps (limiter) at SS from their tree stage to their trimmed, routed layout. The top's copies stand at its tree stage, on estimated wires, where r48 (views of the partitions' tree stage, in scratch) found them within -7.4 to +5.6 ps. So the stage compares an estimated copy with a routed L, and a uniform shortfall of this size is what that mismatch gives. The first ECO round's trim aligns each tap with its L to the top's mean on the extracted wires (r50: -24.1..+10.7 to -1.4..+3.6 ps in scratch), but no change has been made to the stage or to its budget, since neither was tried in this session.
 
 What is open
 ------------
 
-The top's run of cc56821 was running when the session ended, so the top has no layout with the mends yet, the own checks and the clock check across the levels have not run, and there are no release runs or hand-off views. It is to be resumed at cc56821 or a later commit with the same flow, from its saved stages.
-
-The routed partitions are drawn in ``runs/pictures/stripe_slice_routed_r53.png`` and ``runs/pictures/limiter_routed_r53.png`` (``make picture-<level>`` on r53's GDS).
+The top stopped at its tree stage, so it has no layout with the mends, the own checks and the clock check across the levels have not run, and there are no release runs or hand-off views. The saved stages reach the top's placement (cc56821). The next step is a tree stage that judges the top's copies of L against the partitions' L on like wires (estimated against the partitions' tree stage, or the routing growth allowed for), or copies built long enough for the routed views, then the top's run from its tree stage, with its global route read for overflow since it now places without routability inflation.

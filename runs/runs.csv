@@ -51,4 +51,4 @@ r49,2026-12-28,"1763c7a to 2a5f4f9 (scratch builds s48, and s47 routes)",all lev
 r50,2026-12-28,"d7664aa to 9c5d5e3 (scratch, on r49's routed databases and r48's tree stage)",all levels,"clock trim by threshold voltage (LVT, RVT, SLVT on each chain's buffers, wires kept): on routed, extracted wires the slice's port registers spread 12.2/12.1 ps at SS/FF (40.1/29.2 as routed), the limiter's 15.2/16.8 (59.7/41.4); the top's groups within -7.9..+7.6 ps of their means and its taps with their L within -1.4..+3.6/-5.9..+2.7 ps of the top's mean (-24.1..+10.7/-17.1..+6.6); top hold at FF -7.9 ps on 8 endpoints (-21.3 on 155) and 36 hold buffers in the first ECO round (401); at the tree stage the limiter 3.7/3.7 ps (13.1/6.1) and the slice 2.2/2.4 (6.6/4.7) once swapped nets are estimated again",,,,,,,,,runs/r50_clock_trim.rst
 r51,2026-12-28,"d7664aa to c6e4b16 (clean clones, empty build and HOME)",all levels,"clean run of release 1.1, five starts stopped by faults of the flow (crowding rule at the partitions FLW-0803; limiter tree-stage spread 15.1 ps; EST-0104 after the trim; the second ECO round's record of cells; a slice chain routed 90 um round a state bank, +83.6 ps, and RSZ-0074 in the slice's setup repair), each answered; in the start of e40795a the limiter passed sign-off (SIGNOFF PASS, setup +44.7 ps, hold +0.3 ps at FF, IR 0.72%, 25.0 mW); the sixth start, of c6e4b16, running at the session's end",+44.7 (limiter),,+0.3 (limiter),,0,,,,runs/r51_clean_run_starts.rst
 r52,2026-12-28,"1d2155f, 3c09eb3, f2e5d38, c012c4f (RTL and testbench)",taimen,"two faults in the top's crossings mended (a setting write held by starts of frame close together; an MBIST start written as a run ends run again behind the previous run's done) and a testbench case for each, both failing on e3d4493 (third write held 519 pclk cycles; 9 of 14 MBIST offsets) and passing on 1d2155f; a sweep of geometry writes across a start of frame kills the surviving mutant of the crossing's hold; signoff --only lock,design,bench,coverage,mutants passes (27/30, 18/20 mutants); testbench runs 62.8 s one after another on one CPU, over the 40 s",,,,,,,,,runs/r52_top_crossings.rst
-r53,2026-12-28,"e3d4493 to cc56821 (clean clone, empty build and HOME)",all levels,"clean run of release 1.1 with the crossing mends: the limiter's tree stage stopped on its line of hops under the direct-hop rule (FLW-0803), answered by PORT_TREE_DIRECT_HOPS 0 for the limiter; both partitions in SIGNOFF PASS (slice setup +16.3 ps hold +3.9 ps, port skew 28.2 ps; limiter +44.7 ps and +0.3 ps, 36.4 ps); routed port register spread after the trim 12.2 ps (slice) and 20.7 ps (limiter) at SS; the top's global placement diverged after routability passes inflated its cells outside the bands by up to 561% (GPL-0305, twice, the second with GPL_KEEP_OVERFLOW 0), answered by GPL_ROUTABILITY_DRIVEN 0 (converged in scratch); the top's run of cc56821 running at the session's end","+16.3 (slice), +44.7 (limiter)",,"+3.9 (slice), +0.3 (limiter)",,0,,,"20,790 (slice), 26,229 (limiter)",runs/r53_clean_run_partitions.rst
+r53,2026-12-28,"e3d4493 to cc56821 (clean clone, empty build and HOME)",all levels,"clean run of release 1.1 with the crossing mends: the limiter's tree stage stopped on its line of hops under the direct-hop rule (FLW-0803), answered by PORT_TREE_DIRECT_HOPS 0 for the limiter; both partitions in SIGNOFF PASS (slice setup +16.3 ps hold +3.9 ps, port skew 28.2 ps; limiter +44.7 ps and +0.3 ps, 36.4 ps); routed port register spread after the trim 12.2 ps (slice) and 20.7 ps (limiter) at SS; the top's global placement diverged after routability passes inflated its cells outside the bands by up to 561% (GPL-0305, twice, the second with GPL_KEEP_OVERFLOW 0), answered by GPL_ROUTABILITY_DRIVEN 0 (converged, iteration 359); the top's tree stage then stopped on its shares (FLW-0811): every group's copy of L 10.3 to 21.1 ps short at SS of the routed partitions' view L, open","+16.3 (slice), +44.7 (limiter)",,"+3.9 (slice), +0.3 (limiter)",,0,,,"20,790 (slice), 26,229 (limiter)",runs/r53_clean_run_partitions.rst

@@ -8,7 +8,7 @@ Taimen-SRL is the static-region detector and limiter of an 8K OLED display proce
 
 **Not signed off. The head's RTL has no layout yet.** Commit 1d2155f mends two faults in the top's crossings (runs/r52_top_crossings.rst): a setting write that starts of frame close together held with `apb_ready` low for as long as they went on, and an MBIST start written as a run ended that was run again while `STATUS` showed the previous run's done. Both lie in the top's own logic; the partitions do not change. Every released layout (1.0 and 1.0.1 below) was built from the RTL before the mends and has both faults. The testbench has a case for each, and a third for the rule that a setting write near a start of frame applies to the same frame in every partition, and each fails on the RTL before the mends.
 
-The clean run of `make signoff` for release 1.1, with the mends and the clock distribution by structure, has built both partitions, and their sign-off runs end in SIGNOFF PASS (r53, commit 1c14669: `stripe_slice` setup +16.3 ps and hold +3.9 ps, `limiter` +44.7 ps and +0.3 ps). The top's global placement diverged in that run (GPL-0305), after routability passes that inflated the few cells outside the top's bands by up to 561%. Commit cc56821 places the top without routability inflation, which converged in scratch on the same floorplan, and the top's run of that commit was running when this status was written; it is to be resumed at that commit from its saved stages. Until the top is built and signed off, and the clock check across the levels has run on it, the release has no verdict at the top, no release runs and no hand-off views.
+The clean run of `make signoff` for release 1.1, with the mends and the clock distribution by structure, has built both partitions, and their sign-off runs end in SIGNOFF PASS (r53, commit 1c14669: `stripe_slice` setup +16.3 ps and hold +3.9 ps, `limiter` +44.7 ps and +0.3 ps). The top's global placement diverged in that run (GPL-0305), after routability passes that inflated the few cells outside the top's bands by up to 561%. Commit cc56821 places the top without routability inflation, which converged there too, and the top's tree stage then stopped on its clock shares (FLW-0811): every group's copy of the partitions' latency L stands 10 to 21 ps short at SS of the L in the routed partitions' views, which the stage compares on estimated wires at the top against extracted ones in the views (r53). The saved stages reach the top's placement. Until the top is built and signed off, and the clock check across the levels has run on it, the release has no verdict at the top, no release runs and no hand-off views.
 
 Release 1.1 builds the core clock's distribution by structure at every level (specification, section Clock distribution): each partition's port registers and every `clk` register of the top hang on port trees of equal chains (a first hop at the root, then seven BUFx12 LVT hops with 315 um of wire in all), the top's trunk of the same hops reaches a tap beside each partition's pin and beside each group of its registers, and a clock trim by threshold voltage (LVT, RVT, SLVT on each chain's buffers, every wire kept) runs at the partitions' tree stage and in every level's first ECO round on the extracted wires (r50). The tree stage stops on a share of the 30 ps over its budget; the first ECO round reports the shares as routed and as trimmed without stopping (`CLOCK_SHARES_ROUTED_STOP`), since the trim leaves about 0.4 of each routed offset: in r53 the slice's port registers spread 12.2 ps at SS after the trim (50.3 ps as routed) and the limiter's 20.7 ps (64.4 ps).
 
@@ -45,7 +45,7 @@ Routed cell counts are 19,611 per slice, 24,426 for the limiter and 8,555 for th
 
 Closed in releases 1.0 and 1.0.1: one run of `make signoff` from a clean checkout with every level in SIGNOFF PASS (r38, r43), `signoff run --release` passing at every level (r39, r45), hand-off views built and read back by `make handoff` (r39, r45), the leaf wire rule at every level with its report and the report's test (r40, r43), the partitions' input edges, flat timing in three modes, the top's IR drop, the own checks inside `make signoff`, the locked die-area goals, the SLVT share at every level, the integration notes and routed pictures. Closed at the head: the two crossing faults in the RTL, with a testbench case for each and one for a write near a start of frame (r52); the documents' corrections of the settings that find a logo, the frame divider, input off the geometry, the resets, the APB registers and the MBIST steps; both partitions of release 1.1 in SIGNOFF PASS (r53).
 
-Open: the top of release 1.1 (its run of cc56821, to be resumed, whose global route must show that placement without routability inflation routes), then the own checks with the clock check across the levels, the release runs, `make handoff` and the README's release section on those databases; until then the design is not signed off, and no layout has the crossing mends. The clock arrival across the levels (row `clock_levels` of `signoff/pending`) failed in both releases (+40.4 ps in r38, +44.8 ps in r43, against 30 ps); the structure of release 1.1 is the seventh attempt, and the rest of each routed offset that its trim leaves (spread 12.2 and 20.7 ps at SS in the partitions of r53, against the 8 ps share) needs a size change and a reroute, so the routed share report does not stop. The top's pixel inputs, whose window the first ECO round's north bias and the second round's own hold margin of 4 ps opened in scratch (r50), have not been judged by sign-off. Two shares that the flow does not measure (a partition's L in its views against flat timing, and the flow's extraction against sign-off's) are seen only in the clock check's sum. The testbench's runs take longer than the 40 s allowed (table above). In the testbench, two guards of the status crossing cannot be reached in RTL simulation and their mutants survive (r52).
+Open: the top of release 1.1, whose tree stage must judge its copies of L on like wires (or build them for the routed views) before its run can go on from its saved placement, and whose global route must show that placement without routability inflation routes, then the own checks with the clock check across the levels, the release runs, `make handoff` and the README's release section on those databases; until then the design is not signed off, and no layout has the crossing mends. The clock arrival across the levels (row `clock_levels` of `signoff/pending`) failed in both releases (+40.4 ps in r38, +44.8 ps in r43, against 30 ps); the structure of release 1.1 is the seventh attempt, and the rest of each routed offset that its trim leaves (spread 12.2 and 20.7 ps at SS in the partitions of r53, against the 8 ps share) needs a size change and a reroute, so the routed share report does not stop. The top's pixel inputs, whose window the first ECO round's north bias and the second round's own hold margin of 4 ps opened in scratch (r50), have not been judged by sign-off. Two shares that the flow does not measure (a partition's L in its views against flat timing, and the flow's extraction against sign-off's) are seen only in the clock check's sum. The testbench's runs take longer than the 40 s allowed (table above). In the testbench, two guards of the status crossing cannot be reached in RTL simulation and their mutants survive (r52).
 
 ## Release 1.0.1
 
