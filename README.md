@@ -77,7 +77,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 
     make ci
 
-`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit 0bf399d (the head's flow; the commits after it change records and documents only), with an empty HOME, passed in 24 min 31 s on 15 cores beside a scratch build (for commit 2a5f4f9: 24 min 47 s; for commit 7159569: 14 min 41 s; for commit 689dad0: 15 min 23 s, r39). The eleven testbench runs took 32.3 s together in r22 (runs/r22_testbench_time.rst); on this machine they take 62.8 s one after another on one CPU at the head, over the 40 s that the statement of work allows (r52). It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
+`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit 0bf399d (the head's flow; the commits after it change records and documents only), with an empty HOME, passed in 24 min 31 s on 15 cores beside a scratch build (for commit 0575415, the head's RTL and testbench: 31 min 14 s beside the top's layout run, r52; for commit 2a5f4f9: 24 min 47 s; for commit 7159569: 14 min 41 s; for commit 689dad0: 15 min 23 s, r39). The eleven testbench runs took 32.3 s together in r22 (runs/r22_testbench_time.rst); on this machine they take 62.8 s one after another on one CPU at the head, over the 40 s that the statement of work allows (r52). It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
 
 ## Layout of the repository
 
