@@ -5,6 +5,21 @@ source $::env(TOP_DIR)/partition_clocks.tcl
 
 set ::top_share_budget {leaf_spread 8.0 taps 6.0 copy 8.0}
 
+# A group's copy of L is judged against a partition's L from its views only
+# on wires of the same kind. Views of placed partitions (ABSTRACT_SOURCE
+# 3_place or 4_cts) meet the tree stage's estimated wires; views of routed,
+# extracted partitions (6_final) meet the ECO rounds' extracted wires. At
+# the tree stage on routed views the comparison is written, marked as
+# unlike wires, and not counted over the budget: routing lengthened the
+# partitions' L by 7 to 13 ps at SS (r53) and lengthens the top's groups in
+# the same way, and the first ECO round compares both extracted and trims
+# each tap's offset, the sum that the clock check across the levels judges.
+proc copies_judged {stage} {
+  set routed_views [expr {[info exists ::env(ABSTRACT_SOURCE)] && $::env(ABSTRACT_SOURCE) eq "6_final"}]
+  set estimated_wires [expr {$stage in {tree_built tree}}]
+  return [expr {$routed_views != $estimated_wires}]
+}
+
 # Each tap's load pin: a partition's clock pin or a group's root
 proc tap_pins {} {
   set pins {}
@@ -84,14 +99,16 @@ proc report_top_clock_shares {file stage stop} {
   }
 
   # Each group's copy of L against each partition's L from its views
-  puts $report "\ncopies of L against the views' L"
+  set judged [copies_judged $stage]
+  puts $report [format "\ncopies of L against the views' L%s" [expr {$judged ? "" : \
+    " (unlike wires: estimated copies against views of routed, extracted partitions; written, not judged)"}]]
   foreach corner [dict keys $means] {
     dict for {master latencies} $view_latency {
       set view [dict get $latencies $corner]
       dict for {name corners} $group_latency {
         set difference [expr {[dict get $corners $corner] - $view}]
         puts $report [format "%-22s %-5s against %-13s %+8.1f" $name $corner $master $difference]
-        if {abs($difference) > [dict get $::top_share_budget copy]} {
+        if {$judged && abs($difference) > [dict get $::top_share_budget copy]} {
           lappend over [format "copy of L in %s %+.1f ps against %s at %s" $name $difference $master $corner]
         }
       }

@@ -98,11 +98,14 @@ ci-place-taimen: check-floorplan-taimen
 # Top from the clock tree to GDS
 TOP_INPUTS = $(TOP_HOOKS) $(TOP_CONFIG) flow/taimen/back_end.mk 'constraints/taimen/*.sdc'
 
+# The tree stage judges the copies of L against the views only where the
+# views' wires are of its own kind (flow/taimen/clock_shares.tcl), so it is
+# told which stage the views were written from
 cts-taimen: place-taimen
 	$(call stage,taimen,cts) --result $(call flow_results,taimen)/4_cts.odb \
 		--after $(call flow_stamps,taimen)/place \
 		--inputs $(TOP_INPUTS) \
-		-- $(top_orfs) do-cts
+		-- $(top_orfs) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) do-cts
 
 grt-taimen: cts-taimen
 	$(call stage,taimen,grt) --result $(call flow_results,taimen)/5_1_grt.odb \
