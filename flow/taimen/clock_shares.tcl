@@ -14,8 +14,12 @@ set ::top_share_budget {leaf_spread 8.0 taps 6.0 copy 8.0}
 # partitions' L by 7 to 13 ps at SS (r53) and lengthens the top's groups in
 # the same way, and the first ECO round compares both extracted and trims
 # each tap's offset, the sum that the clock check across the levels judges.
+# TOP_VIEWS_STAGE names the stage (flow/taimen/taimen.mk).
 proc copies_judged {stage} {
-  set routed_views [expr {[info exists ::env(ABSTRACT_SOURCE)] && $::env(ABSTRACT_SOURCE) eq "6_final"}]
+  if {![info exists ::env(TOP_VIEWS_STAGE)] || $::env(TOP_VIEWS_STAGE) eq ""} {
+    utl::error FLW 824 "TOP_VIEWS_STAGE is not set: the stage of the partitions' views decides whether the copies of L are judged"
+  }
+  set routed_views [expr {$::env(TOP_VIEWS_STAGE) eq "6_final"}]
   set estimated_wires [expr {$stage in {tree_built tree}}]
   return [expr {$routed_views != $estimated_wires}]
 }

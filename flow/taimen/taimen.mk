@@ -98,14 +98,18 @@ ci-place-taimen: check-floorplan-taimen
 # Top from the clock tree to GDS
 TOP_INPUTS = $(TOP_HOOKS) $(TOP_CONFIG) flow/taimen/back_end.mk 'constraints/taimen/*.sdc'
 
-# The tree stage judges the copies of L against the views only where the
-# views' wires are of its own kind (flow/taimen/clock_shares.tcl), so it is
-# told which stage the views were written from
+# The tree stage and the first ECO round judge the copies of L against the
+# views only where the views' wires are of their own kind
+# (flow/taimen/clock_shares.tcl), so they are told which stage the views
+# were written from. The flow unsets its own ABSTRACT_SOURCE, hence a name
+# of the project's.
+top_views_stage = TOP_VIEWS_STAGE=$(ABSTRACT_SOURCE)
+
 cts-taimen: place-taimen
 	$(call stage,taimen,cts) --result $(call flow_results,taimen)/4_cts.odb \
 		--after $(call flow_stamps,taimen)/place \
 		--inputs $(TOP_INPUTS) \
-		-- $(top_orfs) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) do-cts
+		-- $(top_orfs) $(top_views_stage) do-cts
 
 grt-taimen: cts-taimen
 	$(call stage,taimen,grt) --result $(call flow_results,taimen)/5_1_grt.odb \
@@ -135,7 +139,7 @@ eco-taimen: route-taimen
 	$(call stage,taimen,eco) --result $(call flow_results,taimen)/5_route.odb \
 		--after $(call flow_stamps,taimen)/eco_extract \
 		--inputs $(TOP_INPUTS) scripts/eco_timing.tcl scripts/eco_route.tcl '$(abstract_limit_dir)/*.l*' \
-		-- $(call top_run_limit,scripts/eco_timing.tcl) ECO_SETUP=0
+		-- $(call top_run_limit,scripts/eco_timing.tcl) ECO_SETUP=0 $(top_views_stage)
 	$(call stage,taimen,eco_keep) --result $(call flow_results,taimen)/5_eco_first.odb \
 		--after $(call flow_stamps,taimen)/eco \
 		-- cp $(call flow_results,taimen)/5_route.odb $(call flow_results,taimen)/5_eco_first.odb
