@@ -37,9 +37,15 @@ foreach band [dict keys $::top_band_origins] {
 
 # Pixel port registers in thin strips along the north and south edges, each
 # under or over its own pin, because the 578 ps budgets leave no time for a
-# wire from the middle of the die. The fence takes the outer half of the
-# strip, and the port buffers and inverters, which join no group, the inner.
-set strip [expr {round($::env(EDGE_STRIP_HEIGHT) / 2 * $micron)}]
+# wire from the middle of the die. The fence takes the outer quarter of the
+# strip (five rows), and the port buffers and inverters, the clock group's
+# tree and the hold buffers, which join no group, the rest. The partitions'
+# halo leaves 15 rows of the 20 beside a partition, and the registers fill
+# under two rows' worth of the fence. With the outer half fenced, the five
+# rows left held 73 to 92% of their length at the east end after the tree
+# stage, and the global route's hold repair could not place its buffers
+# there (DPL-0036, r54).
+set strip [expr {round($::env(EDGE_STRIP_HEIGHT) / 4 * $micron)}]
 foreach {name pattern low high} [list \
   north_registers u_pixel_path/input_* [expr {[$core yMax] - $strip}] [$core yMax] \
   south_registers u_pixel_path/pix_out_* [$core yMin] [expr {[$core yMin] + $strip}]] {
