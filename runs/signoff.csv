@@ -2,33 +2,33 @@ name,figure,value
 limiter,bench_latency_cycles,12
 limiter,bench_mbist_cycles,2666
 limiter,bench_pixels_per_cycle,4
-limiter,cell_area_um2,3424.22
+limiter,cell_area_um2,3590.4
 limiter,core_area_um2,9121.25
 limiter,die_area_um2,9629.8
 limiter,excepted_endpoints,0
 limiter,exceptions,5
-limiter,hold_slack_ns,0.004052
+limiter,hold_slack_ns,0.000301
 limiter,period_ns,0.8889
-limiter,power_mw,20.8491
-limiter,setup_slack_ns,0.042448
+limiter,power_mw,24.9624
+limiter,setup_slack_ns,0.044729
 limiter,synth_cells,21019
-limiter,timed_endpoints,19389
-limiter,wire_length_um,107215
+limiter,timed_endpoints,19431
+limiter,wire_length_um,124313
 stripe_slice,bench_latency_cycles,12
 stripe_slice,bench_mbist_cycles,2666
 stripe_slice,bench_pixels_per_cycle,4
-stripe_slice,cell_area_um2,2596.9
+stripe_slice,cell_area_um2,2715.25
 stripe_slice,core_area_um2,19301.6
 stripe_slice,die_area_um2,19961.8
 stripe_slice,excepted_endpoints,0
 stripe_slice,exceptions,5
-stripe_slice,hold_slack_ns,0.00474
+stripe_slice,hold_slack_ns,0.00393
 stripe_slice,period_ns,0.8889
-stripe_slice,power_mw,81.7856
-stripe_slice,setup_slack_ns,0.020965
+stripe_slice,power_mw,84.498
+stripe_slice,setup_slack_ns,0.016257
 stripe_slice,synth_cells,18313
 stripe_slice,timed_endpoints,20214
-stripe_slice,wire_length_um,183744
+stripe_slice,wire_length_um,191155
 taimen,bench_latency_cycles,12
 taimen,bench_mbist_cycles,2666
 taimen,bench_pixels_per_cycle,4
