@@ -10,8 +10,10 @@ moves. A chain's shift at each corner is taken as the sum of its swaps'
 shifts, each measured alone, and every combination of a chain is tried
 against its partition's window of port registers at SS and FF together. The
 chosen swaps are then timed together; at SS the setup they cost is repaired
-by moving the top's cells on the worst path to SLVT. The round fails if hold
-or setup ends negative.
+by moving the top's cells on the worst path to SLVT, and at FF hold under its
+margin by moving the top's cells on the worst path one flavour slower, after
+which a last session at SS times setup with every swap. The round fails if
+hold or setup ends negative.
 """
 
 import argparse
@@ -147,6 +149,9 @@ def main():
     parser.add_argument("--chains", required=True, help="lines 'chain PARTITION MASTER:CELL ...', pin first")
     parser.add_argument("--target", type=float, default=22.0, help="ps from the mean that a partition may keep")
     parser.add_argument("--setup-margin", type=float, default=5.0)
+    # Flat hold at FF read a partition's scan inputs 4.7 ps worse than the
+    # second ECO round's views did (r54)
+    parser.add_argument("--hold-margin", type=float, default=1.0)
     parser.add_argument("--swaps", required=True, help="file of swaps to write")
     parser.add_argument("--summary", required=True)
     parser.add_argument("--timeout", type=float, default=3600)
@@ -184,8 +189,17 @@ def main():
         repaired = [line.split()[1:] for line in slow if line.startswith("swap ")]
         swaps.write_text("".join(f"swap {cell} {master}\n" for cell, master in chosen + [tuple(r) for r in repaired]))
         fast = session(args, environment, "apply", "fast",
-                       {"LEVELS_SWAPS_FILE": str(swaps), "LEVELS_SWAPS_SETUP_MARGIN": str(args.setup_margin)})
-        lines.append(f"clock chain swaps {len(chosen)}, setup repair swaps {len(repaired)}")
+                       {"LEVELS_SWAPS_FILE": str(swaps), "LEVELS_SWAPS_SETUP_MARGIN": str(args.setup_margin),
+                        "LEVELS_SWAPS_HOLD_MARGIN": str(args.hold_margin)})
+        held = [line.split()[1:] for line in fast if line.startswith("swap ")]
+        if held:
+            swaps.write_text("".join(f"swap {cell} {master}\n"
+                                     for cell, master in chosen + [tuple(r) for r in repaired + held]))
+            # Setup with every swap, repairing nothing more
+            slow = session(args, environment, "apply", "slow",
+                           {"LEVELS_SWAPS_FILE": str(swaps), "LEVELS_SWAPS_SETUP_MARGIN": "-1e9"})
+        lines.append(f"clock chain swaps {len(chosen)}, setup repair swaps {len(repaired)}, "
+                     f"hold repair swaps {len(held)}")
         lines.append(f"  {'level':10} {'SS before':>17} {'SS after':>17} {'FF before':>17} {'FF after':>17}")
         after = {"slow": read_windows(slow, "after"), "fast": read_windows(fast, "after")}
         for partition in chains:
@@ -203,6 +217,8 @@ def main():
                     figures[(fields[0], corner)] = float(fields[1])
                 if fields[0] == "setup_unrepaired":
                     lines.append(f"setup not repaired: {fields[1]} ps at {fields[2]}")
+                if fields[0] == "hold_unrepaired":
+                    lines.append(f"hold not repaired: {fields[1]} ps at {fields[2]}")
         lines.append(f"setup at SS {figures[('setup', 'slow')]:.1f} ps, hold at FF {figures[('hold', 'fast')]:.1f} ps, "
                      f"hold at SS {figures[('hold', 'slow')]:.1f} ps")
         problems = []

@@ -11,7 +11,9 @@
 # LEVELS_SWAPS_STEP apply: the swaps of LEVELS_SWAPS_FILE, then the windows
 #   again and the worst setup and hold; at the slow corner, while setup is
 #   under the margin, the slowest cell of the top on the worst path moves to
-#   SLVT, and those swaps are written too.
+#   SLVT, and at the fast corner, while hold is under LEVELS_SWAPS_HOLD_MARGIN
+#   (where set), the slowest cell of the top on the worst path that has a
+#   slower flavour moves one flavour slower; those swaps are written too.
 
 source [file join [file dirname [info script]] flat_timing.tcl]
 source [file join [file dirname [info script]] clock_levels.tcl]
@@ -92,6 +94,14 @@ proc vt_twin {master vt} {
   }
   return $stem$vt
 }
+# The next slower flavour of a cell: SLVT to LVT, LVT to RVT
+proc vt_slower {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem vt]} {
+    return ""
+  }
+  set next [dict get {SL L L R R {}} $vt]
+  return [expr {$next eq "" ? "" : "$stem$next"}]
+}
 proc lib_cell {name} {
   set cells [get_lib_cells -quiet */$name]
   if {![llength $cells]} {
@@ -169,6 +179,44 @@ if {$step eq "measure"} {
       set faster [vt_twin [master_of $best] SL]
       replace_cell $best [lib_cell $faster]
       puts $result [format "swap %s %s" [get_full_name $best] $faster]
+    }
+  }
+  # Hold at the fast corner, where flat timing reads a partition's inputs a
+  # few ps worse than the views did in the ECO rounds: cells of the top on
+  # the worst path move one step slower (SLVT to LVT, LVT to RVT), the
+  # slowest stage first. The slow corner's check session times setup after.
+  if {$corner eq "fast" && [info exists ::env(LEVELS_SWAPS_HOLD_MARGIN)]} {
+    set hold_margin $::env(LEVELS_SWAPS_HOLD_MARGIN)
+    for {set round 0} {$round < 40} {incr round} {
+      set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+      if {$path eq "" || [get_property $path slack] >= $hold_margin} {
+        break
+      }
+      set best ""
+      set best_delay -1.0
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+          set cell [get_cells -of_objects $pin]
+          set name [get_full_name $cell]
+          set delay [expr {$arrival - $previous}]
+          set slower [vt_slower [master_of $cell]]
+          if {[lindex [split $name /] 0] ni $partitions && $slower ne "" && $delay > $best_delay} {
+            set best $cell
+            set best_delay $delay
+          }
+        }
+        set previous $arrival
+      }
+      if {$best eq ""} {
+        puts $result [format "hold_unrepaired %.3f %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+        break
+      }
+      set slower [vt_slower [master_of $best]]
+      replace_cell $best [lib_cell $slower]
+      puts $result [format "swap %s %s" [get_full_name $best] $slower]
     }
   }
   puts $result [format "setup %.3f" [worst_slack -max]]
