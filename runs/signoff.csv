@@ -32,16 +32,16 @@ stripe_slice,wire_length_um,191155
 taimen,bench_latency_cycles,12
 taimen,bench_mbist_cycles,2666
 taimen,bench_pixels_per_cycle,4
-taimen,cell_area_um2,1157.65
+taimen,cell_area_um2,1311.98
 taimen,core_area_um2,112394
 taimen,die_area_um2,113936
 taimen,excepted_endpoints,498
 taimen,exceptions,15
-taimen,hold_slack_ns,0.008555
+taimen,hold_slack_ns,0.003433
 taimen,max_delays_ns,33.1111
 taimen,period_ns,0.8889
-taimen,power_mw,354.629
-taimen,setup_slack_ns,0.028824
-taimen,synth_cells,4599
-taimen,timed_endpoints,10125
-taimen,wire_length_um,184633
+taimen,power_mw,377.67
+taimen,setup_slack_ns,0.004452
+taimen,synth_cells,4535
+taimen,timed_endpoints,10149
+taimen,wire_length_um,194335
