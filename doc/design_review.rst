@@ -91,22 +91,22 @@ The plan was reviewed before design work by working concrete cases through it wi
      - The pixel input registers have about 20 ps of setup slack at SS with their clock at the mean, and their hold at FF needs the clock no later than the mean (r43). Inside the 30 ps rule a register 25 ps early at SS has -5 ps of setup, and one 10 ps late at FF fails hold. Balanced at SS over the north strip's extra wire, the registers come 6 to 9 ps later at FF.
      - serious
      - The pixel input registers have a window of their own inside the 30 ps, derived in the specification (section Clock distribution). A register may come as early at SS as its setup slack at the mean less 5 ps allows (15 ps on r43's figures, about 9 ps by the kit's estimate for the new structure), and hold buffers for any lateness at FF cost 1.7 times their delay in setup at SS. The north strip is a group on the same recipe as every other, so its offset has the same sign at both corners.
-     - The top's tree-stage ``4_clock_shares.rpt`` (the north group's tap arrival and spread at SS and FF) and sign-off's port budgets at SS and FF, to be run in the closing run of release 1.1. The first ECO round writes the same on the routed, extracted layout (``5_clock_shares.rpt``).
+     - The top's tree-stage ``4_clock_shares.rpt`` and the first ECO round's ``5_clock_shares.rpt`` on the routed, extracted layout, with sign-off's port budgets at SS and FF. In r54 the north group's tap lay -0.9 ps (SS) and -0.4 ps (FF) from its target at the tree stage, with a leaf spread of 3.2 and 2.7 ps, and +8.4 and +2.5 ps as trimmed after routing (spread 10.8 and 13.1 ps). The top's port registers lay -3.9 to +17.1 ps from the mean at SS and -2.0 to +12.1 ps at FF, and sign-off passed at +4.5 ps setup (SS) and +3.4 ps hold (FF).
    * - 17
      - The slice's port-register latency is 208.2 ps at SS and 142.9 ps at FF (r43, a ratio of 1.46, so part of it is wire). A port branch of buffers with little wire, matched at SS, reaches FF 20 to 34 ps before the core registers it feeds, and the input-port-to-core paths lose that much hold at FF against +4.7 ps. Matched at FF instead, they lose 34 to 68 ps of setup at SS against +21.0 ps.
      - serious
      - Paths are matched in cells and wire, not in stages alone. The port registers hang on a port tree of equal chains from the clock pin, and a line of the same hops goes ahead of whichever tree is earlier, so that the port registers' mean meets their partners' mean at SS. The offset is reported at both corners.
-     - The partitions' tree-stage ``4_clock_shares.rpt`` ("partners' mean ... offset" at SS and FF) and the partitions' sign-off setup and hold, to be run in the closing run of release 1.1.
+     - The partitions' tree-stage ``4_clock_shares.rpt`` ("partners' mean ... offset" at SS and FF) and the partitions' sign-off setup and hold. In r53 the port registers' mean did not meet their partners' mean: it lay +23.0 ps (SS) and +7.5 ps (FF) from it in the slice and -12.3 and -20.4 ps in the limiter. Sign-off still passed with setup +16.3 ps and hold +3.9 ps in the slice and +44.7 and +0.3 ps in the limiter (r54).
    * - 18
      - The taps lie about 0, 83, 186 and 235 um from the root. On M7 the 235 um feed carries at least 16 ps more wire-only delay than the limiter's tap, and a trim that zeroes it at SS leaves 7 to 8 ps at FF, over the 6 ps share. An RVT to SLVT swap of a 20 ps buffer moves SS and FF at least 10 ps apart, and a size change alters the cell's width.
      - serious
      - Every chain of the trunk has the same two BUFx24 and seven BUFx12 LVT stages and 315 um of wire, and a nearer tap takes the rest as a detour. A trim after routing that chooses size and threshold voltage together from flat timing at both corners is planned and not yet in the flow.
-     - The top's tree-stage ``4_clock_shares.rpt`` (the taps' spread at SS and FF, on estimated wires) and ``make check-clock-levels``, to be run in the closing run of release 1.1. The first ECO round's ``5_clock_shares.rpt`` gives the taps on extracted wires.
+     - The top's tree-stage ``4_clock_shares.rpt`` (the taps' spread at SS and FF, on estimated wires), the first ECO round's ``5_clock_shares_routed.rpt`` and ``5_clock_shares.rpt`` on extracted wires, and ``make check-clock-levels``. In r54 the taps spread 3.6 ps (SS) and 3.3 ps (FF) at the tree stage and 35.1 and 25.9 ps as routed. The trim by threshold voltage alone took each tap with its latency to within -3.7 to +9.4 ps of the top's mean at SS and -10.8 to +4.1 ps at FF, and the clock check passed (every port register within 23.3 ps at SS and 18.1 ps at FF). The trim that chooses size as well is not in the flow.
    * - 19
      - The limiter's pixel pins and the top's channel registers beside them spread 186 um across the die. A bit 150 um from the west edge has its channel register beyond the 60 um run limit from any tap in the west strip, and the limiter's register under it lies 176 um from a branch with leaves on the west edge only, which adds at least 14 ps of wire against the 8 ps share. This hop sets hold at FF, where flat timing had +2.1 ps.
      - serious
      - The limiter's port registers hang on leaves where they stand, along its west, north and south edges, each leaf at the end of its own chain from the clock pin. Each row of the top's registers across the die (the north and south strips and each channel) is a group with its own tap at the row's west end and a port tree along it. No unbuffered clock run is longer than a 58 um hop.
-     - The limiter's and the top's tree-stage ``4_clock_shares.rpt`` (the leaf spread of each group) and flat hold at FF (``make check-flat-timing``), to be run in the closing run of release 1.1.
+     - The limiter's and the top's tree-stage ``4_clock_shares.rpt`` (the leaf spread of each group) and flat hold at FF (``make check-flat-timing``). In r53 and r54 the limiter's port leaves spread 4.8 ps (SS) and 3.8 ps (FF) and the top's groups at most 5.7 and 4.3 ps (``west_u_limiter``), against 8 ps, at the tree stage. Flat hold at FF passed at +0.9 ps (r54).
    * - 20
      - Two figures disagreed with the facts. A buffer's delay grows 1.5 times from FF to SS only for SLVT, and 2 times for RVT, so a wire offset drifts by up to half, not a third. The 208 and 246 ps figures are latencies to the port registers, while a slice's registers span about 142 to 316 ps after its pin.
      - minor

@@ -3,12 +3,12 @@ Taimen-SRL integration
 
 Taimen-SRL goes to the chip as one hard block, ``taimen``. It contains four copies of the ``stripe_slice`` partition (``u_slice0`` to ``u_slice3``, stripe 0 being the picture's left stripe) and one ``limiter`` (``u_limiter``), placed as bands from north to south. The top's own logic sits in a strip along the west edge, next to the APB and test pins, and in two thin strips at the north and south edges that hold the pixel input and output registers. The block runs on the core clock ``clk`` at 1.125 GHz and the APB clock ``pclk`` at 100 MHz, which are asynchronous. It has MBIST of all 50 macros over APB and full scan in 104 chains. The function is described in the specification, and the ports, registers and bus encodings in the interface description.
 
-``make handoff`` writes the views of every level under ``build/handoff/LEVEL``: the GDS, netlist and SPEF of the routed layout, the LEF abstract, Liberty views at the slow, fast and typical corners, and the SDC of each mode, with their checksums in ``build/handoff/SHA256SUMS``. Every level ends in SIGNOFF PASS. All three levels were built from a clean checkout in r43 (release 1.0.1) and each passed its sign-off run there, the top on views of that run's partitions. Flat timing across the levels passes in every mode and corner (setup +21.0 ps at SS, hold +2.1 ps at FF), and so do the project's own checks except the clock arrival across the levels (r43, see Open items).
+``make handoff`` writes the views of every level under ``build/handoff/LEVEL``: the GDS, netlist and SPEF of the routed layout, the LEF abstract, Liberty views at the slow, fast and typical corners, and the SDC of each mode, with their checksums in ``build/handoff/SHA256SUMS``. Every level ends in SIGNOFF PASS. All three levels of release 1.1 were built from a clean checkout in r54 and each passed its sign-off run there. The partitions were built at commit 1c14669 in the run's first part (r53), and their layouts have not changed since. The top was built at commit 5d54b99 on views of those partitions. Flat timing across the levels passes in every mode and corner (setup +4.5 ps at SS, hold +0.9 ps at FF), and so does every one of the project's own checks, the clock arrival across the levels included (r54).
 
 Outline, pins and layers
 ------------------------
 
-Figures are read from the routed databases of r43.
+Figures are read from the routed databases of r54.
 
 .. list-table::
    :header-rows: 1
@@ -72,20 +72,20 @@ The IR figures assume a flip-chip bump array of 16 um pads in which each rail's 
 Static IR drop is shared as 2.0% for the top and 1.0% for each partition, 3% per rail in all (specification, section Power). The drops below are estimates, because the macro powers are the targets' estimates (see Estimates).
 
 ======  =================  ======================================  ====================
-Rail    Top alone (r43)    Worst partition copy, both levels       Limit over the levels
+Rail    Top alone (r54)    Worst partition copy, both levels       Limit over the levels
 ======  =================  ======================================  ====================
-VDD     0.74%              ``u_slice0``, 0.28% + 0.63% = 0.91%     3%
-VSS     1.33%              ``u_slice3``, 0.33% + 0.64% = 0.97%     3%
+VDD     1.71%              ``u_slice0``, 0.29% + 0.63% = 0.92%     3%
+VSS     1.79%              ``u_slice3``, 0.34% + 0.64% = 0.98%     3%
 ======  =================  ======================================  ====================
 
-In this table the first term is the top's drop at the partition's pins and the second the partition's own drop, both from r43.
+In this table the first term is the top's drop at the partition's pins and the second the partition's own drop, both from r54.
 
 Clocks
 ------
 
-``clk`` enters on the west edge in M4 at y = 238.7 um, the middle of the limiter's band, so that the tree reaches the north and south ends alike. ``pclk`` enters at y = 366.3 um, beside ``u_slice1``, where the register file and the clock crossing sit. The tree drives the partitions' clock pins and the top's registers. Each partition's pin is then clocked ahead of the mean arrival at the top's registers by the insertion delay that the partition's view gives, so that the partition's registers come near that mean. The north strip of pixel input registers has a branch of its own (in release 1.0.1; see below for release 1.1).
+``clk`` enters on the west edge in M4 at y = 238.7 um, the middle of the limiter's band, so that the distribution reaches the north and south ends alike. ``pclk`` enters at y = 366.3 um, beside ``u_slice1``, where the register file and the clock crossing sit. ``pclk`` keeps the tree builder's tree, since its ports have 4 ns budgets.
 
-Release 1.1, not yet released, distributes ``clk`` by structure (specification, section Clock distribution). The top's trunk reaches a tap beside each partition's clock pin, and the partition's port registers hang on a port tree from a root beside that pin. What a partition needs at its ``clk`` pin, with the provisional figures of the tree stage in scratch on r43's placement (r48), which the closing run of release 1.1 will replace:
+Release 1.1 distributes ``clk`` by structure (specification, section Clock distribution). A trunk in the west strip reaches a tap beside each partition's clock pin and one for each group of the top's registers, over the same buffer stages and the same length of wire. At a partition's tap the trunk's last buffer drives the clock pin, and inside the partition the port registers hang on a port tree from a root beside that pin. Each group of the top's registers hangs on a copy of that port tree. What a partition needs at its ``clk`` pin:
 
 .. list-table::
    :header-rows: 1
@@ -94,36 +94,41 @@ Release 1.1, not yet released, distributes ``clk`` by structure (specification, 
    * - At a partition's ``clk`` pin
      - ``stripe_slice``
      - ``limiter``
-   * - L, pin to port registers, SS; FF (views, r48)
-     - 314.8 ps; 198.8 ps
-     - 322.3 ps; 201.8 ps
-   * - port registers' window at SS (views, r48)
-     - 311.7 to 318.3 ps
-     - 316.5 to 329.5 ps
-   * - clock edge at the pin, SS; FF
+   * - L, pin to port registers, SS; FF (views, r54)
+     - 329.7 ps; 210.9 ps
+     - 337.3 ps; 213.9 ps
+   * - port registers' window at SS (views, r54)
+     - 322.6 to 334.8 ps
+     - 325.0 to 345.9 ps
+   * - clock edge budget at the pin, SS; FF
      - 14 ps; 8 ps, within 7 ps; 9 ps
      - 14 ps; 8 ps, within 7 ps; 9 ps
+   * - clock edge at the pin in the top, SS; FF (r54)
+     - 12.7 to 14.3 ps; 8.7 to 9.1 ps
+     - 12.9 to 14.5 ps; 9.0 to 9.3 ps
    * - driver
-     - one BUFx12 LVT beside the pin
-     - one BUFx12 LVT beside the pin
+     - one BUFx12 beside the pin
+     - one BUFx12 beside the pin
 
-The top's own registers on ``clk`` then clock at their tap plus the same L, so a chip that uses a partition's view on its own must deliver its clock pin the trunk's arrival, the mean of the top's registers less L, at both corners.
+The edges in the top are the rising and falling slews at the four slices' pins and the limiter's pin in the top's sign-off timing. The driver's threshold voltage is set by the trim of the top's first ECO round, and in r54 it is SLVT at all five pins.
 
-Every port budget of the top counts from the mean clock arrival at its registers, not from the clock pin. A chip register that drives or captures a port of ``taimen`` should therefore be balanced against that mean. In r43 it lies 570.2 ps after the ``clk`` pin at SS and 362.8 ps at FF, and 140.9 ps and 82.9 ps after the ``pclk`` pin.
+A partition's port registers clock at the pin's arrival plus L. A chip that uses a partition's view on its own must therefore deliver its clock pin the mean arrival at the registers that exchange data with the partition, less L, at both corners. In the top each group is built to clock its registers at its tap plus the same L. In r54 the copies came out shorter than the views' L on the routed wires, and the trim made up the difference at the taps (see Open items).
 
-The first table is the top's final report of r43. Pin is the clock arrival at the partition's clock pin, and offset is where the partition's port registers then lie on average against the top's mean, with the clock latency of those registers that its view gives (208.2 ps at SS and 142.9 ps at FF for a slice, 245.6 ps and 167.8 ps for the limiter).
+Every port budget of the top counts from the mean clock arrival at its registers, not from the clock pin. A chip register that drives or captures a port of ``taimen`` should therefore be balanced against that mean. In r54 it lies 620.5 ps after the ``clk`` pin at SS and 396.0 ps at FF (570.2 ps and 362.8 ps in release 1.0.1), and 129.1 ps and 76.2 ps after the ``pclk`` pin.
 
-=============  ==============  ==========  ==============  ==========
-Partition      Pin, SS (ps)    Offset, SS  Pin, FF (ps)    Offset, FF
-=============  ==============  ==========  ==============  ==========
-``u_slice0``   349.2           -12.7       225.7           +5.8
-``u_slice1``   355.3           -6.6        217.4           -2.6
-``u_limiter``  322.5           -2.0        186.2           -8.9
-``u_slice2``   354.8           -7.1        213.8           -6.1
-``u_slice3``   349.9           -12.1       220.1           +0.1
-=============  ==============  ==========  ==============  ==========
+The first table is the top's final report of r54. Pin is the clock arrival at the partition's clock pin. Offset is where the partition's port registers then lie on average against the top's mean, taking the L of its views, with their range in parentheses.
 
-The second table comes from the check of the clock arrival across the levels in r43, which times the flat design with the partitions' extracted layouts. It gives the mean and the range of the arrival at the registers of each level, and how far that level's port registers lie from the top's mean.
+=============  ============  ====================  ============  ====================
+Partition      Pin, SS (ps)  Offset, SS (ps)       Pin, FF (ps)  Offset, FF (ps)
+=============  ============  ====================  ============  ====================
+``u_slice0``   290.3         -0.5 (-7.6 to +4.5)   184.6         -0.5 (-5.5 to +9.6)
+``u_slice1``   289.2         -1.5 (-8.7 to +3.5)   188.1         +3.1 (-2.0 to +13.2)
+``u_limiter``  280.7         -2.5 (-14.8 to +6.1)  187.1         +5.0 (-5.0 to +17.8)
+``u_slice2``   289.2         -1.6 (-8.7 to +3.5)   186.7         +1.6 (-3.4 to +11.7)
+``u_slice3``   288.5         -2.3 (-9.5 to +2.7)   184.1         -1.0 (-6.0 to +9.1)
+=============  ============  ====================  ============  ====================
+
+The second table comes from the check of the clock arrival across the levels in r54, which times the flat design with the partitions' extracted layouts. It gives the mean and the range of the arrival at the registers of each level, and how far that level's port registers lie from the top's mean. The figures are those of the func mode. The shift and mbist modes give the same arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -136,49 +141,49 @@ The second table comes from the check of the clock arrival across the levels in 
      - FF, mean and range (ps)
      - FF, port registers (ps)
    * - top, ``clk``
-     - 985
-     - 570.2 (494.5 to 633.6)
-     - -38.5 to +17.3
-     - 362.8 (321.9 to 435.5)
-     - -16.9 to +7.3
+     - 988
+     - 620.5 (561.8 to 689.8)
+     - -3.9 to +17.1
+     - 396.0 (357.6 to 436.2)
+     - -2.0 to +12.1
    * - ``u_slice0``
      - 2,658
-     - 555.3 (497.1 to 638.5)
-     - -35.1 to +23.2
-     - 365.1 (322.7 to 430.0)
-     - -16.1 to +37.1
+     - 596.1 (532.3 to 680.1)
+     - -8.1 to +4.1
+     - 387.3 (342.9 to 453.2)
+     - -5.4 to +9.7
    * - ``u_slice1``
      - 2,658
-     - 561.5 (502.3 to 645.6)
-     - -28.9 to +29.4
-     - 356.8 (314.7 to 421.4)
-     - -24.4 to +28.8
+     - 595.1 (532.0 to 678.4)
+     - -9.2 to +3.1
+     - 390.8 (346.4 to 456.8)
+     - -1.8 to +13.3
    * - ``u_limiter``
      - 2,911
-     - 555.6 (499.9 to 644.3)
-     - -29.3 to +29.5
-     - 348.0 (310.8 to 415.5)
-     - -27.9 to +23.5
+     - 626.5 (563.4 to 709.9)
+     - -15.3 to +5.8
+     - 417.9 (364.4 to 485.6)
+     - -4.8 to +18.1
    * - ``u_slice2``
      - 2,658
-     - 561.0 (502.6 to 644.2)
-     - -29.5 to +28.9
-     - 353.2 (311.6 to 417.3)
-     - -28.0 to +25.2
+     - 595.1 (531.7 to 678.6)
+     - -9.2 to +3.1
+     - 389.4 (344.8 to 455.5)
+     - -3.3 to +11.8
    * - ``u_slice3``
      - 2,658
-     - 558.0 (499.9 to 641.0)
-     - -32.4 to +25.9
-     - 359.4 (317.5 to 423.9)
-     - -21.7 to +31.4
+     - 594.3 (531.1 to 677.7)
+     - -9.9 to +2.4
+     - 386.8 (342.5 to 452.6)
+     - -5.9 to +9.2
    * - top, ``pclk``
-     - 239
-     - 140.9 (125.9 to 157.2)
-     - -4.9 to +5.0
-     - 82.9 (72.6 to 93.8)
-     - -4.7 to +4.3
+     - 240
+     - 129.1 (117.2 to 142.4)
+     - -2.2 to +1.8
+     - 76.2 (68.4 to 85.2)
+     - -2.3 to +1.9
 
-The third table comes from the same check. At each partition's pins it gives the top's registers that drive or capture them, how far they lie from the top's mean, the mean of the partition's own port registers on the other side, and the widest clock difference between a register on one side and one on the other. These are the registers that the check judges at the pins, against the same 30 ps.
+The third table comes from the same check. At each partition's pins it gives the top's registers that drive or capture them, how far they lie from the top's mean, the mean of the partition's own port registers on the other side, and the widest clock difference between a register on one side and one on the other. These are the registers that the check judges at the pins, each against the top's mean and the same 30 ps. The widest pair is given for reference and is not judged.
 
 .. list-table::
    :header-rows: 1
@@ -192,36 +197,36 @@ The third table comes from the same check. At each partition's pins it gives the
      - FF, partition's mean; widest pair (ps)
    * - ``u_slice0``
      - 118
-     - -8.3 to +22.6
-     - -14.1; 57.7
-     - -3.4 to **+44.8**
-     - +3.3; 60.9
+     - -14.2 to +23.3
+     - -0.9; 31.4
+     - -5.9 to +7.3
+     - -0.4; 15.6
    * - ``u_slice1``
      - 118
-     - -7.7 to +7.8
-     - -7.9; 37.1
-     - -4.5 to +6.2
-     - -5.0; 33.3
+     - -9.7 to +4.5
+     - -2.0; 13.7
+     - -6.4 to +7.3
+     - +3.2; 19.7
    * - ``u_limiter``
      - 428
-     - **-38.5** to +17.6
-     - -7.2; 68.1
-     - -11.6 to +16.7
-     - -13.0; 44.6
+     - -10.7 to +17.2
+     - -2.9; 32.5
+     - -9.3 to +12.3
+     - +5.2; 27.4
    * - ``u_slice2``
      - 118
-     - -6.7 to +10.0
-     - -8.4; 39.5
-     - -5.1 to +13.8
-     - -8.6; 41.8
+     - -11.3 to +5.0
+     - -2.0; 14.4
+     - -6.4 to +7.3
+     - +1.8; 18.2
    * - ``u_slice3``
      - 118
-     - -13.5 to +10.0
-     - -11.4; 42.5
-     - -4.1 to +13.8
-     - -2.4; 35.5
+     - -11.6 to +7.6
+     - -2.7; 17.5
+     - -11.6 to +7.3
+     - -0.9; 20.8
 
-The worst clock pin slew of the top over the corners is 79.1 ps, at ``u_limiter/clk`` (r43). Against the 30 ps that the specification allows, the check fails at the figures in bold and at the port registers of ``u_slice0`` and ``u_slice3`` (see Open items); every other register of every level lies within 29.5 ps of the top's mean. In release 1.0 (r38) every register lay within 29.5 ps but one of the top's at ``u_slice1``'s pins, +40.4 ps at FF.
+Against the 30 ps that the specification allows, every judged register of every level lies within 23.3 ps of the top's mean at both corners, and the check passes. Sign-off's own limit on the port registers (44.4 ps) passes at every level, with 28.2 ps in the slice, 36.4 ps in the limiter and 17.1 ps at the top. The worst clock pin slew of the top over the corners is 35.5 ps, at a register of the gain relay (``u_gain_relay/limiter_gain_data[123]``). Release 1.0.1 failed the check by +44.8 ps at FF at ``u_slice0``'s pins and -38.5 ps at SS in the south strip, and release 1.0 on a single register, by +40.4 ps at FF.
 
 Resets
 ------
@@ -344,29 +349,29 @@ Hand-off SDC
 
 The sign-off SDC find the reference of every port delay on the layout itself. ``ports.sdc`` sources the sign-off command's helper script, which picks the register whose clock arrival is nearest the mean at each corner and passes it as ``-reference_pin``. The hand-off SDC hold the same clocks, uncertainty, derates, case analysis and exceptions, but give every port delay as a plain number against ``-clock``. An input's delay is its budget plus the reference register's clock arrival, and an output's its budget minus that arrival. The -max delays take the late arrival at SS and the -min delays the early arrival at FF, exactly as -reference_pin does for setup at SS and hold at FF, and a comment above each group names the reference pin and the arrival. At other corners the numbers are an approximation. They read without the helper script, so any timer can use them.
 
-The reference pins are those that sign-off chose, and the arrivals are the late one at SS and the early one at FF, on-chip variation included, as the hand-off SDC of ``make handoff`` give them (built from the databases of r43). In the partitions they include the ``BUFx2_ASAP7_75t_R`` that the partition's SDC puts on its ``clk`` port.
+The reference pins are those that sign-off chose, and the arrivals are the late one at SS and the early one at FF, on-chip variation included, as the hand-off SDC of ``make handoff`` give them (built from the databases of r54). In the partitions they include the ``BUFx2_ASAP7_75t_R`` that the partition's SDC puts on its ``clk`` port. Every mode of a level uses the same reference pins.
 
-================  ======  =========================================================  ============  ===
-Level             Corner  Reference pin                                              Arrival (ps)  Run
-================  ======  =========================================================  ============  ===
-``stripe_slice``  SS      ``u_window/u_luma_delay/stage[18]$_DFF_P_/CLK``            285.9 late    r43
-``stripe_slice``  FF      ``config_data[2]$_DFF_P_/CLK``                             149.7 early   r43
-``limiter``       SS      ``data_pipe[0][215]$_DFF_P_/CLK``                          319.7 late    r43
-``limiter``       FF      ``u_row_store/column[1].top_gain[6]$_DFF_P_/CLK``          171.7 early   r43
-top, ``clk``      SS      ``u_pixel_path/limiter_in_data[34]$_DFF_P_/CLK``           610.1 late    r43
-top, ``clk``      FF      ``u_gain_relay/limiter_gain_data[52]$_DFF_P_/CLK``         337.8 early   r43
-top, ``pclk``     SS      ``u_status_sync/result_copy[25]$_SDFFE_PN0P_/CLK``         151.8 late    r43
-top, ``pclk``     FF      ``u_apb_regs/g_setting[12].value[2]$_SDFFE_PN0P_/CLK``     76.7 early    r43
-================  ======  =========================================================  ============  ===
+================  ======  =============================================================  ============  ===
+Level             Corner  Reference pin                                                  Arrival (ps)  Run
+================  ======  =============================================================  ============  ===
+``stripe_slice``  SS      ``u_position/line_address_s2[6]$_DFF_P_/CLK``                  347.8 late    r54
+``stripe_slice``  FF      ``u_state/update_word[14]$_DFFE_PP_/CLK``                      195.5 early   r54
+``limiter``       SS      ``stripe[1].colour[1].u_scaler/carry_stage7[23]$_DFF_P_/CLK``  389.6 late    r54
+``limiter``       FF      ``u_interpolator/slope_stage3[25]$_DFF_P_/CLK``                220.3 early   r54
+top, ``clk``      SS      ``u_pixel_path/slice_data[93]$_DFF_P_/CLK``                    664.8 late    r54
+top, ``clk``      FF      ``u_gain_relay/limiter_gain_data[20]$_DFF_P_/CLK``             367.6 early   r54
+top, ``pclk``     SS      ``u_config_source/payload_address[3]$_DFFE_PP_/CLK``           139.1 late    r54
+top, ``pclk``     FF      ``u_apb_regs/g_setting[4].value[1]$_SDFFE_PN0P_/CLK``          70.5 early    r54
+================  ======  =============================================================  ============  ===
 
-For example, the slice's ``pix_data`` inputs in func carry ``-max`` 508.2 ps (222.2 ps of budget and 285.9 ps of late reference arrival) and ``-min`` 149.7 ps against ``clk``.
+For example, the slice's ``pix_data`` inputs in func carry ``-max`` 570.0 ps (222.2 ps of budget and 347.8 ps of late reference arrival) and ``-min`` 195.5 ps against ``clk``.
 
 Port budgets of the partitions
 ------------------------------
 
 Every partition port is driven or captured by a register of the top, and every budget counts from the mean clock arrival at the partition's registers, as the partition is signed off. For an input, Max is the time after that arrival by which the top must deliver the bit at the pin at SS, and Min the earliest time after it at which the bit may change at FF. For an output, Max is the part of the period that the partition leaves to the top's wire and capturing register, setup included, and the top's path from the pin must not be shorter than Min. The shares of the period are 25% for ports whose register in the top stands beside the pin, 45% for ports served from the west strip or across the die, and 60% for the scan chains. Their derivation is in the specification, section Port budgets of the partitions. The period is 888.9 ps in func and mbist and 10,000 ps in shift.
 
-Sign-off requires a driving cell on both edges of every input, and a driving cell overrides an input transition. The partitions are therefore signed off with a ``BUFx2_ASAP7_75t_R`` on every input and 10 fF on every output. The edge that the top may deliver is a budget of its own. Each partition's ``ports.sdc`` sets ``input_transition_budget`` to 150 ps, and the top must keep every edge into a partition under it at every corner. The partitions' hand-off views carry it as each data input's ``max_transition``, so that a chip's own sign-off checks it, and ``make check-input-edges`` times each partition with that edge at SS. In r43 both partitions meet it, with a worst setup slack of +26.5 ps in the slice and +13.4 ps in the limiter (r38: +29.9 and +4.4 ps). In r23 the top put a buffer halfway along every wire into a partition that was slower than 150 ps at SS (228 inputs), and its views carried no limit; read with views that carry the limit, r23's layout has 20 partition pins over 150 ps at SS, up to 362 ps on ``mbist_cmd`` inputs that one tie cell drove across the west strip (r30). The flow now reads views without the limit up to routing, since with it the top's timing-driven global placement diverged (r21, r25), and views with it from the first ECO round on and in the top's sign-off, which therefore checks every edge; that round also gives each tied partition input a tie cell of its own. A chip that instantiates a partition elsewhere should do the same.
+Sign-off requires a driving cell on both edges of every input, and a driving cell overrides an input transition. The partitions are therefore signed off with a ``BUFx2_ASAP7_75t_R`` on every input and 10 fF on every output. The edge that the top may deliver is a budget of its own. Each partition's ``ports.sdc`` sets ``input_transition_budget`` to 150 ps, and the top must keep every edge into a partition under it at every corner. The partitions' hand-off views carry it as each data input's ``max_transition``, so that a chip's own sign-off checks it, and ``make check-input-edges`` times each partition with that edge at SS. In r54 both partitions meet it, with a worst setup slack of +27.9 ps in the slice and +29.2 ps in the limiter (r43: +26.5 and +13.4 ps). In r23 the top put a buffer halfway along every wire into a partition that was slower than 150 ps at SS (228 inputs), and its views carried no limit; read with views that carry the limit, r23's layout has 20 partition pins over 150 ps at SS, up to 362 ps on ``mbist_cmd`` inputs that one tie cell drove across the west strip (r30). The flow now reads views without the limit up to routing, since with it the top's timing-driven global placement diverged (r21, r25), and views with it from the first ECO round on and in the top's sign-off, which therefore checks every edge; that round also gives each tied partition input a tie cell of its own. A chip that instantiates a partition elsewhere should do the same.
 
 In every table the clock is ``clk`` and the reference its mean arrival at the partition's registers. Drive means the ``BUFx2_ASAP7_75t_R`` of sign-off with the 150 ps edge budget.
 
@@ -709,7 +714,7 @@ A run over APB goes as follows:
 
 1. Check that ``STATUS`` (0x004) reads bit 0 set (core out of reset). ``MBIST_CONTROL`` is backed by the core domain, so a write to it during a core reset completes with ``apb_slverr``.
 2. Write 1 to bit 0 of ``MBIST_CONTROL`` (0x008). From this write on, ``STATUS`` bit 2 (running) reads 1 and bit 3 (done) reads 0 until the run ends, so a poll cannot see the previous run's done. A start written while bit 2 reads 1 is ignored. A start written as soon as done shows is kept until the core has finished reporting the previous run, and then runs.
-3. Poll ``STATUS`` until bit 3 (done) is set. At the end of a run bit 2 falls in the same ``pclk`` cycle in which bit 3 is set, so from the start write on every poll reads one of the two bits as 1, never both. A run stopped by a core reset shows neither afterwards. The testbench measures 2,666 ``clk`` cycles from the start write to done (r43).
+3. Poll ``STATUS`` until bit 3 (done) is set. At the end of a run bit 2 falls in the same ``pclk`` cycle in which bit 3 is set, so from the start write on every poll reads one of the two bits as 1, never both. A run stopped by a core reset shows neither afterwards. The testbench measures 2,666 ``clk`` cycles from the start write to done (r54).
 4. ``STATUS`` bit 4 is set if any macro failed. ``MBIST_RESULT_LOW`` (0x010) holds status bits 31:0 and ``MBIST_RESULT_HIGH`` (0x014) status bits 49:32 in its bits 17:0. A set bit names the failing macro.
 
 The results read 0 after either reset until the next run ends. The status bits map to the macros as below, and the MBIST status map lists every instance with its register and bit. The names ``u_bank<b>``, ``u_line0`` and so on are collars, and the macro inside each is ``u_macro``.
@@ -730,7 +735,7 @@ Status bits     Register, bits               Macros
 Scan
 ----
 
-Full scan uses muxed scan flip-flops in 104 chains of at most 250 flip-flops, each inside one partition and on one clock. In the shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. The scan flip-flop used (SDFH) has only an inverted output, so each scan input takes the inverted output of the flip-flop before it and every chain inverts at every stage. Macros and the reset synchronisers are not on chains, and no chain ends on a synchroniser's first stage. The order of each chain is listed in ``scan_chains.txt`` among the results of its level's flow. The counts below are those of the routed layouts of r43 (the same as r38's).
+Full scan uses muxed scan flip-flops in 104 chains of at most 250 flip-flops, each inside one partition and on one clock. In the shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. The scan flip-flop used (SDFH) has only an inverted output, so each scan input takes the inverted output of the flip-flop before it and every chain inverts at every stage. Macros and the reset synchronisers are not on chains, and no chain ends on a synchroniser's first stage. The order of each chain is listed in ``scan_chains.txt`` among the results of its level's flow. The counts below are those of the routed layouts of r54.
 
 =================  ======  ================================  ===========================  ===========  ===========
 Owner              Chains  Top ports                         Partition ports              Flip-flops   Shift clock
@@ -739,8 +744,8 @@ Owner              Chains  Top ports                         Partition ports    
                            bits 20s+19 to 20s                ``scan_out[19:0]``
 ``u_limiter``      13      bits 92 to 80                     ``scan_in[12:0]``,           223 to 224   ``clk``
                                                              ``scan_out[12:0]``
-top                8       bits 100 to 93                                                 122 to 123   ``clk``
-top                3       bits 103 to 101                                                79           ``pclk``
+top                8       bits 100 to 93                                                 123 to 124   ``clk``
+top                3       bits 103 to 101                                                79 to 80     ``pclk``
 =================  ======  ================================  ===========================  ===========  ===========
 
 The chains of the partitions run straight through the top to its pins. At the top's pins the ``clk`` chains are timed against ``clk`` and the ``pclk`` chains against ``pclk``, with 5 ns outside the block in the shift mode.
@@ -748,14 +753,19 @@ The chains of the partitions run straight through the top to its pins. At the to
 Estimates
 ---------
 
-The kit's macros (``fakeram_256x128``, ``fakeram_256x64``, ``fakeregfile_32x46`` and ``fakeram7_64x256``) come with one typical timing view only. Sign-off times them at SS and FF from that view, derated by 10% early and late, so every figure that rests on a macro's timing is an estimate. These are the paths that start at a macro's read data or end at its inputs, such as the MBIST compare and the inputs of the state banks. The slice's worst hold slack, +4.7 ps in shift at FF, ends at an address input of ``u_bank0``'s macro (r43). The macro powers are the targets' estimates (3 mW a state bank, 2 mW a line or row buffer, 0.6 mW an accumulator), so the power figures (81.8 mW a slice, 20.8 mW for the limiter and 354.6 mW at the top, all in r43) and every IR-drop figure above are estimates as well.
+The kit's macros (``fakeram_256x128``, ``fakeram_256x64``, ``fakeregfile_32x46`` and ``fakeram7_64x256``) come with one typical timing view only. Sign-off times them at SS and FF from that view, derated by 10% early and late, so every figure that rests on a macro's timing is an estimate. These are the paths that start at a macro's read data or end at its inputs, such as the MBIST compare and the inputs of the state banks. The slice's worst hold slack, +3.9 ps at FF in func and shift, ends at an address input of ``u_bank3``'s macro (r54). The macro powers are the targets' estimates (3 mW a state bank, 2 mW a line or row buffer, 0.6 mW an accumulator), so the power figures (84.5 mW a slice, 25.0 mW for the limiter and 377.7 mW at the top, all in r54) and every IR-drop figure above are estimates as well.
 
 Open items
 ----------
 
-In r43, as in r38, one of the project's own checks fails, the clock arrival across the levels (``clock_levels``, run by ``make check-clock-levels``), and it stands in ``signoff/pending``. It requires every port register of every level, the top's registers at the partitions' pins included, to lie within 30 ps of the mean arrival at the top's registers (specification, section Clock distribution). In r43 it fails on four groups (tables above): twelve of the top's registers at ``u_slice0``'s pins, up to +44.8 ps at FF, on a leaf that the tree builder fed over two wires of 155 and 180 um from the north-east of the die, and one more register on a copy of that leaf; 31 of the top's output port registers in the south strip, down to -38.5 ps at SS; and the port registers of ``u_slice0`` (-35.1 ps at SS, +37.1 ps at FF) and ``u_slice3`` (-32.4 and +31.4 ps). Flat timing with every partition copy passes in every mode and corner (r43), so the misses cost no slack in this design. Sign-off's own limit on the port registers (44.4 ps) passes at every level (38.5 ps at the top). Every other check of the run passes, flat timing and the partitions' inputs at their 150 ps edge included.
+These notes describe release 1.1 (commit 5d54b99, r54). Every level is in SIGNOFF PASS there, and every one of the project's own checks passes. That includes the clock arrival across the levels (``make check-clock-levels``), which failed in releases 1.0 and 1.0.1, so ``clock_levels`` no longer stands in ``signoff/pending``.
 
-These notes describe release 1.0.1 (commit 2dc15d6, r43 and r45). Release 1.0 (commit 689dad0, r38 and r39) failed the same check on a single register, +40.4 ps at FF at ``u_slice1``'s pins, 74 um of wire from its leaf; release 1.0.1 keeps every register within 40 um of its leaf driver at every level (specification, section Clock distribution, leaf wires), which removed that cause, and the groups above are what the check finds next.
+Two shares of the clock distribution stay over the budgets that the specification gives them (section Clock distribution). Only their sum is judged, by the clock check, and it passes:
+
+- After the trim on the routed wires, the partitions' port registers spread 12.2 ps in the slice and 20.7 ps in the limiter at SS (15.2 and 23.4 ps at FF), against a share of 8 ps. The flow writes these routed shares in its report but does not stop on them.
+- On the routed, extracted wires the copies of the partitions' L in the top's groups stand 12.7 to 48.2 ps short of the views' L at SS (5.6 to 31.5 ps at FF), against a share of 8 ps. The trim meets its target through the taps' arrival instead, and the taps spread 57.6 ps at SS against a share of 6 ps.
+
+Neither costs slack in r54, since flat timing and the clock check pass, but the balance of the two corners rests on the trim of this layout rather than on alike paths.
 
 The other limits of the figures are noted where they are given:
 

@@ -407,7 +407,7 @@ A partition's port registers are the flip-flops in the fan-out of its functional
 
 The port registers exchange data with some of the partition's other registers (their partners), and the hold and setup of those paths rest on the two clocks arriving together (hold +4.7 ps in the slice and +4.1 ps in the limiter in release 1.0.1). So the tree stage measures the mean latency of the port registers and of their partners at SS, and puts a line of the recipe's hops (BUFx12 LVT, 45 um apart) ahead of whichever tree is earlier, usually the tree builder's. The line has as many hops as bring the two means together at SS, where a hop is slowest. The offset that remains at each corner is written to ``4_clock_shares.rpt`` (partners' mean and offset).
 
-L_SS and L_FF are the mean latencies from the clock pin to the port registers, which the views give (the ``.ports`` file of each corner). The views of the tree stage in scratch on r43's placement (r48) give 317.9 ps at SS and 200.7 ps at FF in the slice and 318.7 ps and 199.5 ps in the limiter, and the closing run of release 1.1 gives the routed L. For comparison, on the tree builder's tree in r43 the port registers' latency was 208.2 ps at SS and 142.9 ps at FF in the slice, and 245.6 ps and 167.8 ps in the limiter, while a slice's registers as a whole span about 142 to 316 ps after its pin.
+L_SS and L_FF are the mean latencies from the clock pin to the port registers, which the views give (the ``.ports`` file of each corner). The views of the routed partitions of release 1.1 give 329.7 ps at SS and 210.9 ps at FF in the slice and 337.3 ps and 213.9 ps in the limiter (r53). Between the tree stage and the routed layout the partitions' own reports give L 7.2 ps (slice) and 13.4 ps (limiter) longer at SS (r53). For comparison, on the tree builder's tree in r43 the port registers' latency was 208.2 ps at SS and 142.9 ps at FF in the slice, and 245.6 ps and 167.8 ps in the limiter, while a slice's registers as a whole span about 142 to 316 ps after its pin.
 
 The limiter's lane registers sit behind the row store's eight lane gates. Each gate is split into a copy for every leaf of its 32 registers, with the same enables, and each copy stands in for its leaf's last hop buffer, one hop from the leaf, in place of the tree builder's buffers behind the gate. The gated registers then have the stages and wire of the others, with the gate as one stage. The copies are ICGx4 LVT, the cell that matches a BUFx12 LVT hop: with the synthesised ICGx2 RVT the lane registers came 33 ps after the other port registers at SS in scratch (r48). The equivalence check proves clock gates as enables, so the copies and the cell change are not functional changes.
 
@@ -436,7 +436,7 @@ Top
      - the west strip's registers beside each partition, up to the middle of the channels
      - at the group's register nearest the ``clk`` pin
 
-Every register of the top on ``clk`` is in one group. A register on an inverted ``clk`` would stay on the tree builder's tree, and the tree stage warns of it. By the kit the trunk takes about 313 ps at SS and 191 ps at FF from the pin to a tap, so the top's registers and the partitions' port registers all clock at about 629 ps at SS and 385 ps at FF. The tree stage in scratch on r43's placement gave taps at 321.7 to 325.5 ps at SS and 201.4 to 204.7 ps at FF and a mean of 642.2 ps and 404.1 ps (r48), against 570.2 ps and 362.8 ps in r43.
+Every register of the top on ``clk`` is in one group. A register on an inverted ``clk`` would stay on the tree builder's tree, and the tree stage warns of it. By the kit the trunk takes about 313 ps at SS and 191 ps at FF from the pin to a tap, so the top's registers and the partitions' port registers all clock at about 629 ps at SS and 385 ps at FF. The tree stage in scratch on r43's placement gave taps at 321.7 to 325.5 ps at SS and 201.4 to 204.7 ps at FF and a mean of 642.2 ps and 404.1 ps (r48), against 570.2 ps and 362.8 ps in r43. In release 1.1 the taps lay at 323.2 to 326.7 ps at SS at the tree stage, and the routed top's registers clock at a mean of 620.5 ps at SS and 396.0 ps at FF (r54).
 
 Edge at a partition's clock pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -554,7 +554,7 @@ A partition's port register and the mean of the top's registers both clock at a 
 
 The budgets add up to 30 ps and are sized for an RVT growth of 2 from FF to SS, while the recipe's cells are LVT (1.73 for the BUFx12 cell). The tree stage writes ``4_clock_shares.rpt`` at every level and stops on a share over its budget (``CLOCK_SHARES_STOP``, on by default). In a partition that share is the leaf spread, and the offset from the partners is reported only. At the top the taps, each group's spread and each copy of L are checked, and ``4_clock_shares_built.rpt`` gives the same before the tree stage's repair, without stopping. ``make test-clock-shares`` shows the partition's report stopping on a port leaf put behind two delay buffers. The top's report also gives each tap's offset, its arrival plus its L (a partition's from its views) against the mean of the top's registers, which is the sum that the clock check across the levels judges for a group's mean.
 
-Routing and extraction vary each hop's delay by 2.65 ps rms at SS (r49), so the chains that the tree stage built alike arrive apart once routed: 40.1 ps of spread at SS in the slice's port registers and 59.7 ps in the limiter's, where the tree stage had 6.6 and 13.1 ps. The first ECO round therefore trims the distribution on the routed, extracted wires before it changes anything else (``flow/common/clock_trim.tcl``, ``flow/taimen/clock_trim.tcl``). It writes the shares as routed (``5_clock_shares_routed.rpt``), then swaps the threshold voltage (LVT, RVT or SLVT) of the buffers of each chain: in a partition each port chain against the mean of the port registers, at the top first each group's leaf chains against the group's mean and then each tap's trunk chain against the mean of the top's registers, a partition's tap counting its port registers at the pin's arrival plus the L of its views. A swap keeps the cell's outline and pins, so every wire and its extraction stay as they are and nothing is routed again. Each buffer's delay change at both corners is measured once for each threshold voltage; the trim then chooses for each chain the set that brings it nearest the target at its worse corner, keeping the set as it stands unless another gains more than 0.2 ps, and does so twice, the second time against the target measured again (``5_clock_trim.rpt``). A swap moves a BUFx12's delay about three times as much at SS as at FF (LVT to RVT about +9 and +3 ps), while the routed offsets stand near 1.4 times, so about 0.4 of a chain's offset stays at both corners with opposite signs. In scratch on r49's layouts (r50) the trim left the slice's port registers 12.2 ps apart at SS and 12.1 ps at FF, the limiter's 15.2 and 16.8 ps, and the top's taps with their L within -1.4 to +3.9 ps of its mean at SS and -5.9 to +2.7 ps at FF. A partition's tree stage runs the same trim on its estimated wires before repair (``4_clock_trim.rpt``), since the limiter's chains with a clock gate copy in their last hop come about 10 ps later at SS and 3 ps at FF than the others, an offset in the ratio of a swap (15.1 ps of spread at SS in the second clean run of release 1.1; on r48's tree stage the trim took the limiter from 13.1 to 3.7 ps and the slice from 6.6 to 2.2 ps, r50); a swap drops the estimated parasitics of the cell's nets, which the trim then estimates again. The shares as trimmed are written to ``5_clock_shares.rpt`` and do not stop the round (``CLOCK_SHARES_ROUTED_STOP``, off by default), since the partitions' spread is still over its 8 ps share; the clock check across the levels judges the sum. A size change would part the corners' ratio (1.7 for the BUFx12 cell) and so take the rest, but it alters the outline and its wires are routed again; it is not part of the flow. The top's second ECO round leaves the distribution as it came and repairs hold. The threshold-voltage round after it may still swap the trunk's buffers in front of each partition's pin, one threshold voltage for another of the same outline, from flat timing at both corners.
+Routing and extraction vary each hop's delay by 2.65 ps rms at SS (r49), so the chains that the tree stage built alike arrive apart once routed: 40.1 ps of spread at SS in the slice's port registers and 59.7 ps in the limiter's, where the tree stage had 6.6 and 13.1 ps. The first ECO round therefore trims the distribution on the routed, extracted wires before it changes anything else (``flow/common/clock_trim.tcl``, ``flow/taimen/clock_trim.tcl``). It writes the shares as routed (``5_clock_shares_routed.rpt``), then swaps the threshold voltage (LVT, RVT or SLVT) of the buffers of each chain: in a partition each port chain against the mean of the port registers, at the top first each group's leaf chains against the group's mean and then each tap's trunk chain against the mean of the top's registers, a partition's tap counting its port registers at the pin's arrival plus the L of its views. A swap keeps the cell's outline and pins, so every wire and its extraction stay as they are and nothing is routed again. Each buffer's delay change at both corners is measured once for each threshold voltage; the trim then chooses for each chain the set that brings it nearest the target at its worse corner, keeping the set as it stands unless another gains more than 0.2 ps, and does so twice, the second time against the target measured again (``5_clock_trim.rpt``). A swap moves a BUFx12's delay about three times as much at SS as at FF (LVT to RVT about +9 and +3 ps), while the routed offsets stand near 1.4 times, so about 0.4 of a chain's offset stays at both corners with opposite signs. In scratch on r49's layouts (r50) the trim left the slice's port registers 12.2 ps apart at SS and 12.1 ps at FF, the limiter's 15.2 and 16.8 ps, and the top's taps with their L within -1.4 to +3.9 ps of its mean at SS and -5.9 to +2.7 ps at FF. In the clean run of release 1.1 the trim left the slice's port registers 12.2 ps apart at SS and the limiter's 20.7 ps (r53), and the top's taps with their L within -3.7 to +9.4 ps of its mean at SS and -10.8 to +4.1 ps at FF (r54). A partition's tree stage runs the same trim on its estimated wires before repair (``4_clock_trim.rpt``), since the limiter's chains with a clock gate copy in their last hop come about 10 ps later at SS and 3 ps at FF than the others, an offset in the ratio of a swap (15.1 ps of spread at SS in the second clean run of release 1.1; on r48's tree stage the trim took the limiter from 13.1 to 3.7 ps and the slice from 6.6 to 2.2 ps, r50); a swap drops the estimated parasitics of the cell's nets, which the trim then estimates again. The shares as trimmed are written to ``5_clock_shares.rpt`` and do not stop the round (``CLOCK_SHARES_ROUTED_STOP``, off by default), since the partitions' spread is still over its 8 ps share; the clock check across the levels judges the sum. A size change would part the corners' ratio (1.7 for the BUFx12 cell) and so take the rest, but it alters the outline and its wires are routed again; it is not part of the flow. The top's second ECO round leaves the distribution as it came and repairs hold. The threshold-voltage round after it may still swap the trunk's buffers in front of each partition's pin, one threshold voltage for another of the same outline, from flat timing at both corners.
 
 The partitions route their clock nets from M3 up, so that no hop takes M2, the most resistive routing layer (46 ohm/um against M5's 19 as the flow estimates them). M3 stays open to the clock because the limiter's west edge, where its port trees leave the pin, ran out of vertical tracks in global routing with the clock from M4 up.
 

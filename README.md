@@ -6,46 +6,61 @@ Taimen-SRL is the static-region detector and limiter of an 8K OLED display proce
 
 ## Status
 
-**Not signed off. The head's RTL has no layout yet.** Commit 1d2155f mends two faults in the top's crossings (runs/r52_top_crossings.rst): a setting write that starts of frame close together held with `apb_ready` low for as long as they went on, and an MBIST start written as a run ended that was run again while `STATUS` showed the previous run's done. Both lie in the top's own logic; the partitions do not change. Every released layout (1.0 and 1.0.1 below) was built from the RTL before the mends and has both faults. The testbench has a case for each, and a third for the rule that a setting write near a start of frame applies to the same frame in every partition, and each fails on the RTL before the mends.
+**Release 1.1 is signed off.** One clean run of `make signoff` (r53 and r54, resumed at later commits from its saved stages, as those records tell) built every level at the flow, RTL and constraints of commit 5d54b99. Each level ends in SIGNOFF PASS, and every own check passes, the clock arrival across the levels included, which failed in releases 1.0 and 1.0.1. `signoff run --release` passes at every level, and `make handoff` builds every view and reads each back (r54).
 
-The clean run of `make signoff` for release 1.1, with the mends and the clock distribution by structure, has built both partitions, and their sign-off runs end in SIGNOFF PASS (r53, commit 1c14669: `stripe_slice` setup +16.3 ps and hold +3.9 ps, `limiter` +44.7 ps and +0.3 ps). The top's global placement diverged in that run (GPL-0305), after routability passes that inflated the few cells outside the top's bands by up to 561%. Commit cc56821 places the top without routability inflation, which converged there too, and the top's tree stage then stopped on its clock shares (FLW-0811): every group's copy of the partitions' latency L stands 10 to 21 ps short at SS of the L in the routed partitions' views, which the stage compares on estimated wires at the top against extracted ones in the views (r53). The saved stages reach the top's placement. Until the top is built and signed off, and the clock check across the levels has run on it, the release has no verdict at the top, no release runs and no hand-off views.
+Release 1.1 has the two mends of the top's crossings (commit 1d2155f, runs/r52_top_crossings.rst), so a setting write is never held by starts of frame that come close together, and an MBIST start written while `STATUS` reads running is ignored. It also builds the core clock's distribution by structure at every level (specification, section Clock distribution). Each partition's port registers and every `clk` register of the top hang on port trees of equal chains, the top's trunk of the same hops reaches a tap beside each partition's pin and each group of its registers, and a clock trim by threshold voltage runs at the partitions' tree stage and in every level's first ECO round on the extracted wires.
 
-Release 1.1 builds the core clock's distribution by structure at every level (specification, section Clock distribution): each partition's port registers and every `clk` register of the top hang on port trees of equal chains (a first hop at the root, then seven BUFx12 LVT hops with 315 um of wire in all), the top's trunk of the same hops reaches a tap beside each partition's pin and beside each group of its registers, and a clock trim by threshold voltage (LVT, RVT, SLVT on each chain's buffers, every wire kept) runs at the partitions' tree stage and in every level's first ECO round on the extracted wires (r50). The tree stage stops on a share of the 30 ps over its budget; the first ECO round reports the shares as routed and as trimmed without stopping (`CLOCK_SHARES_ROUTED_STOP`), since the trim leaves about 0.4 of each routed offset: in r53 the slice's port registers spread 12.2 ps at SS after the trim (50.3 ps as routed) and the limiter's 20.7 ps (64.4 ps).
-
-Figures below are release 1.0.1's and come from r43 unless another run is named; runs/runs.csv lists every run with its commit, and runs/signoff.csv holds r43's recorded sign-off figures.
+Figures below come from r54 unless another run is named. runs/runs.csv lists every run with its commit, and runs/signoff.csv holds r54's recorded sign-off figures.
 
 The RTL was frozen at commit 439e4f9. Since then two changes have gone into `rtl/`: the collars' idle-window assertions, which only the testbench sees, read shift registers instead of `$past` (commit 81602d2, runs/r22_testbench_time.rst), and the top's crossings (commit 1d2155f, r52). An RTL change needs a reason from a report, a review or a failing test, named in its commit. Each level's die area at the freeze is a goal of the locked limits.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps | sign-off setup slack +21.0 ps slice, +42.4 ps limiter, +28.8 ps top (every mode) | r43 |
-| Hold at FF and SS | 0 ps | worst over the corners +4.7 ps slice (shift, FF), +4.1 ps limiter (FF), +8.6 ps top (FF; +10.2 ps at SS) | r43 |
-| Flat timing over the levels, func, shift and mbist at SS and FF | 0 ps | setup +21.0 ps (SS), hold +2.1 ps (FF), in every mode | r43 |
-| Pixel latency, input to output port | at most 14 clocks | 12 | r43 (testbench) |
-| Sustained throughput | at least 4.0 pixels per clock | 4.0 | r43 (testbench) |
-| MBIST, all 50 macros | under 20,000 clocks | 2,666 (start write to done) | r43 (testbench) |
-| Forced bit error in one macro | flagged against that macro alone | each of the 50 macros, on RTL and on both partitions' netlists | testbench, gate simulation in r43 |
-| Static IR drop | 1.0% per partition, 2.0% top, 3% per rail in all | slice 0.64%, limiter 0.36%, top 0.74% VDD and 1.33% VSS; at most 0.97% over the levels | r43 |
-| SLVT share | at most 35% of cells | 0.4% slice, 0.3% limiter, 24.7% top (2,117 of 8,555) | r43 |
-| Starting utilization | slice 53%, limiter 54% | 53.2%, 54.2% | r43 |
-| Scan chains | at most 250 flip-flops, in one partition and clock | slice 20 chains of 132 to 133, limiter 13 of 223 to 224, top 11 (1,220 flip-flops); all 104 shift at the top | r43 |
-| Port registers within 30 ps of the mean arrival | 30 ps | **missed**: 13 top registers at `u_slice0`'s pins up to +44.8 ps at FF, 31 of the top's output port registers down to -38.5 ps at SS, `u_slice0`'s port registers -35.1 ps (SS) and +37.1 ps (FF), `u_slice3`'s -32.4 and +31.4 ps; every other register of every level within 29.5 ps; sign-off's port skew 38.5 ps at the top (limit 44.4 ps) | r43 |
-| Leaf wire, leaf driver to register clock pin (specification, Clock distribution) | 40 um | worst 39.7 um slice, 39.7 um limiter, 38.8 um top, at the tree stage and after every ECO round | r43 |
-| Edge into a partition input | at most 150 ps (input transition budget) | partitions' setup at that edge +26.5 ps (slice), +13.4 ps (limiter); no partition pin over 150 ps in the top's sign-off, whose views carry the limit | r43 |
-| Channels between partitions | at most 12 um | 10.22 to 10.27 um | r43 |
-| Top outline | 2:1 | 238.68 x 477.36 um | r43 |
-| BIST collars | one mux level on inputs, none on read data | both partitions pass the collar check | r43 |
-| Testbench mutants | 85% of 30, 70% of 20 in control | slice 90% and 100%, limiter 93% and 80%, top 90% and 90% | r43 |
-| RTL coverage | 90% of lines and branches | at least 97.9% at every level | r43 |
-| Testbench runs | at most 12, under 40 s together | **missed**: 11 runs, 62.8 s one after another on one CPU (57.6 s before the head's new cases, 44.5 s at e3d4493 beside layout runs); r22's 32.3 s is not reproduced on this machine | r52 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps | sign-off setup slack +16.3 ps slice, +44.7 ps limiter, +4.5 ps top (every mode) | r54 |
+| Hold at FF and SS | 0 ps | worst over the corners +3.9 ps slice, +0.3 ps limiter, +3.4 ps top (all at FF; top +11.0 ps at SS) | r54 |
+| Flat timing over the levels, func, shift and mbist at SS and FF | 0 ps | setup +4.5 ps (SS), hold +0.9 ps (FF), in every mode | r54 |
+| Pixel latency, input to output port | at most 14 clocks | 12 | r54 (testbench) |
+| Sustained throughput | at least 4.0 pixels per clock | 4.0 | r54 (testbench) |
+| MBIST, all 50 macros | under 20,000 clocks | 2,666 (start write to done) | r54 (testbench) |
+| Forced bit error in one macro | flagged against that macro alone | each of the 50 macros, on RTL and in sign-off's gate simulation at every level | r54 |
+| Static IR drop | 1.0% per partition, 2.0% top, 3% per rail in all | slice 0.64%, limiter 0.72%, top 1.71% VDD and 1.79% VSS; at most 0.98% over the levels | r54 |
+| SLVT share | at most 35% of cells | 0.8% slice, 0.9% limiter, 31.9% top (3,162 of 9,897) | r54 |
+| Starting utilization | slice 53%, limiter 54% | 53.2%, 54.2% | r54 |
+| Scan chains | at most 250 flip-flops, in one partition and clock | slice 20 chains of 132 to 133, limiter 13 of 223 to 224, top 11 (1,224 flip-flops); all 104 shift at the top | r54 |
+| Port registers within 30 ps of the mean arrival | 30 ps | every port register of every level within 23.3 ps at SS and 18.1 ps at FF, in every mode (worst: a top register at `u_slice0`'s pins, +23.3 ps at SS; `u_limiter`'s port registers +18.1 ps at FF); sign-off's port skew 28.2 ps slice, 36.4 ps limiter, 17.1 ps top | r54 |
+| Leaf wire, leaf driver to register clock pin (specification, Clock distribution) | 40 um | worst 39.7 um slice, 39.6 um limiter, 30.5 um top, at the tree stage and after every ECO round | r54 |
+| Edge into a partition input | at most 150 ps (input transition budget) | partitions' setup at that edge +27.9 ps (slice), +29.2 ps (limiter); no partition pin over 150 ps in the top's sign-off, whose views carry the limit | r54 |
+| Channels between partitions | at most 12 um | 10.22 to 10.27 um | r54 |
+| Top outline | 2:1 | 238.68 x 477.36 um | r54 |
+| BIST collars | one mux level on inputs, none on read data | both partitions pass the collar check | r54 |
+| Testbench mutants | 85% of 30, 70% of 20 in control | slice 90% and 100%, limiter 93% and 80%, top 90% and 90% | r54 |
+| RTL coverage | 90% of lines and branches | at least 97.9% at every level | r54 |
+| Testbench runs | at most 12, under 40 s together | **missed**: 11 runs, 58.7 s (top), 60.4 s (limiter) and 64.9 s (slice) as the sign-off runs timed them beside other work, 62.8 s one after another on one CPU (r52); r22's 32.3 s is not reproduced on this machine | r54 |
 
-Routed cell counts are 19,611 per slice, 24,426 for the limiter and 8,555 for the top's own logic: 111,425 cells in all, against the first estimate of 124,000 (runs/r01_first_synthesis.rst).
+Routed cell counts are 20,790 per slice, 26,229 for the limiter and 9,897 for the top's own logic: 119,286 cells in all, against the first estimate of 124,000 (runs/r01_first_synthesis.rst).
 
-![Routed top of r43: the west strip, four slices and the limiter as bands](runs/pictures/taimen_routed_r43.png)
+![Routed top of r54: the west strip, four slices and the limiter as bands](runs/pictures/taimen_routed_r54.png)
 
-Closed in releases 1.0 and 1.0.1: one run of `make signoff` from a clean checkout with every level in SIGNOFF PASS (r38, r43), `signoff run --release` passing at every level (r39, r45), hand-off views built and read back by `make handoff` (r39, r45), the leaf wire rule at every level with its report and the report's test (r40, r43), the partitions' input edges, flat timing in three modes, the top's IR drop, the own checks inside `make signoff`, the locked die-area goals, the SLVT share at every level, the integration notes and routed pictures. Closed at the head: the two crossing faults in the RTL, with a testbench case for each and one for a write near a start of frame (r52); the documents' corrections of the settings that find a logo, the frame divider, input off the geometry, the resets, the APB registers and the MBIST steps; both partitions of release 1.1 in SIGNOFF PASS (r53).
+Closed: one clean run of `make signoff` with every level in SIGNOFF PASS and every own check passing, the clock arrival across the levels included (r53, r54); the two crossing faults in the RTL, with a testbench case for each and one for a write near a start of frame (r52); the leaf wire rule at every level with its report and the report's test; the partitions' input edges, flat timing in three modes, the top's IR drop, the locked die-area goals, the SLVT share at every level, the integration notes and routed pictures. Release runs and hand-off views of release 1.1 (r54).
 
-Open: the top of release 1.1, whose tree stage must judge its copies of L on like wires (or build them for the routed views) before its run can go on from its saved placement, and whose global route must show that placement without routability inflation routes, then the own checks with the clock check across the levels, the release runs, `make handoff` and the README's release section on those databases; until then the design is not signed off, and no layout has the crossing mends. The clock arrival across the levels (row `clock_levels` of `signoff/pending`) failed in both releases (+40.4 ps in r38, +44.8 ps in r43, against 30 ps); the structure of release 1.1 is the seventh attempt, and the rest of each routed offset that its trim leaves (spread 12.2 and 20.7 ps at SS in the partitions of r53, against the 8 ps share) needs a size change and a reroute, so the routed share report does not stop. The top's pixel inputs, whose window the first ECO round's north bias and the second round's own hold margin of 4 ps opened in scratch (r50), have not been judged by sign-off. Two shares that the flow does not measure (a partition's L in its views against flat timing, and the flow's extraction against sign-off's) are seen only in the clock check's sum. The testbench's runs take longer than the 40 s allowed (table above). In the testbench, two guards of the status crossing cannot be reached in RTL simulation and their mutants survive (r52).
+Open, each listed with its figures in runs/r54_top_release_1_1.rst:
+
+- The testbench's runs take longer than the 40 s allowed (table above).
+- The routed clock shares. After the trim the partitions' port registers spread 12.2 ps (slice) and 20.7 ps (limiter) at SS against the 8 ps share, and the top's groups' copies of the partitions' latency stand 12.7 to 48.2 ps short of the views' at SS on the extracted wires, so the first ECO round writes the routed shares without stopping (`CLOCK_SHARES_ROUTED_STOP`). The trim meets each tap's target through its arrival, and the clock check across the levels judges the sum. Taking the rest needs a size change and a reroute, which the flow does not make.
+- Two shares that the flow does not measure (a partition's latency in its views against flat timing, and the flow's extraction against sign-off's) are seen only in the clock check's sum.
+- The top's margins are thin: setup +4.5 ps at SS on the pixel inputs, and flat hold +0.9 ps at FF on `scan_in[92]` into the limiter, short of the threshold-voltage round's 1 ps hold margin (the path had no cell of the top left to slow).
+- Mutants that survive within the bars (3 in the slice, 6 in the limiter, 5 at the top) have no better test yet; they are listed in r54. Two guards of the status crossing cannot be reached in RTL simulation, and their mutants survive (r52).
+
+## Release 1.1
+
+Release 1.1 is the commit that added this section (its flow, RTL and constraints are those of 5d54b99) with the databases that its clean run of `make signoff` built: the partitions in r53 at commit 1c14669, whose stages the later commits reused because their inputs did not change, and the top in r54 at commit 5d54b99. `signoff run signoff/NAME.toml --release` passes at every level on them (r54: `stripe_slice` 29 checks, `limiter` 29, `taimen` 30), and `make handoff` builds every view from them and reads each back, with all 18 setup and hold cases as in sign-off (33 min, 2 jobs).
+
+What changed since 1.0.1, and what it gained or cost:
+
+- The top's crossings (RTL, commit 1d2155f, r52). A held setting write, the unload after an APB reset and the reload after either reset are sent after four `clk` cycles of waiting for a start of frame to leave the pixel registers. An MBIST start written while `STATUS` bit 2 reads 1 is ignored, and bit 2 falls in the cycle in which bit 3 is set.
+- The core clock's distribution by structure, with its trim on the extracted wires (specification, section Clock distribution; r47 to r50). The clock arrival across the levels now passes: every port register of every level lies within 23.3 ps of the top's mean at SS and 18.1 ps at FF (r43: +44.8 ps at FF at `u_slice0`'s pins and -38.5 ps at SS in the south strip). The mean arrival at the top's registers grew from 570.2 to 620.5 ps at SS.
+- The top's flow: placement without routability inflation (commit cc56821, after GPL-0305 in r53), the copies of the partitions' latency judged only on like wires (commits f40c4db and 70d41d7), fences of the pixel port registers five rows high to leave room for the north group's tree and the hold buffers (commit 6918c75), and hold repair at FF in the threshold-voltage round by moving the top's cells on the worst flat path one threshold voltage slower (commit 5d54b99). The limiter's port tree takes no direct hops (commit 1c14669).
+- Margins against release 1.0.1 (r43): setup -4.7 ps slice, +2.3 ps limiter and -24.3 ps top (now +4.5 ps, on the pixel inputs); hold -0.8 ps slice, -3.8 ps limiter (now +0.3 ps) and -5.2 ps top; flat timing from +21.0 to +4.5 ps setup and from +2.1 to +0.9 ps hold; the top's IR drop from 1.33% to 1.79% of its 2%; the top's SLVT share from 24.7% to 31.9% of 35%; estimated power from 81.8 to 84.5 mW a slice, 20.8 to 25.0 mW for the limiter and 354.6 to 377.7 mW at the top; routed cells from 111,425 to 119,286 in all.
 
 ## Release 1.0.1
 
@@ -61,7 +76,7 @@ What changed since 1.0, and what it gained or cost:
 
 ## Release 1.0
 
-Release 1.0 is commit 689dad0 with the databases that its clean run of `make signoff` built (r38); it stays buildable from that commit, whose flow is not the head's. `signoff run signoff/NAME.toml --release` passes at every level on them (r39: `stripe_slice` 29 checks, `limiter` 29, `taimen` 30). One row of `signoff/pending` keeps the release open on the project's own terms:
+Release 1.0 is commit 689dad0 with the databases that its clean run of `make signoff` built (r38); it stays buildable from that commit, whose flow is not the head's. `signoff run signoff/NAME.toml --release` passes at every level on them (r39: `stripe_slice` 29 checks, `limiter` 29, `taimen` 30). The clock arrival across the levels failed in it on one register, and it stood open in `signoff/pending` until release 1.1:
 
 | Row | Figure | Cause |
 |---|---|---|
@@ -77,7 +92,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 
     make ci
 
-`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit 0bf399d (the head's flow; the commits after it change records and documents only), with an empty HOME, passed in 24 min 31 s on 15 cores beside a scratch build (for commit 0575415, the head's RTL and testbench: 31 min 14 s beside the top's layout run, r52; for commit 2a5f4f9: 24 min 47 s; for commit 7159569: 14 min 41 s; for commit 689dad0: 15 min 23 s, r39). The eleven testbench runs took 32.3 s together in r22 (runs/r22_testbench_time.rst); on this machine they take 62.8 s one after another on one CPU at the head, over the 40 s that the statement of work allows (r52). It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
+`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit fd3b423 (release 1.1's flow, RTL and testbench), with an empty HOME, passed in 28 min 6 s on 15 cores beside the top's release run (for commit 0bf399d: 24 min 31 s; for commit 0575415: 31 min 14 s, r52; for commit 689dad0: 15 min 23 s, r39). The eleven testbench runs took 32.3 s together in r22 (runs/r22_testbench_time.rst); on this machine they take 62.8 s one after another on one CPU (r52), over the 40 s that the statement of work allows. It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
 
 ## Layout of the repository
 
@@ -90,7 +105,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 | `constraints/` | SDC per level and mode |
 | `flow/` | OpenROAD-flow-scripts configuration and hook scripts per level |
 | `scripts/` | flow helpers and the project's own checks |
-| `signoff/` | sign-off configuration per level, with the locked limits and the pending list |
+| `signoff/` | sign-off configuration per level, with the locked limits |
 | `doc/` | specification, interface, integration notes, MBIST status map, design review |
 | `runs/` | table of runs, run records and layout pictures; the trial scripts of scratch runs, outside the build and CI, which ran at the commits that their records name (`runs/r47/` at bf4affa, `runs/r49/` at 2a5f4f9, `runs/r50/` at 9c5d5e3) |
 
