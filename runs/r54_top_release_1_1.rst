@@ -149,7 +149,7 @@ Time   Commit      Event
 Weaknesses and what was not checked
 -----------------------------------
 
-- The comment at the top of ``flow/taimen/clock_shares.tcl`` said that routing lengthens the top's groups as it lengthens the partitions'. In this run it did not: the groups' L as routed was 288.7 to 317.4 ps at SS against 317.8 to 320.7 ps at the tree stage, and every copy stood 12.7 to 48.2 ps short of the views' L. The trim meets the target through the taps' arrival, so the check passes; the comment is corrected after this run.
+- The comment at the top of ``flow/taimen/clock_shares.tcl`` said that routing lengthens the top's groups as it lengthens the partitions'. In this run it did not: the groups' L as routed was 288.7 to 317.4 ps at SS against 317.8 to 320.7 ps at the tree stage, and every copy stood 12.7 to 48.2 ps short of the views' L. The trim meets the target through the taps' arrival, so the check passes; the comment is corrected in the commit after release 1.1 (acdbc46), which changes no other line of the flow.
 - The routed spread of the partitions' port registers (12.2 ps slice, 20.7 ps limiter at SS) is still over the 8 ps share, and the top's taps spread 57.6 ps as trimmed at SS, since each tap's target includes its partition's or group's L. The clock check judges the sum and passes.
 - The mutants that survive in the sign-off runs, each within the bar, are listed with their places: slice 5 (``slice_update.sv:209``, ``writeback_pending`` stuck at 1), 10 (``slice_window.sv:68``, ``line1_word[4]``), 24 (``slice_accumulate.sv:94``); limiter 9 (``row_buffer_ram.sv:42``, lane gate clock inverted at ``u_row1``), 13 (``limiter_row_store.sv:265``, ``ramp_valid``), and in control 90 (``limiter_settings.sv:117``, ``quiet_count`` reset), 104 and 106 (``limiter_row_store.sv:110`` and 116, ``write_pending``), 107 (``limiter_position.sv:114``, ``write_slot``); top 3 (``top_config_source.sv:65``, ``reload_step[1]``), 8 (``slice_settings.sv:68``, ``pending_enter_frames`` reset value in ``u_slice3``), 28 (``row_buffer_ram.sv:42``, ``u_row1`` collar ``ram_ce`` stuck at 1), and in control 90 (``slice_update.sv:209``, ``finish_2``), 98 (``limiter_row_store.sv:116``, ``write_pending``). No better test was written for them in this release.
 - The testbench's runs took 59 s in the top's run (sign-off's note: over 40 s).

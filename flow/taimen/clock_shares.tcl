@@ -10,10 +10,12 @@ set ::top_share_budget {leaf_spread 8.0 taps 6.0 copy 8.0}
 # 3_place or 4_cts) meet the tree stage's estimated wires; views of routed,
 # extracted partitions (6_final) meet the ECO rounds' extracted wires. At
 # the tree stage on routed views the comparison is written, marked as
-# unlike wires, and not counted over the budget: routing lengthened the
-# partitions' L by 7 to 13 ps at SS (r53) and lengthens the top's groups in
-# the same way, and the first ECO round compares both extracted and trims
-# each tap's offset, the sum that the clock check across the levels judges.
+# unlike wires, and not counted over the budget, since routing moves the two
+# apart: it lengthened the partitions' L by 7 to 13 ps at SS (r53) and
+# shortened the top's groups' L, 317.8 to 320.7 ps at the tree stage and
+# 288.7 to 317.4 ps routed (r54).
+# The first ECO round compares both extracted and trims each tap's offset,
+# the sum that the clock check across the levels judges.
 # TOP_VIEWS_STAGE names the stage (flow/taimen/taimen.mk).
 proc copies_judged {stage} {
   if {![info exists ::env(TOP_VIEWS_STAGE)] || $::env(TOP_VIEWS_STAGE) eq ""} {

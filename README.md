@@ -53,7 +53,7 @@ Open, each listed with its figures in runs/r54_top_release_1_1.rst:
 
 ## Release 1.1
 
-Release 1.1 is the commit that added this section (its flow, RTL and constraints are those of 5d54b99) with the databases that its clean run of `make signoff` built: the partitions in r53 at commit 1c14669, whose stages the later commits reused because their inputs did not change, and the top in r54 at commit 5d54b99. `signoff run signoff/NAME.toml --release` passes at every level on them (r54: `stripe_slice` 29 checks, `limiter` 29, `taimen` 30), and `make handoff` builds every view from them and reads each back, with all 18 setup and hold cases as in sign-off (33 min, 2 jobs).
+Release 1.1 is commit acdbc46 (its flow, RTL and constraints are those of 5d54b99) with the databases that its clean run of `make signoff` built: the partitions in r53 at commit 1c14669, whose stages the later commits reused because their inputs did not change, and the top in r54 at commit 5d54b99. `signoff run signoff/NAME.toml --release` passes at every level on them (r54: `stripe_slice` 29 checks, `limiter` 29, `taimen` 30), and `make handoff` builds every view from them and reads each back, with all 18 setup and hold cases as in sign-off (33 min, 2 jobs). The head differs from acdbc46 in the flow by one comment of `flow/taimen/clock_shares.tcl`, which said that routing lengthens the top's groups' latency as it does the partitions' (r54 shows them shorter). Stages rerun on their inputs' content, so `make` at the head builds the top again from its tree stage; that build has not been run.
 
 What changed since 1.0.1, and what it gained or cost:
 
