@@ -66,7 +66,7 @@ The plan was reviewed before design work by working concrete cases through it wi
      - The pixel output budget was counted from the clock port, while signoff counts port budgets from the mean clock arrival at the registers.
      - not a fault
      - No design change is needed. The specification states the convention, ``clk`` enters on the west edge at the limiter's height, and the port registers are kept within 30 ps of the mean arrival.
-     - Sign-off's sdc and clocks checks at every level, which passed in r43 (port skew 38.5 ps at the top, against sign-off's 44.4 ps). The 30 ps rule itself is checked by ``make check-clock-levels``, which failed in r43 (+44.8 ps at FF, -38.5 ps at SS), as in r38, and stands open in ``signoff/pending``.
+     - Sign-off's sdc and clocks checks at every level, which passed in r43 (port skew 38.5 ps at the top, against sign-off's 44.4 ps). The 30 ps rule itself is checked by ``make check-clock-levels``, which passes in r54 (every port register within 23.3 ps at SS and 18.1 ps at FF).
    * - 12
      - A geometry write that arrives during input line 0 reaches the slices before their statistics boundary but the limiter after its start of frame. The slices then use the new geometry one frame earlier than the limiter.
      - serious

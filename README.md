@@ -72,7 +72,7 @@ What changed since 1.0, and what it gained or cost:
 - Each ECO round clocks a register whose clock edge on the extracted wires is slower than 50 ps at SS from a copy of its leaf beside it, and places its new cells with the old ones locked (r41, r42).
 - The ECO round's tie-splitting step gives a tie cell of its own only to the inputs of the partitions that a level names (the top); the kit's macros' tied inputs are left as the flow's own tie repair made them (commit 379477c). In r43 the top's round gave 25 partition inputs a tie cell of their own and the partitions' rounds gave none; the slice's 92 tied macro inputs each have a tie cell from the floorplan stage's own tie repair (RSZ-0042), as its routed layout shows (98 tie cells, none shared by two macro pins).
 - Margins against release 1.0 (r38): setup +4.7 ps slice, +2.8 ps limiter, +2.0 ps top; the top's worst hold +3.3 ps; the slice's hold -0.7 ps and the limiter's -3.7 ps (now +4.1 ps, at FF); the top's IR drop from 1.22% to 1.33% of its 2%; flat timing unchanged (+21.0 and +2.1 ps); the top's SLVT share from 25.6% to 24.7%.
-- The clock check across the levels fails in both releases. In 1.0.1 it fails on more registers and by more (table above): the rule removed release 1.0's cause, and r43 shows the next ones.
+- The clock check across the levels fails in both releases. In 1.0.1 it fails on more registers and by more: +44.8 ps at FF on 12 top registers at `u_slice0`'s pins and -38.5 ps at SS on 31 output registers of the south strip (r43). The rule removed release 1.0's cause, and r43 shows the next ones.
 
 ## Release 1.0
 
