@@ -27,14 +27,54 @@ module taimen_tb;
   logic clk = 1'b0;
   logic pclk = 1'b0;
 
+  // Every delay in the bench is a constant. A single delay computed at run time makes Verilator
+  // 5.046 evaluate all of the design's flip-flops in its active region, about 25% slower, so
+  // variable waits go through advance_ps and the specified period has its own constant loop.
+  localparam longint SPECIFIED_PERIOD_PS = 889;
+
+  task automatic advance_ps(longint length);
+    while (length >= 100000) begin
+      #100ns;
+      length -= 100000;
+    end
+    while (length >= 10000) begin
+      #10ns;
+      length -= 10000;
+    end
+    while (length >= 1000) begin
+      #1ns;
+      length -= 1000;
+    end
+    while (length >= 100) begin
+      #100ps;
+      length -= 100;
+    end
+    while (length >= 10) begin
+      #10ps;
+      length -= 10;
+    end
+    while (length >= 1) begin
+      #1ps;
+      length -= 1;
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = longint'(period_ns * 1000.0 + 0.5);
     low_ps = period_ps - period_ps / 2;
-    forever begin
-      #(low_ps * 1ps) clk = 1'b1;
-      #((period_ps / 2) * 1ps) clk = 1'b0;
-    end
+    if (period_ps == SPECIFIED_PERIOD_PS)
+      forever begin
+        #445ps clk = 1'b1;
+        #444ps clk = 1'b0;
+      end
+    else
+      forever begin
+        advance_ps(low_ps);
+        clk = 1'b1;
+        advance_ps(period_ps / 2);
+        clk = 1'b0;
+      end
   end
 
   // A random start state can hold a pipeline's valid bits until the first
@@ -333,9 +373,9 @@ module taimen_tb;
 
   // Resets asserted at a random phase and released after exactly the given length
   task automatic pulse_resets(bit core, bit apb_domain, longint length_ps);
-    #(($urandom_range(999) * period_ps / 1000) * 1ps);
+    advance_ps($urandom_range(999) * period_ps / 1000);
     set_resets(core, apb_domain, 0);
-    #(length_ps * 1ps);
+    advance_ps(length_ps);
     set_resets(core, apb_domain, 1);
   endtask
 
@@ -794,7 +834,7 @@ module taimen_tb;
     request_frames(MEET_FRAMES);
 
     // The setup phase begins on the first falling pclk edge after the call, 15 ns before completion
-    #((completion - 17000 - now_ps()) * 1ps);
+    advance_ps(completion - 17000 - now_ps());
     expect_setting_write(CELL_ROWS, rows);
     if (apb.wait_cycles != 0)
       fail($sformatf("CELL_ROWS = %0d for lead %0d: %0d wait cycles move the completion", rows, lead,
@@ -1290,7 +1330,7 @@ module taimen_tb;
     truncate_beats = MBIST_CLEAR_FRAME;
     sb.note("MBIST raised at the end of a bank clear");
     request_frames(6);
-    #((launch - 20000 - now_ps()) * 1ps);
+    advance_ps(launch - 20000 - now_ps());
     start_mbist();
     finish_mbist(results);
     if (results != 0)
@@ -1349,7 +1389,7 @@ module taimen_tb;
     assert_time = release_time - RESET_PS;
     if (assert_time <= now_ps())
       fail("reset scheduled in the past");
-    #((assert_time - now_ps()) * 1ps);
+    advance_ps(assert_time - now_ps());
     set_resets(1, apb_domain, 0);
     #(RESET_PS * 1ps);
     set_resets(1, apb_domain, 1);
@@ -1368,7 +1408,7 @@ module taimen_tb;
     start_edge = (target - low_ps + period_ps / 2) / period_ps;
     if (pclk_edge - 2000 - RESET_PS <= now_ps())
       fail("reset scheduled in the past");
-    #((pclk_edge - 2000 - RESET_PS - now_ps()) * 1ps);
+    advance_ps(pclk_edge - 2000 - RESET_PS - now_ps());
     set_resets(0, 1, 0);
     #(RESET_PS * 1ps);
     set_resets(0, 1, 1);
@@ -1379,7 +1419,7 @@ module taimen_tb;
     longint release_time;
     start = next_start_edge();
     release_time = edge_time(start - edge_after) + period_ps * (300 + $urandom_range(400)) / 1000;
-    #((release_time - RESET_PS - now_ps()) * 1ps);
+    advance_ps(release_time - RESET_PS - now_ps());
     set_resets(0, 1, 0);
     #(RESET_PS * 1ps);
     set_resets(0, 1, 1);
@@ -1498,7 +1538,7 @@ module taimen_tb;
       begin
         @(negedge pclk);
         repeat (k) @(negedge pclk);
-        #(($urandom_range(8000) + 1000) * 1ps);
+        advance_ps($urandom_range(8000) + 1000);
         set_resets(core, apb_domain, 0);
         #(RESET_PS * 1ps);
         set_resets(core, apb_domain, 1);
