@@ -53,3 +53,6 @@ r51,2026-12-28,"d7664aa to c6e4b16 (clean clones, empty build and HOME)",all lev
 r52,2026-12-28,"1d2155f, 3c09eb3, f2e5d38, c012c4f (RTL and testbench)",taimen,"two faults in the top's crossings mended (a setting write held by starts of frame close together; an MBIST start written as a run ends run again behind the previous run's done) and a testbench case for each, both failing on e3d4493 (third write held 519 pclk cycles; 9 of 14 MBIST offsets) and passing on 1d2155f; a sweep of geometry writes across a start of frame kills the surviving mutant of the crossing's hold; signoff --only lock,design,bench,coverage,mutants passes (27/30, 18/20 mutants); testbench runs 62.8 s one after another on one CPU, over the 40 s",,,,,,,,,runs/r52_top_crossings.rst
 r53,2026-12-28,"e3d4493 to cc56821 (clean clone, empty build and HOME)",all levels,"clean run of release 1.1 with the crossing mends: the limiter's tree stage stopped on its line of hops under the direct-hop rule (FLW-0803), answered by PORT_TREE_DIRECT_HOPS 0 for the limiter; both partitions in SIGNOFF PASS (slice setup +16.3 ps hold +3.9 ps, port skew 28.2 ps; limiter +44.7 ps and +0.3 ps, 36.4 ps); routed port register spread after the trim 12.2 ps (slice) and 20.7 ps (limiter) at SS; the top's global placement diverged after routability passes inflated its cells outside the bands by up to 561% (GPL-0305, twice, the second with GPL_KEEP_OVERFLOW 0), answered by GPL_ROUTABILITY_DRIVEN 0 (converged, iteration 359); the top's tree stage then stopped on its shares (FLW-0811): every group's copy of L 10.3 to 21.1 ps short at SS of the routed partitions' view L, open","+16.3 (slice), +44.7 (limiter)",,"+3.9 (slice), +0.3 (limiter)",,0,,,"20,790 (slice), 26,229 (limiter)",runs/r53_clean_run_partitions.rst
 r54,2026-12-29,"f40c4db to 5d54b99 (the clean clone of r53, empty build and HOME; partitions of 1c14669 reused by content)",all levels,"the top of release 1.1 from its saved placement: copies of L judged on like wires (f40c4db, 70d41d7), pixel port register fences five rows (6918c75, after DPL-0036 in the global route's hold repair), hold repair by slower threshold voltages in the threshold-voltage round (5d54b99, after flat hold -2.6 ps at FF on scan_in[92] into the limiter); every level in SIGNOFF PASS (setup +16.3/+44.7/+4.5 ps, hold +3.9/+0.3/+3.4 ps); every own check passes, the clock arrival across the levels for the first time (worst +23.3 ps at SS, +18.1 ps at FF against 30); flat timing +4.5/+0.9 ps; IR top 1.79%, over the levels 0.98%; SLVT top 31.9%; release runs SIGNOFF PASS at every level (29, 29, 30 checks); make handoff read back every view, 18 of 18 slacks as in sign-off","+16.3 (slice), +44.7 (limiter), +4.5 (top)",0.0,"+3.9 (slice), +0.3 (limiter), +3.4 (top)",0,0,"2715.2 (slice), 3590.4 (limiter), 1312.0 (top)",,"20,790 (slice), 26,229 (limiter), 9,897 (top)",runs/r54_top_release_1_1.rst
+r55,2026-12-30,9e713c4 (testbench),taimen,"testbench time: a delay computed at run time made Verilator 5.046 evaluate every flip-flop in its active region; with constant delays only (advance_ps, a constant clock loop at the specified period) the eleven runs took 44.9 s against 58.7 s, one after another on pinned CPUs at a load of about 3, same cycles and checks; still over the 40 s",,,,,,,,,runs/r55_testbench_time.rst
+r56,2026-12-30,5f92988 (testbench unchanged),all levels,"the 14 mutants that survived r54's sign-off runs traced on benches rebuilt from r54's mutant netlists: each passes all 11 runs, and none changes what the ports show for input that the specification allows; a mosaic cell flipping bit 4 and a stress case with random gaps tried, passed on every survivor, not committed",,,,,,,,,runs/r56_surviving_mutants.rst
+r57,2026-12-30,"5f92988 (flow of 50c8070) and 9e713c4 (testbench); the clean clone of r54, HOME empty",all levels,"make final-taimen at the head rebuilt the top from its tree stage (a flow comment changed): every database byte for byte as r54's (4_cts to 6_final.odb, netlist, DEF; GDS equal as a layout, SPEF but for its date); signoff --only lock,design,bench,gatesim,coverage,mutants with the testbench of 9e713c4 passes at every level (bench 44.6/54.1/52.9 s under load, mutants as in r54); whole sign-off runs of both partitions with it SIGNOFF PASS (29 checks each, r53's figures but the bench time); the top's power with its activity as r54's","+16.3 (slice), +44.7 (limiter), +4.5 (top), as r54",,"+3.9 (slice), +0.3 (limiter), +3.4 (top), as r54",0,0,,,,runs/r57_head_rebuild_and_bench.rst

@@ -33,27 +33,27 @@ The RTL was frozen at commit 439e4f9. Since then two changes have gone into `rtl
 | Channels between partitions | at most 12 um | 10.22 to 10.27 um | r54 |
 | Top outline | 2:1 | 238.68 x 477.36 um | r54 |
 | BIST collars | one mux level on inputs, none on read data | both partitions pass the collar check | r54 |
-| Testbench mutants | 85% of 30, 70% of 20 in control | slice 90% and 100%, limiter 93% and 80%, top 90% and 90% | r54 |
+| Testbench mutants | 85% of 30, 70% of 20 in control | slice 90% and 100%, limiter 93% and 80%, top 90% and 90%, the same with the testbench of 9e713c4 | r54, r57 |
 | RTL coverage | 90% of lines and branches | at least 97.9% at every level | r54 |
-| Testbench runs | at most 12, under 40 s together | **missed**: 11 runs, 58.7 s (top), 60.4 s (limiter) and 64.9 s (slice) as the sign-off runs timed them beside other work, 62.8 s one after another on one CPU (r52); r22's 32.3 s is not reproduced on this machine | r54 |
+| Testbench runs | at most 12, under 40 s together | **missed**: 11 runs, 44.9 s one after another on a pinned CPU (58.7 s before the testbench's constant delays); sign-off's bench 44.6 s (slice), 54.1 s (limiter) and 52.9 s (top) beside other work | r55, r57 |
 
 Routed cell counts are 20,790 per slice, 26,229 for the limiter and 9,897 for the top's own logic: 119,286 cells in all, against the first estimate of 124,000 (runs/r01_first_synthesis.rst).
 
 ![Routed top of r54: the west strip, four slices and the limiter as bands](runs/pictures/taimen_routed_r54.png)
 
-Closed: one clean run of `make signoff` with every level in SIGNOFF PASS and every own check passing, the clock arrival across the levels included (r53, r54); the two crossing faults in the RTL, with a testbench case for each and one for a write near a start of frame (r52); the leaf wire rule at every level with its report and the report's test; the partitions' input edges, flat timing in three modes, the top's IR drop, the locked die-area goals, the SLVT share at every level, the integration notes and routed pictures. Release runs and hand-off views of release 1.1 (r54).
+Closed: one clean run of `make signoff` with every level in SIGNOFF PASS and every own check passing, the clock arrival across the levels included (r53, r54); the two crossing faults in the RTL, with a testbench case for each and one for a write near a start of frame (r52); the leaf wire rule at every level with its report and the report's test; the partitions' input edges, flat timing in three modes, the top's IR drop, the locked die-area goals, the SLVT share at every level, the integration notes and routed pictures. Release runs and hand-off views of release 1.1 (r54). The head's rebuild of the top from its tree stage, byte for byte as release 1.1's (r57).
 
 Open, each listed with its figures in runs/r54_top_release_1_1.rst:
 
-- The testbench's runs take longer than the 40 s allowed (table above).
+- The testbench's runs take longer than the 40 s allowed: 44.9 s one after another on a pinned CPU since the testbench's delays were made constant (r55). The three large geometries alone need about 21 s, and no frame is dropped to gain time.
 - The routed clock shares. After the trim the partitions' port registers spread 12.2 ps (slice) and 20.7 ps (limiter) at SS against the 8 ps share, and the top's groups' copies of the partitions' latency stand 12.7 to 48.2 ps short of the views' at SS on the extracted wires, so the first ECO round writes the routed shares without stopping (`CLOCK_SHARES_ROUTED_STOP`). The trim meets each tap's target through its arrival, and the clock check across the levels judges the sum. Taking the rest needs a size change and a reroute, which the flow does not make.
 - Two shares that the flow does not measure (a partition's latency in its views against flat timing, and the flow's extraction against sign-off's) are seen only in the clock check's sum.
 - The top's margins are thin: setup +4.5 ps at SS on the pixel inputs, and flat hold +0.9 ps at FF on `scan_in[92]` into the limiter, short of the threshold-voltage round's 1 ps hold margin (the path had no cell of the top left to slow).
-- Mutants that survive within the bars (3 in the slice, 6 in the limiter, 5 at the top) have no better test yet; they are listed in r54. Two guards of the status crossing cannot be reached in RTL simulation, and their mutants survive (r52).
+- Mutants that survive within the bars (3 in the slice, 6 in the limiter, 5 at the top) have no better test. r56 traces each of them, and none changes what the ports show for input that the specification allows, so no test can catch it at the ports. Two guards of the status crossing cannot be reached in RTL simulation, and their mutants survive (r52).
 
 ## Release 1.1
 
-Release 1.1 is commit acdbc46 (its flow, RTL and constraints are those of 5d54b99) with the databases that its clean run of `make signoff` built: the partitions in r53 at commit 1c14669, whose stages the later commits reused because their inputs did not change, and the top in r54 at commit 5d54b99. `signoff run signoff/NAME.toml --release` passes at every level on them (r54: `stripe_slice` 29 checks, `limiter` 29, `taimen` 30), and `make handoff` builds every view from them and reads each back, with all 18 setup and hold cases as in sign-off (33 min, 2 jobs). The head differs from acdbc46 in the flow by one comment of `flow/taimen/clock_shares.tcl`, which said that routing lengthens the top's groups' latency as it does the partitions' (r54 shows them shorter). Stages rerun on their inputs' content, so `make` at the head builds the top again from its tree stage; that build has not been run.
+Release 1.1 is commit acdbc46 (its flow, RTL and constraints are those of 5d54b99) with the databases that its clean run of `make signoff` built: the partitions in r53 at commit 1c14669, whose stages the later commits reused because their inputs did not change, and the top in r54 at commit 5d54b99. `signoff run signoff/NAME.toml --release` passes at every level on them (r54: `stripe_slice` 29 checks, `limiter` 29, `taimen` 30), and `make handoff` builds every view from them and reads each back, with all 18 setup and hold cases as in sign-off (33 min, 2 jobs). The head differs from acdbc46 in the flow by one comment of `flow/taimen/clock_shares.tcl`, which said that routing lengthens the top's groups' latency as it does the partitions' (r54 shows them shorter). Stages rerun on their inputs' content, so `make` at the head builds the top again from its tree stage. That build (r57) gave every database byte for byte as r54's (the GDS equal as a layout, the SPEF but for its date), so release 1.1's runs stand for it. The head's testbench also differs (constant delays, commit 9e713c4, r55), and with it the function checks pass at every level and both partitions' whole sign-off runs give SIGNOFF PASS with release 1.1's figures (r57). The top's whole run with it was not repeated.
 
 What changed since 1.0.1, and what it gained or cost:
 
@@ -92,7 +92,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 
     make ci
 
-`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit fd3b423 (release 1.1's flow, RTL and testbench), with an empty HOME, passed in 28 min 6 s on 15 cores beside the top's release run (for commit 0bf399d: 24 min 31 s; for commit 0575415: 31 min 14 s, r52; for commit 689dad0: 15 min 23 s, r39). The eleven testbench runs took 32.3 s together in r22 (runs/r22_testbench_time.rst); on this machine they take 62.8 s one after another on one CPU (r52), over the 40 s that the statement of work allows. It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
+`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit fd3b423 (release 1.1's flow, RTL and testbench), with an empty HOME, passed in 28 min 6 s on 15 cores beside the top's release run (for commit 0bf399d: 24 min 31 s; for commit 0575415: 31 min 14 s, r52; for commit 689dad0: 15 min 23 s, r39). The eleven testbench runs took 32.3 s together in r22 (runs/r22_testbench_time.rst); on this machine they take 44.9 s one after another on one CPU (r55), over the 40 s that the statement of work allows. It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
 
 ## Layout of the repository
 
