@@ -92,7 +92,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 
     make ci
 
-`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit fd3b423 (release 1.1's flow, RTL and testbench), with an empty HOME, passed in 28 min 6 s on 15 cores beside the top's release run (for commit 0bf399d: 24 min 31 s; for commit 0575415: 31 min 14 s, r52; for commit 689dad0: 15 min 23 s, r39). The eleven testbench runs took 32.3 s together in r22 (runs/r22_testbench_time.rst); on this machine they take 44.9 s one after another on one CPU (r55), over the 40 s that the statement of work allows. It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
+`.ci/run` checks for the tools, installs the Python packages and runs it; a rehearsal from a fresh clone of commit b9b0cfb (release 1.1's flow and RTL with the testbench of 9e713c4), with an empty HOME, passed in 27 min 59 s on 15 cores with nothing else running (for commit fd3b423, release 1.1's testbench: 28 min 6 s beside the top's release run; for commit 0bf399d: 24 min 31 s; for commit 0575415: 31 min 14 s, r52; for commit 689dad0: 15 min 23 s, r39). The eleven testbench runs took 32.3 s together in r22 (runs/r22_testbench_time.rst); on this machine they take 44.9 s one after another on one CPU (r55), over the 40 s that the statement of work allows. It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the slice through global placement with its floorplan checks, and `signoff run --early` at every level.
 
 ## Layout of the repository
 
